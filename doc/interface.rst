@@ -175,7 +175,7 @@ Cluster ports 0 to 3 are on the west edge and 4 to 7 on the east edge.
 The valid/ready channels follow the usual rules.
 A sender holds valid and the payload unchanged until the transfer is taken, and ``host_rsp_valid`` and ``host_dat_valid`` never fall without a transfer except through a core reset.
 ``cl<c>_up_ready`` is driven from a flip-flop, and the bridge may lower it while valid is high.
-While a valid output is low, its payload (``host_rsp_hdr``, ``host_dat_data`` with ``host_dat_last``, ``cl<c>_req_data``) keeps the value of the last transfer on that channel. ``apb_prdata`` is zero except while ``apb_pready`` is high at the end of a read.
+While a valid output is low, its payload (``host_rsp_hdr``, ``host_dat_data`` with ``host_dat_last``, ``cl<c>_req_data``) keeps the value of the last transfer on that channel. After a core reset it has no defined value until the first transfer. ``apb_prdata`` is zero except while ``apb_pready`` is high at the end of a read.
 
 Message formats
 ---------------
@@ -261,6 +261,7 @@ The header fields other than the beat number, byte enables, last flag and second
 Any transfer, a beat of a data message included, may also carry a reply without data to another tracker in bits 74:68.
 It counts exactly as a separate ``RSP`` from the same cluster would, taken in the same cycle, after the transfer's own message.
 A cluster needs this to answer one snoop a cycle while it also returns dirty data, because its channel carries one transfer a cycle.
+Replies are taken in channel order, so a cluster must not place a reply on a transfer that goes ahead of a writeback of the same line that it has to precede, as the cluster's own ordering rules require.
 
 The data-error bit (66) is ignored by the frozen design.
 
@@ -331,6 +332,7 @@ With no contention, the bridge meets these latencies:
      - 5 (limit 6)
 
 Throughput is one snoop accepted every cycle and, at the same time, one line of data every two cycles (32 GB/s at 1.0 GHz) on the data channel, with one header a cycle on the header channel.
+This needs the host to take a header and a data beat every cycle, and the clusters to use the second reply field. One cluster channel carries one 16-byte beat a cycle, so the dirty lines must come from at least two clusters.
 
 Writebacks
 ~~~~~~~~~~
@@ -341,8 +343,10 @@ The bridge takes at most one new writeback from all clusters in each cycle, choo
 Requests that meet on one line
 ------------------------------
 
-Events are ordered by the edge at which the bridge accepts them: a snoop when it is sampled, a writeback when its first beat is admitted to the lookup.
-A writeback's first beat is admitted no earlier than the edge after it is taken from the channel, and may be delayed by writebacks of other clusters.
+Events are ordered by the cycle in which they reach the bridge's lookup.
+A snoop reaches it two cycles after the edge at which it is sampled.
+A writeback reaches it two cycles after the edge at which its first beat is taken, or later when writebacks of other clusters are chosen first or earlier messages of the same cluster are still waiting.
+A snoop and a writeback whose first beat is taken at the same edge therefore meet in one cycle when nothing delays the writeback.
 In the table, a tracker is ready once it meets the conditions above for sending its response, and a writeback entry is ready once all its beats are written and its links are released.
 
 .. list-table::
@@ -401,7 +405,7 @@ Clearing bit c of ``CL_ENABLE`` also clears bit c in every live tracker, so thos
 Replies that cluster c sends later to those trackers are dropped and counted as ``REPLY_IDLE`` errors.
 
 Cluster c is fenced when its enable bit is cleared while it has outstanding requests, and stays fenced until ``CL_OUTSTANDING[c]`` reaches zero, whatever its enable bit.
-Requests sent count up and every reply from that cluster, taken or dropped, counts down.
+Requests sent count up and every reply from that cluster, taken or dropped, counts down, stopping at zero.
 A fenced cluster is left out of new trackers, so an old reply can never be taken by a reused tracker.
 A cluster that never answers stays fenced until a core reset.
 Software should disable a cluster only once ``CL_STATUS`` shows it idle, and uses the disable to release a cluster that has stopped replying.
@@ -532,5 +536,6 @@ The first credit is returned no later than 8 cycles after ``rst_n`` rises, and a
 An APB reset (``presetn``) resets the APB side alone. The core keeps working and its registers keep their values.
 A write that ``presetn`` interrupts may or may not be performed. The first access after ``presetn`` rises waits, with ``apb_pready`` low, until the crossing is idle, and is then performed normally.
 
-An APB access that overlaps a core reset, or starts before the APB side has seen the end of a core reset, ends with ``apb_pslverr`` high and is not performed.
-The core performs no access while its reset flag is set, and the APB side clears that flag only after it has ended any open access with an error. An access either is performed and ends without error, or is not performed and ends with ``apb_pslverr``.
+An APB access that starts after ``rst_n`` has fallen and before the APB side has seen the end of the core reset ends with ``apb_pslverr`` high and is not performed.
+An access already under way when ``rst_n`` falls may end with either response. A write in it leaves no effect, because the reset returns every register to its reset value.
+The core performs no access while its reset flag is set, and the APB side has the flag cleared only after it has ended any open access.
