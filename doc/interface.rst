@@ -451,8 +451,9 @@ Registers
 ---------
 
 The registers are reached over APB in the ``pclk`` domain and held in the core domain.
-Each access crosses to the core and back, so it takes several ``pclk`` cycles with ``apb_pready`` low.
-Registers reset on the core reset only. Read-only registers ignore writes, and an access to an address not listed ends with ``apb_pslverr`` high, read data zero.
+Each access crosses to the core and back, so it takes several ``pclk`` cycles with ``apb_pready`` low, at most eight from its setup phase while no reset is under way.
+Registers reset on the core reset only. Read-only registers ignore writes, write data outside the listed fields is ignored, and an access to an address not listed ends with ``apb_pslverr`` high, read data zero.
+An error detected in the cycle in which software clears its ``ERR_STATUS`` bit leaves the bit set.
 Counters are 32 bits wide and wrap.
 A counter read returns its value when the core serves the access.
 
@@ -468,7 +469,7 @@ A counter read returns its value when the core serves the access.
      - ``ID``
      - RO
      - 0xD5B0_0830
-     - 31:16 0xD5B0, 15:8 ``CLUSTER_CREDITS``, 7:0 ``TRACKER_DEPTH``
+     - 31:16 0xD5B0, 15:8 ``CLUSTER_CREDITS``, 7:0 ``TRACKER_DEPTH`` (the reset value is given for a depth of 48)
    * - 0x004
      - ``CL_ENABLE``
      - RW
@@ -518,7 +519,7 @@ A counter read returns its value when the core serves the access.
      - ``CL_OUTSTANDING[c]``
      - RO
      - 0
-     - 7:0 requests sent to cluster c and not yet answered
+     - 7:0 requests sent to cluster c and not yet answered, held at zero and at 255
 
 Resets
 ------

@@ -1,0 +1,113 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build/flow
+
+export NUM_CORES FLOW_HOME
+export TMPDIR := /tmp
+export BUILD_DIR := $(BUILD)
+export FLOW_DIR := flow
+export FLOW_SDC := constraints/dsb_func.sdc
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := rtl/dsb_pkg.sv $(filter-out rtl/dsb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+export RTL_FILES
+
+OPENROAD := openroad -no_init -no_splash -exit
+RUN = /usr/bin/time -f '%e s, %M kB' -o $(BUILD)/logs/$(1).time
+
+.PHONY: synth floorplan place dplace reports check-floorplan check-floorplan-fault model clean FORCE
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/pdn.odb
+place: $(BUILD)/place.odb
+dplace: $(BUILD)/dplace.odb
+
+# A stage reruns when the content of its inputs, or of any earlier stage's inputs, changes. The checkout is laid
+# anew between sessions while build/ is kept, so file dates say nothing.
+key = $(shell cat $(1) | sha256sum | cut -c1-32)
+SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl
+FLOORPLAN_INPUTS := $(SYNTH_INPUTS) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(FLOW_SDC)
+PDN_INPUTS := $(FLOORPLAN_INPUTS) flow/pdn.tcl
+PLACE_INPUTS := $(PDN_INPUTS) flow/place.tcl
+REPAIR_INPUTS := $(PLACE_INPUTS) flow/repair.tcl
+DPLACE_INPUTS := $(REPAIR_INPUTS) flow/detail_place.tcl
+KEY_synth := $(call key,$(SYNTH_INPUTS))
+KEY_floorplan := $(call key,$(FLOORPLAN_INPUTS))
+KEY_pdn := $(call key,$(PDN_INPUTS))
+KEY_place := $(call key,$(PLACE_INPUTS))
+KEY_repair := $(call key,$(REPAIR_INPUTS))
+KEY_dplace := $(call key,$(DPLACE_INPUTS))
+
+$(BUILD)/%.key: FORCE
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@echo '$(KEY_$*)' | cmp -s - $@ || echo '$(KEY_$*)' > $@
+
+# run-time copies of the kit's Liberty, unpacked for ABC and OpenSTA
+$(BUILD)/lib/done:
+	mkdir -p $(BUILD)/lib/slow $(BUILD)/lib/fast
+	for vt in RVT LVT SLVT; do \
+	  for group in AO INVBUF OA SIMPLE SEQ; do \
+	    for corner in slow:SS fast:FF; do \
+	      source=$$(ls $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$${group}_$${vt}_$${corner#*:}_nldm_2*.lib* | grep -v 250407); \
+	      case $$source in \
+	        *.gz) zcat $$source > $(BUILD)/lib/$${corner%:*}/$$(basename $$source .gz) ;; \
+	        *) cp $$source $(BUILD)/lib/$${corner%:*}/ ;; \
+	      esac; \
+	    done; \
+	  done; \
+	done
+	touch $@
+
+$(BUILD)/synth.v: $(BUILD)/synth.key $(BUILD)/lib/done
+	$(call RUN,synth) yosys -c flow/synth.tcl -l $(BUILD)/logs/synth.log > /dev/null
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.key $(BUILD)/synth.v
+	$(call RUN,floorplan) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/floorplan.log
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.key $(BUILD)/floorplan.odb
+	$(call RUN,pdn) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/logs/pdn.log
+
+$(BUILD)/place.odb: $(BUILD)/place.key $(BUILD)/pdn.odb
+	$(call RUN,place) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log
+
+$(BUILD)/repair.odb: $(BUILD)/repair.key $(BUILD)/place.odb
+	$(call RUN,repair) $(OPENROAD) flow/repair.tcl 2>&1 | tee $(BUILD)/logs/repair.log
+
+$(BUILD)/dplace.odb: $(BUILD)/dplace.key $(BUILD)/repair.odb
+	$(call RUN,dplace) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/logs/dplace.log
+
+# placement picture, timing by path group and the floorplan check
+reports: $(BUILD)/dplace.odb check-floorplan
+	IMAGE_DB=$(BUILD)/place.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/place_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui flow/image.tcl > $(BUILD)/logs/image.log 2>&1
+	convert $(BUILD)/place_full.png -resize 600x $(BUILD)/place.png
+	REPORT_STAGE=place $(OPENROAD) flow/report.tcl 2>&1 | tee $(BUILD)/logs/report_place.log
+	REPORT_STAGE=dplace $(OPENROAD) flow/report.tcl 2>&1 | tee $(BUILD)/logs/report_dplace.log
+	cat $(BUILD)/logs/*.time
+
+check-floorplan: $(BUILD)/place.odb
+	CHECK_DB=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a database with one macro turned round and one host pin moved to the south edge.
+check-floorplan-fault: $(BUILD)/place.odb
+	FAULT_DB=$(BUILD)/place.odb FAULT_OUT=$(BUILD)/fault.odb $(OPENROAD) scripts/plant_floorplan_fault.tcl
+	if CHECK_DB=$(BUILD)/fault.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/fault.log 2>&1; then \
+	  echo "check_floorplan passed a faulty database"; exit 1; \
+	fi
+	grep -q "FAIL.*orientation" $(BUILD)/logs/fault.log
+	grep -q "FAIL.*pin side" $(BUILD)/logs/fault.log
+	echo "check_floorplan caught the planted faults"
+
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,206 @@
+module dsb_lookup #(
+  parameter int TRACKER_DEPTH = dsb_pkg::TRACKER_DEPTH_DEFAULT,
+  parameter int WB_DEPTH = dsb_pkg::WB_DEPTH_DEFAULT
+) (
+  input  logic                            clk,
+  input  logic                            rst_n_sync,
+  input  logic                            snoop_valid,
+  input  logic [45:0]                     snoop_line,
+  input  logic                            wb_valid,
+  input  logic [2:0]                      wb_cluster,
+  input  logic [45:0]                     wb_line,
+  input  logic [TRACKER_DEPTH-1:0]        tracker_valid,
+  input  logic [TRACKER_DEPTH-1:0][45:0]  tracker_line,
+  input  logic [TRACKER_DEPTH-1:0]        tracker_tail,
+  input  logic [TRACKER_DEPTH-1:0]        tracker_ready,
+  input  logic [TRACKER_DEPTH-1:0]        tracker_link_pending,
+  input  logic [TRACKER_DEPTH-1:0]        tracker_pred_head,
+  input  logic [TRACKER_DEPTH-1:0]        tracker_head_next,
+  input  logic [WB_DEPTH-1:0]             entry_valid,
+  input  logic [WB_DEPTH-1:0][45:0]       entry_line,
+  input  logic [WB_DEPTH-1:0]             entry_tail,
+  input  logic [WB_DEPTH-1:0]             entry_ready,
+  output logic [TRACKER_DEPTH-1:0]        tracker_alloc,
+  output logic                            alloc_link_pending,
+  output logic [5:0]                      alloc_link_index,
+  output logic                            alloc_pred_head,
+  output logic                            alloc_wb_pending,
+  output logic [5:0]                      alloc_wb_index,
+  output logic                            alloc_merge,
+  output logic [TRACKER_DEPTH-1:0]        tracker_tail_clear,
+  output logic [TRACKER_DEPTH-1:0]        tracker_merge,
+  output logic [WB_DEPTH-1:0]             entry_candidate,
+  output logic [WB_DEPTH-1:0]             entry_alloc,
+  output logic                            entry_link_pending,
+  output logic [5:0]                      entry_link_index,
+  output logic                            entry_wb_pending,
+  output logic [5:0]                      entry_wb_index,
+  output logic [WB_DEPTH-1:0]             entry_tail_clear,
+  output logic [WB_DEPTH-1:0]             entry_coalesce,
+  output logic                            push_valid,
+  output logic [5:0]                      push_index,
+  output logic                            dest_valid,
+  output logic [2:0]                      dest_cluster,
+  output logic                            dest_tracker,
+  output logic [5:0]                      dest_index,
+  output logic                            merged
+);
+
+  function automatic logic [5:0] encode(input logic [63:0] onehot);
+    logic [5:0] index;
+    index = 6'd0;
+    for (int i = 0; i < 64; i++) begin
+      if (onehot[i]) begin
+        index = index | 6'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // lowest set bit, with the OR of the lower bits built as a prefix tree
+  function automatic logic [63:0] lowest(input logic [63:0] bits);
+    logic [63:0] below;
+    below = bits << 1;
+    for (int step = 1; step < 64; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return bits & ~below;
+  endfunction
+
+  // 225 line compares at depth 48
+  logic [TRACKER_DEPTH-1:0] snoop_tracker_hit;
+  logic [TRACKER_DEPTH-1:0] wb_tracker_hit;
+  logic [WB_DEPTH-1:0]      snoop_entry_hit;
+  logic [WB_DEPTH-1:0]      wb_entry_hit;
+  logic                     same_line;
+
+  always_comb begin
+    for (int t = 0; t < TRACKER_DEPTH; t++) begin
+      snoop_tracker_hit[t] = tracker_valid[t] && (tracker_line[t] == snoop_line);
+      wb_tracker_hit[t] = tracker_valid[t] && (tracker_line[t] == wb_line);
+    end
+    for (int w = 0; w < WB_DEPTH; w++) begin
+      snoop_entry_hit[w] = entry_valid[w] && (entry_line[w] == snoop_line);
+      wb_entry_hit[w] = entry_valid[w] && (entry_line[w] == wb_line);
+    end
+  end
+
+  assign same_line = snoop_line == wb_line;
+
+  // free entries, lowest index first
+  logic [63:0] tracker_free;
+  logic [63:0] tracker_pick;
+  logic [63:0] entry_free;
+  logic [63:0] entry_pick;
+  logic [5:0]  tracker_new_index;
+  logic [5:0]  entry_new_index;
+
+  always_comb begin
+    tracker_free = '0;
+    entry_free = '0;
+    tracker_free[TRACKER_DEPTH-1:0] = ~tracker_valid;
+    entry_free[WB_DEPTH-1:0] = ~entry_valid;
+    tracker_pick = lowest(tracker_free);
+    entry_pick = lowest(entry_free);
+  end
+
+  assign tracker_new_index = encode(tracker_pick);
+  assign entry_new_index = encode(entry_pick);
+
+  // snoop links
+  // a snoop waits behind the youngest tracker and the youngest writeback entry of its line
+  logic [63:0] snoop_tail;
+  logic [63:0] snoop_entry_tail;
+
+  always_comb begin
+    snoop_tail = '0;
+    snoop_entry_tail = '0;
+    snoop_tail[TRACKER_DEPTH-1:0] = snoop_tracker_hit & tracker_tail;
+    snoop_entry_tail[WB_DEPTH-1:0] = snoop_entry_hit & entry_tail;
+  end
+
+  assign tracker_alloc = snoop_valid ? tracker_pick[TRACKER_DEPTH-1:0] : '0;
+  assign alloc_link_pending = snoop_tail != 64'd0;
+  assign alloc_link_index = encode(snoop_tail);
+  assign alloc_pred_head = (snoop_tail[TRACKER_DEPTH-1:0] & tracker_head_next) != '0;
+  assign alloc_wb_pending = snoop_entry_tail != 64'd0;
+  assign alloc_wb_index = encode(snoop_entry_tail);
+  assign tracker_tail_clear = snoop_valid ? snoop_tail[TRACKER_DEPTH-1:0] : '0;
+  assign push_valid = snoop_valid && !alloc_link_pending;
+  assign push_index = tracker_new_index;
+
+  // writeback decision
+  // a writeback merges into the oldest tracker of its line that is not ready. only the head
+  // of a line's chain can be ready, so that is the head or else the waiting tracker behind it
+  logic [TRACKER_DEPTH-1:0] head_not_ready;
+  logic [TRACKER_DEPTH-1:0] oldest;
+  logic [63:0]              oldest_wide;
+  logic [63:0]              coalesce_target;
+  logic [63:0]              wb_tracker_tail;
+  logic [63:0]              wb_entry_tail;
+  logic                     merge_old;
+  logic                     merge_new;
+  logic                     coalesce;
+  logic                     allocate;
+
+  always_comb begin
+    head_not_ready = wb_tracker_hit & ~tracker_link_pending & ~tracker_ready;
+    oldest = wb_tracker_hit & ~tracker_ready & (~tracker_link_pending | (tracker_pred_head & {TRACKER_DEPTH{head_not_ready == '0}}));
+    oldest_wide = '0;
+    oldest_wide[TRACKER_DEPTH-1:0] = oldest;
+    coalesce_target = '0;
+    coalesce_target[WB_DEPTH-1:0] = wb_entry_hit & entry_tail & ~entry_ready;
+    wb_tracker_tail = '0;
+    wb_tracker_tail[TRACKER_DEPTH-1:0] = wb_tracker_hit & tracker_tail;
+    wb_entry_tail = '0;
+    wb_entry_tail[WB_DEPTH-1:0] = wb_entry_hit & entry_tail;
+  end
+
+  assign merge_old = wb_valid && (oldest != '0);
+  assign merge_new = wb_valid && !merge_old && snoop_valid && same_line;
+  assign coalesce = wb_valid && !merge_old && !merge_new && (coalesce_target != 64'd0);
+  assign allocate = wb_valid && !merge_old && !merge_new && !coalesce;
+
+  assign tracker_merge = merge_old ? oldest : '0;
+  assign alloc_merge = merge_new;
+  assign entry_candidate = wb_valid ? entry_pick[WB_DEPTH-1:0] : '0;
+  assign entry_alloc = allocate ? entry_pick[WB_DEPTH-1:0] : '0;
+  assign entry_link_pending = wb_tracker_tail != 64'd0;
+  assign entry_link_index = encode(wb_tracker_tail);
+  assign entry_wb_pending = wb_entry_tail != 64'd0;
+  assign entry_wb_index = encode(wb_entry_tail);
+  assign entry_tail_clear = allocate ? wb_entry_tail[WB_DEPTH-1:0] : '0;
+  assign entry_coalesce = coalesce ? coalesce_target[WB_DEPTH-1:0] : '0;
+
+  // writeback destination
+  logic [5:0] destination;
+
+  always_comb begin
+    if (merge_old) begin
+      destination = encode(oldest_wide);
+    end else if (merge_new) begin
+      destination = tracker_new_index;
+    end else if (coalesce) begin
+      destination = encode(coalesce_target);
+    end else begin
+      destination = entry_new_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dest_cluster <= wb_cluster;
+    dest_tracker <= merge_old || merge_new;
+    dest_index <= destination;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      dest_valid <= 1'b0;
+      merged <= 1'b0;
+    end else begin
+      dest_valid <= wb_valid;
+      merged <= merge_old || merge_new || coalesce;
+    end
+  end
+
+endmodule

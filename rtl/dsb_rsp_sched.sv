@@ -1,0 +1,258 @@
+module dsb_rsp_sched #(
+  parameter int TRACKER_DEPTH = dsb_pkg::TRACKER_DEPTH_DEFAULT,
+  parameter int WB_DEPTH = dsb_pkg::WB_DEPTH_DEFAULT
+) (
+  input  logic                           clk,
+  input  logic                           rst_n_sync,
+  input  logic [TRACKER_DEPTH-1:0]       tracker_ready,
+  input  logic [TRACKER_DEPTH-1:0]       tracker_with_data,
+  input  logic [TRACKER_DEPTH-1:0][11:0] tracker_tag,
+  input  logic [TRACKER_DEPTH-1:0][45:0] tracker_line,
+  input  logic [TRACKER_DEPTH-1:0]       tracker_mask_clear,
+  input  logic [WB_DEPTH-1:0]            entry_ready,
+  input  logic [WB_DEPTH-1:0][45:0]      entry_line,
+  input  logic [WB_DEPTH-1:0]            entry_mask_clear,
+  output logic [1:0]                     read_enable,
+  output logic [5:0]                     read_index,
+  input  logic [7:0][63:0]               snoop_read_data,
+  input  logic [63:0]                    snoop_read_mask,
+  input  logic [7:0][63:0]               wb_read_data,
+  input  logic [63:0]                    wb_read_mask,
+  input  logic                           header_room,
+  input  logic                           data_room,
+  output logic                           header_push,
+  output logic [dsb_pkg::RESPONSE_USED-1:0]                   header_payload,
+  output logic                           data_push,
+  output logic [256:0]                   data_payload,
+  output logic                           free_valid,
+  output logic                           free_wb,
+  output logic [5:0]                     free_index,
+  output logic                           freed_valid,
+  output logic                           freed_wb,
+  output logic [5:0]                     freed_index,
+  output logic                           tracker_freed,
+  output logic                           rsp_sent,
+  output logic                           hwb_sent
+);
+
+  // lowest set bit, with the OR of the lower bits built as a prefix tree
+  function automatic logic [63:0] lowest(input logic [63:0] bits);
+    logic [63:0] below;
+    below = bits << 1;
+    for (int step = 1; step < 64; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return bits & ~below;
+  endfunction
+
+  function automatic logic [63:0] round_robin(input logic [63:0] eligible, input logic [5:0] start);
+    logic [63:0] upper;
+    for (int i = 0; i < 64; i++) begin
+      upper[i] = eligible[i] && (6'(i) >= start);
+    end
+    return (upper != 64'd0) ? lowest(upper) : lowest(eligible);
+  endfunction
+
+  function automatic logic [5:0] encode(input logic [63:0] onehot);
+    logic [5:0] index;
+    index = 6'd0;
+    for (int i = 0; i < 64; i++) begin
+      if (onehot[i]) begin
+        index = index | 6'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // picked entry, waiting to go
+  logic       pick_valid;
+  logic       pick_wb;
+  logic [5:0] pick_index;
+  logic       pick_data;
+
+  // header waiting for a slot at the host, with its mask held in the mask macro
+  logic        header_valid;
+  logic [1:0]  header_opcode;
+  logic [11:0] header_tag;
+  logic [45:0] header_line;
+  logic        header_mask_zero;
+  logic        header_buffer;
+
+  // beats of the last line still held in the data macros' outputs
+  logic [1:0] beats_held;
+  logic       held_buffer;
+
+  // an entry goes once its header has a place and the last line's beats are leaving. the
+  // read takes both halves of the line, and the macros hold them until they leave
+  logic header_land;
+  logic header_free;
+  logic beat_land;
+  logic data_free;
+  logic go;
+
+  assign header_land = header_valid && header_room;
+  assign header_free = !header_valid || header_land;
+  assign beat_land = (beats_held != 2'd0) && data_room;
+  assign data_free = (beats_held == 2'd0) || ((beats_held == 2'd1) && data_room);
+  assign go = pick_valid && header_free && (!pick_data || data_free);
+
+  assign free_valid = go;
+  assign free_wb = pick_wb;
+  assign free_index = pick_index;
+  assign tracker_freed = go && !pick_wb;
+  assign read_enable[0] = go && pick_data && !pick_wb;
+  assign read_enable[1] = go && pick_data && pick_wb;
+  assign read_index = pick_index;
+
+  // fair pick
+  // round robin among trackers and among writebacks, alternating between the two
+  logic [63:0] tracker_eligible;
+  logic [63:0] entry_eligible;
+  logic [63:0] tracker_grant;
+  logic [63:0] entry_grant;
+  logic [63:0] with_data_lines;
+  logic [5:0]  tracker_pointer;
+  logic [5:0]  entry_pointer;
+  logic        prefer_wb;
+  logic        pick_open;
+  logic        choose_wb;
+  logic        choose_any;
+
+  always_comb begin
+    tracker_eligible = '0;
+    entry_eligible = '0;
+    with_data_lines = '0;
+    tracker_eligible[TRACKER_DEPTH-1:0] = tracker_ready;
+    entry_eligible[WB_DEPTH-1:0] = entry_ready;
+    with_data_lines[TRACKER_DEPTH-1:0] = tracker_with_data;
+    if (pick_valid && !pick_wb) begin
+      tracker_eligible[pick_index] = 1'b0;
+    end
+    if (pick_valid && pick_wb) begin
+      entry_eligible[pick_index] = 1'b0;
+    end
+    tracker_grant = round_robin(tracker_eligible, tracker_pointer);
+    entry_grant = round_robin(entry_eligible, entry_pointer);
+  end
+
+  assign pick_open = !pick_valid || go;
+  assign choose_wb = (entry_eligible != 64'd0) && ((tracker_eligible == 64'd0) || prefer_wb);
+  assign choose_any = pick_open && ((entry_eligible != 64'd0) || (tracker_eligible != 64'd0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      pick_valid <= 1'b0;
+      pick_wb <= 1'b0;
+      pick_index <= 6'd0;
+      pick_data <= 1'b0;
+      tracker_pointer <= 6'd0;
+      entry_pointer <= 6'd0;
+      prefer_wb <= 1'b0;
+    end else if (pick_open) begin
+      pick_valid <= choose_any;
+      if (choose_any) begin
+        pick_wb <= choose_wb;
+        pick_index <= choose_wb ? encode(entry_grant) : encode(tracker_grant);
+        pick_data <= choose_wb || ((tracker_grant & with_data_lines) != 64'd0);
+        prefer_wb <= !choose_wb;
+        if (choose_wb) begin
+          entry_pointer <= encode(entry_grant) + 6'd1;
+        end else begin
+          tracker_pointer <= encode(tracker_grant) + 6'd1;
+        end
+      end
+    end
+  end
+
+  // header fields of the picked entry
+  logic [63:0]       tracker_clear_lines;
+  logic [63:0]       entry_clear_lines;
+  logic [11:0]       pick_tag;
+  logic [45:0]       pick_line;
+  logic              pick_mask_clear;
+
+  always_comb begin
+    tracker_clear_lines = '0;
+    entry_clear_lines = '0;
+    tracker_clear_lines[TRACKER_DEPTH-1:0] = tracker_mask_clear;
+    entry_clear_lines[WB_DEPTH-1:0] = entry_mask_clear;
+    pick_tag = 12'd0;
+    pick_line = '0;
+    if (pick_wb) begin
+      for (int w = 0; w < WB_DEPTH; w++) begin
+        if (pick_index == 6'(w)) begin
+          pick_line = pick_line | entry_line[w];
+        end
+      end
+      pick_mask_clear = entry_clear_lines[pick_index];
+    end else begin
+      for (int t = 0; t < TRACKER_DEPTH; t++) begin
+        if (pick_index == 6'(t)) begin
+          pick_tag = pick_tag | tracker_tag[t];
+          pick_line = pick_line | tracker_line[t];
+        end
+      end
+      pick_mask_clear = tracker_clear_lines[pick_index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go) begin
+      header_opcode <= pick_wb ? dsb_pkg::HOST_HWB : (pick_data ? dsb_pkg::HOST_SRSPD : dsb_pkg::HOST_SRSP);
+      header_tag <= pick_tag;
+      header_line <= pick_line;
+      header_mask_zero <= !pick_data || pick_mask_clear;
+      header_buffer <= pick_wb;
+    end
+    if (go && pick_data) begin
+      held_buffer <= pick_wb;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      header_valid <= 1'b0;
+      beats_held <= 2'd0;
+    end else begin
+      header_valid <= go || (header_valid && !header_land);
+      if (go && pick_data) begin
+        beats_held <= 2'd2;
+      end else if (beat_land) begin
+        beats_held <= beats_held - 2'd1;
+      end
+    end
+  end
+
+  // a line whose mask was never written reads as empty
+  logic [63:0]  header_mask;
+  logic [255:0] beat_low;
+  logic [255:0] beat_high;
+
+  assign header_mask = header_mask_zero ? 64'd0 : (header_buffer ? wb_read_mask : snoop_read_mask);
+  assign header_push = header_land;
+  assign header_payload = {header_mask, header_line, header_tag, header_opcode};
+
+  assign beat_low = held_buffer ? wb_read_data[3:0] : snoop_read_data[3:0];
+  assign beat_high = held_buffer ? wb_read_data[7:4] : snoop_read_data[7:4];
+  assign data_push = beat_land;
+  assign data_payload = (beats_held == 2'd2) ? {1'b0, beat_low} : {1'b1, beat_high};
+
+  // freed entries for the links, and events for the counters
+  always_ff @(posedge clk) begin
+    freed_wb <= pick_wb;
+    freed_index <= pick_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      freed_valid <= 1'b0;
+      rsp_sent <= 1'b0;
+      hwb_sent <= 1'b0;
+    end else begin
+      freed_valid <= go;
+      rsp_sent <= go && !pick_wb;
+      hwb_sent <= go && pick_wb;
+    end
+  end
+
+endmodule

@@ -1,0 +1,1337 @@
+`timescale 1ns/1ps
+
+module dsb_tb;
+  import dsb_tb_pkg::*;
+  import dsb_ref_pkg::*;
+  import dsb_models_pkg::*;
+
+  real period_ns = 1.0;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  logic host_snp_valid = 1'b0;
+  logic [95:0] host_snp_data = '0;
+  wire host_snp_credit;
+  wire host_rsp_valid;
+  wire [127:0] host_rsp_hdr;
+  logic host_rsp_ready = 1'b0;
+  wire host_dat_valid;
+  wire [255:0] host_dat_data;
+  wire host_dat_last;
+  logic host_dat_ready = 1'b0;
+
+  wire cl_req_valid [CLUSTERS];
+  wire [71:0] cl_req_data [CLUSTERS];
+  logic cl_req_credit [CLUSTERS];
+  logic cl_up_valid [CLUSTERS];
+  logic [79:0] cl_up_hdr [CLUSTERS];
+  logic [127:0] cl_up_data [CLUSTERS];
+  wire cl_up_ready [CLUSTERS];
+
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire [SCAN_CHAINS-1:0] scan_out;
+
+  dsb dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .host_snp_valid(host_snp_valid),
+    .host_snp_data(host_snp_data),
+    .host_snp_credit(host_snp_credit),
+    .host_rsp_valid(host_rsp_valid),
+    .host_rsp_hdr(host_rsp_hdr),
+    .host_rsp_ready(host_rsp_ready),
+    .host_dat_valid(host_dat_valid),
+    .host_dat_data(host_dat_data),
+    .host_dat_last(host_dat_last),
+    .host_dat_ready(host_dat_ready),
+    .cl0_req_valid(cl_req_valid[0]),
+    .cl0_req_data(cl_req_data[0]),
+    .cl0_req_credit(cl_req_credit[0]),
+    .cl0_up_valid(cl_up_valid[0]),
+    .cl0_up_hdr(cl_up_hdr[0]),
+    .cl0_up_data(cl_up_data[0]),
+    .cl0_up_ready(cl_up_ready[0]),
+    .cl1_req_valid(cl_req_valid[1]),
+    .cl1_req_data(cl_req_data[1]),
+    .cl1_req_credit(cl_req_credit[1]),
+    .cl1_up_valid(cl_up_valid[1]),
+    .cl1_up_hdr(cl_up_hdr[1]),
+    .cl1_up_data(cl_up_data[1]),
+    .cl1_up_ready(cl_up_ready[1]),
+    .cl2_req_valid(cl_req_valid[2]),
+    .cl2_req_data(cl_req_data[2]),
+    .cl2_req_credit(cl_req_credit[2]),
+    .cl2_up_valid(cl_up_valid[2]),
+    .cl2_up_hdr(cl_up_hdr[2]),
+    .cl2_up_data(cl_up_data[2]),
+    .cl2_up_ready(cl_up_ready[2]),
+    .cl3_req_valid(cl_req_valid[3]),
+    .cl3_req_data(cl_req_data[3]),
+    .cl3_req_credit(cl_req_credit[3]),
+    .cl3_up_valid(cl_up_valid[3]),
+    .cl3_up_hdr(cl_up_hdr[3]),
+    .cl3_up_data(cl_up_data[3]),
+    .cl3_up_ready(cl_up_ready[3]),
+    .cl4_req_valid(cl_req_valid[4]),
+    .cl4_req_data(cl_req_data[4]),
+    .cl4_req_credit(cl_req_credit[4]),
+    .cl4_up_valid(cl_up_valid[4]),
+    .cl4_up_hdr(cl_up_hdr[4]),
+    .cl4_up_data(cl_up_data[4]),
+    .cl4_up_ready(cl_up_ready[4]),
+    .cl5_req_valid(cl_req_valid[5]),
+    .cl5_req_data(cl_req_data[5]),
+    .cl5_req_credit(cl_req_credit[5]),
+    .cl5_up_valid(cl_up_valid[5]),
+    .cl5_up_hdr(cl_up_hdr[5]),
+    .cl5_up_data(cl_up_data[5]),
+    .cl5_up_ready(cl_up_ready[5]),
+    .cl6_req_valid(cl_req_valid[6]),
+    .cl6_req_data(cl_req_data[6]),
+    .cl6_req_credit(cl_req_credit[6]),
+    .cl6_up_valid(cl_up_valid[6]),
+    .cl6_up_hdr(cl_up_hdr[6]),
+    .cl6_up_data(cl_up_data[6]),
+    .cl6_up_ready(cl_up_ready[6]),
+    .cl7_req_valid(cl_req_valid[7]),
+    .cl7_req_data(cl_req_data[7]),
+    .cl7_req_credit(cl_req_credit[7]),
+    .cl7_up_valid(cl_up_valid[7]),
+    .cl7_up_hdr(cl_up_hdr[7]),
+    .cl7_up_data(cl_up_data[7]),
+    .cl7_up_ready(cl_up_ready[7]),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  Ref sb;
+  Host host;
+  Cluster clusters[CLUSTERS];
+  string test_name = "random";
+  int seed = 1;
+  longint cycle = 0;
+  longint cycle_limit = 60000;
+  bit running = 0;
+  line_t pool[$];
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // pclk is offset so that its edges never meet those of clk
+  initial begin
+    #0.3;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // models are stepped on the rising edge with the values that the edge samples
+  always @(posedge clk) begin
+    cycle++;
+    now = cycle;
+    if (running)
+      step_models();
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
+      finish_run();
+    end
+  end
+
+  // inputs change on the falling edge, half a cycle away from every sampling edge
+  always @(negedge clk) begin
+    if (running) begin
+      host_snp_valid = host.snp_valid;
+      host_snp_data = host.snp_data;
+      host_rsp_ready = host.rsp_ready;
+      host_dat_ready = host.dat_ready;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        cl_req_credit[c] = clusters[c].req_credit;
+        cl_up_valid[c] = clusters[c].up_valid;
+        cl_up_hdr[c] = clusters[c].up_valid ? clusters[c].up_hdr : {random_word(), random_word(), random_word()};
+        cl_up_data[c] = clusters[c].up_valid ? clusters[c].up_data : {random_word(), random_word(), random_word(), random_word()};
+      end
+    end
+  end
+
+  function automatic void step_models();
+    bit active;
+    sb.begin_cycle(rst_n);
+    active = host_snp_credit || host_rsp_valid || host_dat_valid;
+    for (int c = 0; c < CLUSTERS; c++)
+      active |= cl_req_valid[c] || cl_up_ready[c];
+    sb.reset_outputs(active);
+    if (!sb.in_reset || sb.reset_age > 5)
+      check_unknown();
+    sb.host_credit(host_snp_credit);
+    sb.host_snoop(host_snp_valid, host_snp_data);
+    for (int c = 0; c < CLUSTERS; c++)
+      sb.request(c, cl_req_valid[c], cl_req_data[c]);
+    sb.end_requests();
+    for (int c = 0; c < CLUSTERS; c++)
+      clusters[c].step(!rst_n, cl_req_valid[c], cl_req_data[c], cl_up_ready[c]);
+    sb.rsp_channel(host_rsp_valid, host_rsp_ready, host_rsp_hdr);
+    sb.dat_channel(host_dat_valid, host_dat_ready, host_dat_data, host_dat_last);
+    host.step(!rst_n, host_snp_credit);
+  endfunction
+
+  // four-state simulators only: no unknown control output once reset has acted
+  function automatic void check_unknown();
+    if ($isunknown({host_snp_credit, host_rsp_valid, host_dat_valid}))
+      fail("a host control output is unknown");
+    if (host_rsp_valid && $isunknown(host_rsp_hdr))
+      fail("host_rsp_hdr is unknown while valid");
+    if (host_dat_valid && $isunknown({host_dat_data, host_dat_last}))
+      fail("host_dat_data is unknown while valid");
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if ($isunknown({cl_req_valid[c], cl_up_ready[c]}))
+        fail($sformatf("a control output of cluster %0d is unknown", c));
+      if (cl_req_valid[c] && $isunknown(cl_req_data[c]))
+        fail($sformatf("cl%0d_req_data is unknown while valid", c));
+    end
+  endfunction
+
+  // APB port rules
+  int apb_low_edges = 0;
+  bit apb_reset_seen = 0;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      apb_low_edges++;
+      if (apb_low_edges >= 5)
+        apb_reset_seen = 1;
+    end else begin
+      apb_low_edges = 0;
+    end
+    if (apb_reset_seen && (presetn || apb_low_edges >= 5)) begin
+      if ($isunknown({apb_pready, apb_pslverr, apb_prdata}))
+        fail("an APB output is unknown");
+      else if (!(apb_psel && apb_penable && apb_pready && !apb_pwrite) && apb_prdata != 0)
+        fail($sformatf("apb_prdata is %h outside the end of a read", apb_prdata));
+    end
+  end
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_data,
+                            output bit slverr, output bit aborted, input bit immediate);
+    int waited = 0;
+    read_data = '0;
+    slverr = 0;
+    aborted = 0;
+    if (!immediate)
+      @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : random_word();
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    forever begin
+      @(posedge pclk);
+      if (!presetn) begin
+        aborted = 1;
+        break;
+      end
+      if (apb_pready) begin
+        read_data = apb_prdata;
+        slverr = apb_pslverr;
+        break;
+      end
+      if (++waited > 300) begin
+        fail($sformatf("APB access to %h did not end", address));
+        aborted = 1;
+        break;
+      end
+    end
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] value);
+    bit slverr;
+    bit aborted;
+    apb_access(0, address, '0, value, slverr, aborted, 0);
+    if (!aborted)
+      sb.check_read(address, value, slverr);
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] value);
+    bit slverr;
+    bit aborted;
+    logic [31:0] unused;
+    bit to_enable = {address[11:2], 2'b00} == REG_CL_ENABLE;
+    if (to_enable)
+      sb.enable_write_open(value[7:0]);
+    apb_access(1, address, value, unused, slverr, aborted, 0);
+    if (to_enable)
+      sb.enable_write_close(!slverr && !aborted);
+    if (!aborted)
+      sb.write_done(address, value, slverr);
+  endtask
+
+  // after a core reset the APB side answers with errors until it has seen the reset end
+  task automatic read_until_served(logic [11:0] address, output logic [31:0] value, output bit slverr);
+    bit aborted;
+    for (int tries = 0; tries < 20; tries++) begin
+      apb_access(0, address, '0, value, slverr, aborted, 0);
+      if (!slverr)
+        break;
+    end
+  endtask
+
+  task automatic check_registers();
+    logic [31:0] value;
+    reg_read(REG_ID, value);
+    reg_read(REG_CL_ENABLE, value);
+    reg_read(REG_CL_STATUS, value);
+    reg_read(REG_ERR_STATUS, value);
+    reg_read(REG_SNOOP_COUNT, value);
+    reg_read(REG_WB_COUNT, value);
+    reg_read(REG_RSP_COUNT, value);
+    reg_read(REG_HWB_COUNT, value);
+    reg_read(REG_MERGE_COUNT, value);
+    reg_read(REG_ERR_COUNT, value);
+    for (int c = 0; c < CLUSTERS; c++)
+      reg_read(REG_CL_OUTSTANDING + 12'(4 * c), value);
+  endtask
+
+  // sequencing helpers
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic core_reset(int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    cycles(length);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_credits();
+    int waited = 0;
+    while (host.credits < TRACKER_DEPTH) begin
+      cycles(1);
+      if (++waited > 400) begin
+        fail($sformatf("the host holds %0d credits, not %0d", host.credits, TRACKER_DEPTH));
+        return;
+      end
+    end
+  endtask
+
+  task automatic start();
+    logic [31:0] value;
+    bit slverr;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    running = 1;
+    fork
+      begin
+        repeat (6) @(negedge pclk);
+        presetn = 1'b1;
+      end
+      begin
+        cycles(24);
+        rst_n = 1'b1;
+      end
+    join
+    wait_credits();
+    read_until_served(REG_ID, value, slverr);
+    if (slverr || value != ID_VALUE)
+      fail($sformatf("ID read %h, error %0d, after the power-on reset", value, slverr));
+  endtask
+
+  function automatic bit all_idle();
+    if (!host.idle() || !sb.quiet() || host_rsp_valid || host_dat_valid)
+      return 0;
+    foreach (clusters[c])
+      if (!clusters[c].idle())
+        return 0;
+    return 1;
+  endfunction
+
+  // waits until every model and the bridge are idle. cluster stores and evictions stop here for good, so the
+  // next phase sets them again.
+  task automatic settle(int limit = 20000);
+    int quiet_for = 0;
+    int waited = 0;
+    host.rsp_ready_percent = 100;
+    host.dat_ready_percent = 100;
+    foreach (clusters[c]) begin
+      clusters[c].store_percent = 0;
+      clusters[c].evict_percent = 0;
+    end
+    while (quiet_for < 40) begin
+      cycles(1);
+      quiet_for = all_idle() ? quiet_for + 1 : 0;
+      if (++waited > limit) begin
+        fail($sformatf("traffic did not drain: %0d open snoops, host queue %0d", sb.open_tags.size(), host.pending_op.size()));
+        foreach (clusters[c])
+          if (!clusters[c].idle())
+            $display("  cluster %0d: %0d requests, %0d messages, valid %0d, ready %0d, hold %0d %0d %0d", c, clusters[c].requests.size(),
+                     clusters[c].out.size(), clusters[c].up_valid, cl_up_ready[c], clusters[c].hold_requests, clusters[c].hold_output,
+                     clusters[c].hold_at_beat);
+        return;
+      end
+    end
+  endtask
+
+  task automatic drain();
+    settle();
+    sb.drain_check();
+  endtask
+
+  task automatic finish_run();
+    foreach (clusters[c])
+      trace($sformatf("cluster %0d: %0d transfers, %0d cycles held by a low ready", c, clusters[c].transfers, clusters[c].stalls));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+    $finish;
+  endtask
+
+  // traffic
+  function automatic void make_pool(int count);
+    line_t base = random_line();
+    pool.delete();
+    pool.push_back(base);
+    while (pool.size() < count) begin
+      line_t line = base ^ (46'h1 << below(46));
+      bit seen = 0;
+      foreach (pool[i])
+        if (pool[i] == line)
+          seen = 1;
+      if (!seen)
+        pool.push_back(line);
+    end
+    foreach (clusters[c])
+      clusters[c].store_lines = pool;
+  endfunction
+
+  function automatic logic [1:0] any_op();
+    return chance(50) ? OP_BISNP : OP_RDSNP;
+  endfunction
+
+  function automatic void set_clusters(int gap, int take, int delay, int second, int store, int evict, int density);
+    foreach (clusters[c]) begin
+      clusters[c].gap_percent = gap;
+      clusters[c].take_percent = take;
+      clusters[c].credit_delay = delay;
+      clusters[c].second_percent = second;
+      clusters[c].store_percent = store;
+      clusters[c].evict_percent = evict;
+      clusters[c].store_density = density;
+    end
+  endfunction
+
+  function automatic void quiet_clusters();
+    set_clusters(0, 100, 0, 100, 0, 0, 50);
+  endfunction
+
+  // sends snoops to the pool, and now and then holds a host ready low for a while.
+  task automatic random_traffic(int length, int snoop_percent, int stall_percent = 0);
+    int stall = 0;
+    int rsp_percent = host.rsp_ready_percent;
+    int dat_percent = host.dat_ready_percent;
+    for (int i = 0; i < length; i++) begin
+      if (host.pending_op.size() < 3 && chance(snoop_percent))
+        host.push(any_op(), pool[below(pool.size())]);
+      if (stall == 0 && chance(stall_percent)) begin
+        stall = 20 + below(100);
+        if (chance(50))
+          host.rsp_ready_percent = 0;
+        else
+          host.dat_ready_percent = 0;
+      end else if (stall > 0) begin
+        stall--;
+        if (stall == 0) begin
+          host.rsp_ready_percent = rsp_percent;
+          host.dat_ready_percent = dat_percent;
+        end
+      end
+      cycles(1);
+    end
+    host.rsp_ready_percent = rsp_percent;
+    host.dat_ready_percent = dat_percent;
+  endtask
+
+  function automatic Snoop newest_snoop(line_t line);
+    for (int i = sb.log.size() - 1; i >= 0; i--)
+      if (sb.log[i].line == line)
+        return sb.log[i];
+    return null;
+  endfunction
+
+  task automatic wait_requested(line_t line, output Snoop found);
+    int waited = 0;
+    found = null;
+    forever begin
+      cycles(1);
+      found = newest_snoop(line);
+      if (found != null)
+        if (found.requested >= 0)
+          break;
+      if (++waited > 500) begin
+        fail($sformatf("no requests for line %h", line));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_until_queued(int c, int count);
+    int waited = 0;
+    while (clusters[c].out.size() < count) begin
+      cycles(1);
+      if (++waited > 500) begin
+        fail($sformatf("cluster %0d did not queue its reply", c));
+        return;
+      end
+    end
+  endtask
+
+  function automatic real ratio(longint times[$], int first, int last);
+    if (last <= first || times[last] == times[first])
+      return 0.0;
+    return real'(last - first) / real'(times[last] - times[first]);
+  endfunction
+
+  // one snoop a cycle, every second one dirty in a cluster's cache
+  task automatic test_workload();
+    int count = 3000;
+    line_t base = random_line();
+    real merged_gbps;
+    real snoops_per_cycle;
+    int first;
+    int last;
+    start();
+    quiet_clusters();
+    for (int i = 0; i < count; i++) begin
+      line_t line = base + line_t'(i * 7);
+      if (i % 2 == 1)
+        clusters[(i / 2) % CLUSTERS].store(line, random_mask(70));
+      host.push(any_op(), line);
+    end
+    drain();
+    first = 300;
+    last = sb.beat_times.size() - 300;
+    if (last <= first) begin
+      fail($sformatf("only %0d data beats reached the host", sb.beat_times.size()));
+      return;
+    end
+    for (int i = 1; i < sb.beat_times.size(); i++)
+      if (sb.beat_times[i] != sb.beat_times[i - 1] + 1)
+        trace($sformatf("data channel idle for %0d cycles before beat %0d", sb.beat_times[i] - sb.beat_times[i - 1] - 1, i));
+    merged_gbps = 32.0 * ratio(sb.beat_times, first, last) / period_ns;
+    snoops_per_cycle = ratio(sb.accept_times, 300, sb.accept_times.size() - 300);
+    $display("FIGURE merged_gbps %.3f", merged_gbps);
+    if (sb.beat_times.size() != count)
+      fail($sformatf("%0d data beats for %0d dirty snoops", sb.beat_times.size(), count / 2));
+    // the target itself is judged on the figure. the run fails only on a collapse of either rate.
+    if (merged_gbps < 0.9 * 32.0 / period_ns)
+      fail($sformatf("merged data rate %.3f GB/s", merged_gbps));
+    if (snoops_per_cycle < 0.9)
+      fail($sformatf("%.3f snoops a cycle while merged data flowed", snoops_per_cycle));
+    check_registers();
+  endtask
+
+  // one snoop a cycle, no dirty data
+  task automatic test_miss_stream();
+    int count = 2000;
+    line_t base = random_line();
+    real snoops_per_cycle;
+    start();
+    quiet_clusters();
+    for (int i = 0; i < count; i++)
+      host.push(any_op(), base + line_t'(i * 3));
+    drain();
+    snoops_per_cycle = ratio(sb.accept_times, 200, sb.accept_times.size() - 200);
+    $display("FIGURE snoops_per_cycle %.3f", snoops_per_cycle);
+    if (snoops_per_cycle < 0.9)
+      fail($sformatf("%.3f snoops a cycle", snoops_per_cycle));
+    check_registers();
+  endtask
+
+  // uncontended latencies, each snoop alone
+  task automatic test_latency();
+    int worst_request = 0;
+    int worst_data = 0;
+    start();
+    quiet_clusters();
+    for (int k = 0; k < CLUSTERS; k++) begin
+      line_t line = random_line();
+      clusters[k].store(line, random_mask(60));
+      host.push(any_op(), line);
+      settle();
+    end
+    for (int k = 0; k < 4; k++) begin
+      host.push(any_op(), random_line());
+      settle();
+    end
+    // last input is a reply without data that comes after the dirty data
+    for (int k = 0; k < 4; k++) begin
+      line_t line = random_line();
+      int late = (k + 3) % CLUSTERS;
+      clusters[k].store(line, random_mask(50));
+      clusters[late].hold_output = 1;
+      host.push(any_op(), line);
+      cycles(30 + k);
+      clusters[late].hold_output = 0;
+      settle();
+    end
+    // last input is the last data beat
+    for (int k = 0; k < 4; k++) begin
+      line_t line = random_line();
+      clusters[7 - k].store(line, random_mask(50));
+      clusters[7 - k].hold_output = 1;
+      host.push(any_op(), line);
+      cycles(25 + k);
+      clusters[7 - k].hold_output = 0;
+      settle();
+    end
+    sb.drain_check();
+    foreach (sb.request_latency[i]) begin
+      if (sb.request_latency[i] > worst_request)
+        worst_request = sb.request_latency[i];
+      if (sb.request_latency[i] != 4)
+        fail($sformatf("snoop %0d reached the clusters after %0d cycles, not 4", i, sb.request_latency[i]));
+    end
+    foreach (sb.data_latency[i]) begin
+      if (sb.data_latency[i] > worst_data)
+        worst_data = sb.data_latency[i];
+      if (sb.data_latency[i] != 5)
+        fail($sformatf("dirty line %0d reached the host %0d cycles after its last input, not 5", i, sb.data_latency[i]));
+    end
+    if (sb.request_latency.size() != 20 || sb.data_latency.size() != 16)
+      fail($sformatf("%0d request and %0d data latencies measured", sb.request_latency.size(), sb.data_latency.size()));
+    $display("FIGURE snoop_to_request_cycles %0d", worst_request);
+    $display("FIGURE reply_to_data_cycles %0d", worst_data);
+    check_registers();
+  endtask
+
+  // random readiness at every port
+  task automatic test_backpressure();
+    start();
+    make_pool(10);
+    set_clusters(35, 60, 12, 50, 4, 3, 50);
+    host.rsp_ready_percent = 45;
+    host.dat_ready_percent = 35;
+    host.gap_percent = 20;
+    host.junk = 1;
+    foreach (clusters[c])
+      clusters[c].junk = 1;
+    random_traffic(2500, 70, 2);
+
+    // the writeback table fills while the host takes nothing
+    settle();
+    host.rsp_ready_percent = 0;
+    host.dat_ready_percent = 0;
+    for (int k = 0; k < WB_DEPTH + 32; k++)
+      void'(clusters[k % CLUSTERS].inject_writeback(random_line(), random_mask(50)));
+    cycles(400);
+    drain();
+    check_registers();
+  endtask
+
+  // directed races on one line
+  task automatic race_same_line_pair();
+    for (int round = 0; round < 2; round++) begin
+      line_t line = random_line();
+      line_t others[4];
+      if (round == 1)
+        clusters[2].store(line, random_mask(60));
+      host.push(any_op(), line);
+      host.push(any_op(), line);
+      for (int k = 0; k < 4; k++) begin
+        others[k] = random_line();
+        host.push(any_op(), others[k]);
+      end
+      settle();
+      for (int k = 0; k < 4; k++) begin
+        Snoop s = newest_snoop(others[k]);
+        if (s == null)
+          fail("a snoop behind a same-line pair was not accepted");
+        else if (s.requested < 0)
+          fail("a snoop behind a same-line pair was not requested");
+        else if (s.requested - 1 - s.accepted > 5)
+          fail($sformatf("a snoop behind a same-line pair reached the clusters after %0d cycles", s.requested - 1 - s.accepted));
+      end
+    end
+  endtask
+
+  task automatic race_writeback_tracker();
+    for (int offset = -3; offset <= 10; offset++) begin
+      line_t line = random_line();
+      Snoop s;
+      clusters[7].hold_output = 1;
+      host.push(any_op(), line);
+      wait_requested(line, s);
+      wait_until_queued(7, 1);
+      cycles(4);
+      if (offset < 0) begin
+        void'(clusters[offset & 1].inject_writeback(line, random_mask(50)));
+        cycles(-offset);
+        clusters[7].hold_output = 0;
+      end else begin
+        clusters[7].hold_output = 0;
+        cycles(offset);
+        void'(clusters[offset & 1].inject_writeback(line, random_mask(50)));
+      end
+      settle();
+    end
+  endtask
+
+  task automatic race_writeback_entry();
+    for (int offset = 0; offset <= 10; offset++) begin
+      line_t line = random_line();
+      void'(clusters[1].inject_writeback(line, random_mask(50)));
+      cycles(offset);
+      void'(clusters[2].inject_writeback(line, random_mask(50)));
+      settle();
+    end
+    for (int offset = 0; offset <= 8; offset++) begin
+      line_t line = random_line();
+      void'(clusters[3].inject_writeback(line, random_mask(50)));
+      cycles(offset);
+      void'(clusters[3].inject_writeback(line, random_mask(50)));
+      settle();
+    end
+  endtask
+
+  // a cluster evicts the line while a snoop for it collects replies: the writeback comes ahead of its own reply,
+  // and a second snoop to the line arrives near the writeback's admission.
+  task automatic race_evict_before_reply();
+    for (int offset = -3; offset <= 6; offset++) begin
+      line_t line = random_line();
+      Snoop s;
+      clusters[2].store(line, random_mask(60));
+      clusters[2].hold_requests = 1;
+      host.push(any_op(), line);
+      wait_requested(line, s);
+      cycles(12);
+      if (offset < 0) begin
+        host.push(any_op(), line);
+        cycles(-offset);
+      end
+      clusters[2].write_back(line);
+      clusters[2].hold_requests = 0;
+      if (offset >= 0) begin
+        cycles(offset);
+        host.push(any_op(), line);
+      end
+      settle();
+    end
+  endtask
+
+  task automatic race_consecutive_ends();
+    for (int offset = 0; offset <= 2; offset++) begin
+      line_t line = random_line();
+      Snoop s;
+      clusters[3].store(line, random_mask(40));
+      clusters[4].store(line, random_mask(40));
+      clusters[3].hold_output = 1;
+      clusters[4].hold_output = 1;
+      host.push(any_op(), line);
+      wait_requested(line, s);
+      wait_until_queued(3, 1);
+      wait_until_queued(4, 1);
+      cycles(6);
+      clusters[3].hold_output = 0;
+      cycles(offset);
+      clusters[4].hold_output = 0;
+      settle();
+
+      line = random_line();
+      void'(clusters[5].inject_writeback(line, random_mask(40)));
+      cycles(offset);
+      void'(clusters[6].inject_writeback(line, random_mask(40)));
+      settle();
+
+      line = random_line();
+      clusters[1].store(line, random_mask(40));
+      clusters[1].hold_output = 1;
+      host.push(any_op(), line);
+      wait_requested(line, s);
+      wait_until_queued(1, 1);
+      cycles(6);
+      clusters[1].hold_output = 0;
+      cycles(offset);
+      void'(clusters[6].inject_writeback(line, random_mask(40)));
+      settle();
+    end
+  endtask
+
+  // responses are held in the bridge so that a tracker stays ready and unsent.
+  task automatic fill_host_output();
+    host.rsp_ready_percent = 0;
+    host.dat_ready_percent = 0;
+    for (int k = 0; k < 4; k++)
+      host.push(any_op(), random_line());
+    cycles(30);
+  endtask
+
+  task automatic race_ready_tracker_and_entry();
+    line_t line = random_line();
+    fill_host_output();
+    host.push(any_op(), line);
+    cycles(30);
+    void'(clusters[0].inject_writeback(line, random_mask(50)));
+    cycles(40);
+    host.push(any_op(), line);
+    cycles(40);
+    settle();
+  endtask
+
+  // the writeback entry links to a ready tracker, which then leaves and is given to another snoop while the
+  // writeback still waits for its last beat. the writeback must not wait for the new occupant.
+  task automatic race_tracker_reuse();
+    line_t line = random_line();
+    Message m;
+    int waited = 0;
+    fill_host_output();
+    host.push(any_op(), line);
+    cycles(30);
+    clusters[0].hold_at_beat = 3;
+    m = clusters[0].inject_writeback(line, random_mask(50));
+    cycles(20);
+    host.rsp_ready_percent = 100;
+    host.dat_ready_percent = 100;
+    foreach (clusters[c])
+      clusters[c].hold_requests = 1;
+    wait_credits();
+    for (int k = 0; k < TRACKER_DEPTH; k++)
+      host.push(any_op(), random_line());
+    cycles(60);
+    if (sb.open_tags.size() != TRACKER_DEPTH)
+      fail($sformatf("%0d snoops open, expected every tracker in use", sb.open_tags.size()));
+    clusters[0].hold_at_beat = -1;
+    while (m.state != DELIVERED && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    if (m.state != DELIVERED)
+      fail("a writeback waited on a tracker that was given to another snoop");
+    foreach (clusters[c])
+      clusters[c].hold_requests = 0;
+    settle();
+  endtask
+
+  task automatic race_same_bytes();
+    line_t line = random_line();
+    logic [63:0] mask = random_mask(50);
+    clusters[1].store(line, mask);
+    clusters[5].store(line, mask | random_mask(20));
+    host.push(any_op(), line);
+    settle();
+    line = random_line();
+    void'(clusters[2].inject_writeback(line, mask));
+    void'(clusters[6].inject_writeback(line, mask));
+    settle();
+    line = random_line();
+    clusters[4].store(line, mask);
+    void'(clusters[3].inject_writeback(line, mask));
+    host.push(any_op(), line);
+    settle();
+  endtask
+
+  task automatic test_races();
+    start();
+    quiet_clusters();
+    race_same_line_pair();
+    race_writeback_tracker();
+    race_writeback_entry();
+    race_evict_before_reply();
+    race_consecutive_ends();
+    race_ready_tracker_and_entry();
+    race_tracker_reuse();
+    race_same_bytes();
+    drain();
+    check_registers();
+  endtask
+
+  // core reset in mid-traffic
+  task automatic test_reset_core();
+    logic [31:0] value;
+    bit slverr;
+    bit aborted;
+    start();
+    make_pool(8);
+    set_clusters(20, 80, 4, 50, 6, 4, 50);
+    host.rsp_ready_percent = 70;
+    random_traffic(500, 80);
+
+    // reset with responses held in the bridge and snoops waiting at the host
+    host.rsp_ready_percent = 0;
+    random_traffic(40, 90);
+    for (int k = 0; k < 4; k++)
+      host.push(any_op(), pool[k]);
+    @(negedge clk);
+    rst_n = 1'b0;
+    cycles(10);
+    foreach (clusters[c])
+      void'(clusters[c].inject_writeback(pool[c % pool.size()], random_mask(40)));
+    cycles(10);
+    rst_n = 1'b1;
+    host.rsp_ready_percent = 70;
+    random_traffic(600, 80);
+
+    // reset while a writeback is half sent
+    settle();
+    set_clusters(20, 80, 4, 50, 6, 4, 50);
+    clusters[3].evict_percent = 0;
+    clusters[3].hold_at_beat = 2;
+    void'(clusters[3].inject_writeback(pool[0], random_mask(50)));
+    random_traffic(30, 80);
+    core_reset(20);
+    clusters[3].hold_at_beat = -1;
+
+    // an APB read in the first pclk cycle after the reset either fails or is performed
+    apb_access(0, REG_ID, '0, value, slverr, aborted, 1);
+    if (!aborted && !slverr && value != ID_VALUE)
+      fail($sformatf("ID read %h right after a core reset", value));
+    read_until_served(REG_ID, value, slverr);
+    if (slverr || value != ID_VALUE)
+      fail($sformatf("ID read %h, error %0d, after a core reset", value, slverr));
+
+    random_traffic(600, 80);
+    drain();
+    check_registers();
+  endtask
+
+  // APB reset alone, and core resets during APB accesses
+
+  // a reply from a cluster whose enable is being cleared may count or be dropped, so its enable is cleared only
+  // once it owes no reply.
+  task automatic quiesce_cluster(int c);
+    int waited = 0;
+    host.pause = 1;
+    while (!(clusters[c].idle() && sb.outstanding[c] == 0 && sb.unrequested.size() == 0)) begin
+      cycles(1);
+      if (++waited > 3000) begin
+        fail($sformatf("cluster %0d did not go idle", c));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] value;
+    bit slverr;
+    bit aborted;
+    start();
+    make_pool(8);
+    set_clusters(10, 90, 2, 50, 5, 3, 50);
+    clusters[6].store_percent = 0;
+    clusters[6].evict_percent = 0;
+    reg_write(REG_CL_ENABLE, 32'h0000_00bf);
+    reg_read(REG_CL_ENABLE, value);
+
+    fork
+      random_traffic(4000, 60);
+      begin
+        // presetn alone, then an access in the first pclk cycle
+        repeat (20) @(negedge pclk);
+        presetn = 1'b0;
+        repeat (5) @(negedge pclk);
+        presetn = 1'b1;
+        apb_access(0, REG_CL_ENABLE, '0, value, slverr, aborted, 1);
+        if (slverr || aborted || value != 32'hbf)
+          fail($sformatf("first access after an APB reset read %h, error %0d", value, slverr));
+
+        // presetn during a write: it may or may not be performed
+        sb.enable_write_open(8'hff);
+        fork
+          apb_access(1, REG_CL_ENABLE, 32'hff, value, slverr, aborted, 0);
+          begin
+            repeat (3) @(negedge pclk);
+            presetn = 1'b0;
+          end
+        join
+        repeat (5) @(negedge pclk);
+        presetn = 1'b1;
+        apb_access(0, REG_CL_ENABLE, '0, value, slverr, aborted, 1);
+        if (slverr || aborted || (value != 32'hbf && value != 32'hff))
+          fail($sformatf("CL_ENABLE read %h, error %0d, after a write cut by an APB reset", value, slverr));
+        sb.enable_write_close(value == 32'hff);
+
+        // presetn during a read
+        fork
+          apb_access(0, REG_SNOOP_COUNT, '0, value, slverr, aborted, 0);
+          begin
+            repeat (2) @(negedge pclk);
+            presetn = 1'b0;
+          end
+        join
+        repeat (5) @(negedge pclk);
+        presetn = 1'b1;
+        apb_access(0, REG_ID, '0, value, slverr, aborted, 1);
+        if (slverr || aborted || value != ID_VALUE)
+          fail($sformatf("ID read %h, error %0d, after an APB reset", value, slverr));
+        quiesce_cluster(6);
+        reg_write(REG_CL_ENABLE, 32'h0000_00bf);
+        host.pause = 0;
+        repeat (30) @(negedge pclk);
+
+        // core reset during a write: ends with an error and is not performed
+        host.pause = 1;
+        fork
+          apb_access(1, REG_CL_ENABLE, 32'h0f, value, slverr, aborted, 0);
+          begin
+            @(posedge apb_psel);
+            #1;
+            core_reset(20);
+          end
+        join
+        if (!slverr)
+          fail("a write overlapping a core reset ended without an error");
+        wait (rst_n);
+        @(negedge pclk);
+        sb.enable_write_open(8'hbf);
+        apb_access(1, REG_CL_ENABLE, 32'hbf, value, slverr, aborted, 1);
+        sb.enable_write_close(!slverr && !aborted);
+        read_until_served(REG_CL_ENABLE, value, slverr);
+        sb.check_read(REG_CL_ENABLE, value, slverr);
+        quiesce_cluster(6);
+        reg_write(REG_CL_ENABLE, 32'h0000_00bf);
+        host.pause = 0;
+        repeat (30) @(negedge pclk);
+
+        // core reset during a read
+        host.pause = 1;
+        fork
+          apb_access(0, REG_SNOOP_COUNT, '0, value, slverr, aborted, 0);
+          begin
+            @(posedge apb_psel);
+            #1;
+            core_reset(20);
+          end
+        join
+        if (!slverr)
+          fail("a read overlapping a core reset ended without an error");
+        wait (rst_n);
+        @(negedge pclk);
+        apb_access(0, REG_CL_ENABLE, '0, value, slverr, aborted, 1);
+        if (!slverr)
+          sb.check_read(REG_CL_ENABLE, value, slverr);
+        read_until_served(REG_ID, value, slverr);
+        if (slverr || value != ID_VALUE)
+          fail($sformatf("ID read %h, error %0d, after a core reset", value, slverr));
+        reg_write(REG_CL_ENABLE, 32'h0000_00bf);
+        host.pause = 0;
+      end
+    join
+    drain();
+    check_registers();
+  endtask
+
+  // cluster enables and fencing
+  task automatic hold_still(int length);
+    host.pause = 1;
+    cycles(length);
+  endtask
+
+  task automatic test_enables();
+    logic [31:0] value;
+    start();
+    make_pool(6);
+    set_clusters(10, 90, 2, 60, 4, 2, 50);
+    clusters[7].store_percent = 0;
+    clusters[7].evict_percent = 0;
+
+    // cluster 7 disabled from reset
+    reg_write(REG_CL_ENABLE, 32'h7f);
+    random_traffic(600, 70);
+    drain();
+    check_registers();
+    reg_write(REG_CL_ENABLE, 32'hff);
+    set_clusters(10, 90, 2, 60, 4, 2, 50);
+
+    // cluster 3 stops answering: its queue fills and requests to every cluster stop
+    make_pool(12);
+    set_clusters(10, 90, 2, 60, 4, 2, 50);
+    clusters[3].hold_requests = 1;
+    clusters[3].evict_percent = 0;
+    random_traffic(300, 60);
+    hold_still(150);
+    reg_read(REG_CL_STATUS, value);
+    reg_read(REG_CL_OUTSTANDING + 12'd12, value);
+    reg_read(REG_CL_OUTSTANDING, value);
+    if (sb.outstanding[3] != CLUSTER_CREDITS)
+      fail($sformatf("cluster 3 holds %0d requests, expected a full queue", sb.outstanding[3]));
+
+    // released by clearing its enable
+    reg_write(REG_CL_ENABLE, 32'hf7);
+    cycles(150);
+    reg_read(REG_CL_STATUS, value);
+    host.pause = 0;
+    random_traffic(300, 60);
+
+    // enabled again while still fenced: new snoops leave it out
+    reg_write(REG_CL_ENABLE, 32'hff);
+    hold_still(150);
+    reg_read(REG_CL_STATUS, value);
+    reg_read(REG_CL_OUTSTANDING + 12'd12, value);
+    host.pause = 0;
+    random_traffic(200, 60);
+
+    // the late replies are dropped and counted, and the fence lifts
+    sb.allow_errors = 1;
+    clusters[3].gap_percent = 80;
+    clusters[3].second_percent = 0;
+    clusters[3].hold_requests = 0;
+    random_traffic(300, 60);
+    settle();
+    reg_read(REG_CL_STATUS, value);
+    reg_read(REG_ERR_STATUS, value);
+    reg_read(REG_ERR_COUNT, value);
+    set_clusters(10, 90, 2, 60, 4, 2, 50);
+    random_traffic(400, 60);
+    drain();
+    check_registers();
+  endtask
+
+  // every protocol error and its outcome
+  task automatic test_errors();
+    logic [31:0] value;
+    Snoop s;
+    Message m;
+    line_t line;
+    start();
+    make_pool(6);
+    quiet_clusters();
+    sb.allow_errors = 1;
+
+    // unknown host opcodes: dropped, credit returned
+    host.push(2'd0, random_line());
+    cycles(40);
+    host.push(2'd3, random_line());
+    cycles(40);
+    wait_credits();
+    reg_read(REG_ERR_STATUS, value);
+    reg_read(REG_ERR_COUNT, value);
+    reg_read(REG_SNOOP_COUNT, value);
+    reg_read(REG_RSP_COUNT, value);
+    reg_write(REG_ERR_STATUS, 32'h1);
+    reg_read(REG_ERR_STATUS, value);
+
+    // a snoop without a credit: dropped, no credit returned
+    foreach (clusters[c])
+      clusters[c].hold_requests = 1;
+    for (int k = 0; k < TRACKER_DEPTH; k++)
+      host.push(any_op(), random_line());
+    while (host.pending_op.size() != 0)
+      cycles(1);
+    cycles(10);
+    host.send_without_credit = 1;
+    host.push(any_op(), random_line());
+    cycles(40);
+    foreach (clusters[c])
+      clusters[c].hold_requests = 0;
+    drain();
+    reg_read(REG_ERR_STATUS, value);
+    reg_read(REG_ERR_COUNT, value);
+    reg_read(REG_SNOOP_COUNT, value);
+
+    // replies to a free tracker
+    void'(clusters[1].inject_reply(17, UP_RSP, '0, '0));
+    cycles(40);
+    line = random_line();
+    void'(clusters[1].inject_reply(30, UP_RSPD, random_mask(50), line));
+    cycles(40);
+
+    // a reply from a cluster that the tracker does not expect
+    reg_write(REG_CL_ENABLE, 32'h0f);
+    for (int c = 0; c < 4; c++)
+      clusters[c].hold_output = 1;
+    line = random_line();
+    host.push(any_op(), line);
+    wait_requested(line, s);
+    void'(clusters[6].inject_reply(s.tracker, UP_RSP, '0, line));
+    cycles(40);
+    for (int c = 0; c < 4; c++)
+      clusters[c].hold_output = 0;
+    settle();
+    reg_write(REG_CL_ENABLE, 32'hff);
+    reg_read(REG_ERR_STATUS, value);
+    reg_read(REG_ERR_COUNT, value);
+
+    // duplicate replies, without and with data
+    line = random_line();
+    clusters[6].hold_output = 1;
+    host.push(any_op(), line);
+    wait_requested(line, s);
+    cycles(20);
+    void'(clusters[5].inject_reply(s.tracker, UP_RSP, '0, line));
+    cycles(40);
+    void'(clusters[5].inject_reply(s.tracker, UP_RSPD, random_mask(50), line));
+    cycles(40);
+    clusters[6].hold_output = 0;
+    settle();
+    reg_read(REG_ERR_STATUS, value);
+    reg_read(REG_ERR_COUNT, value);
+    reg_write(REG_ERR_STATUS, 32'h4);
+    reg_read(REG_ERR_STATUS, value);
+
+    // a transfer with opcode 3
+    void'(clusters[1].inject_malformed());
+    cycles(40);
+    reg_read(REG_ERR_STATUS, value);
+    reg_read(REG_ERR_COUNT, value);
+
+    // beat numbers and last flags that disagree with the message
+    line = random_line();
+    clusters[2].store(line, random_mask(60));
+    clusters[2].hold_output = 1;
+    host.push(any_op(), line);
+    wait_until_queued(2, 1);
+    clusters[2].out[0].wrong_beat = 2;
+    clusters[2].hold_output = 0;
+    settle();
+    m = clusters[0].inject_writeback(random_line(), random_mask(50));
+    m.wrong_last = 1;
+    settle();
+    line = random_line();
+    clusters[7].hold_output = 1;
+    host.push(any_op(), line);
+    wait_until_queued(7, 1);
+    clusters[7].out[0].wrong_last = 0;
+    clusters[7].hold_output = 0;
+    settle();
+    reg_read(REG_ERR_STATUS, value);
+    reg_read(REG_ERR_COUNT, value);
+    reg_write(REG_ERR_STATUS, 32'h3f);
+    reg_read(REG_ERR_STATUS, value);
+
+    // traffic is served normally afterwards
+    set_clusters(10, 90, 2, 50, 5, 3, 50);
+    random_traffic(800, 70);
+    drain();
+    check_registers();
+  endtask
+
+  // mixed random traffic on few lines
+  task automatic test_random();
+    start();
+    make_pool(6);
+    host.junk = 1;
+    foreach (clusters[c])
+      clusters[c].junk = 1;
+    for (int phase = 0; phase < 4; phase++) begin
+      set_clusters(below(40), 50 + below(51), below(9), below(101), 2 + below(9), 1 + below(6), 10 + below(81));
+      host.rsp_ready_percent = chance(40) ? 100 : 40 + below(61);
+      host.dat_ready_percent = chance(40) ? 100 : 40 + below(61);
+      host.gap_percent = below(50);
+      random_traffic(900, 30 + below(61), 1);
+      drain();
+      check_registers();
+    end
+  endtask
+
+  // register map
+  task automatic test_registers();
+    logic [31:0] value;
+    start();
+    check_registers();
+    reg_write(REG_CL_ENABLE, 32'hffff_ff5a);
+    reg_read(REG_CL_ENABLE, value);
+    reg_write(REG_CL_ENABLE + 12'd1, 32'h0000_00a5);
+    reg_read(REG_CL_ENABLE + 12'd3, value);
+    reg_read(REG_ID + 12'd2, value);
+    reg_write(REG_ID, 32'h1234_5678);
+    reg_write(REG_CL_STATUS, 32'hffff_ffff);
+    reg_write(REG_SNOOP_COUNT, 32'h5);
+    reg_write(REG_ERR_COUNT, 32'h5);
+    reg_write(REG_CL_OUTSTANDING + 12'd28, 32'h7);
+    check_registers();
+    reg_read(12'h028, value);
+    reg_read(12'h03c, value);
+    reg_read(12'h060, value);
+    reg_read(12'h800, value);
+    reg_read(12'hffc, value);
+    reg_write(12'h02c, 32'hffff_ffff);
+    reg_write(12'h100, 32'hffff_ffff);
+
+    // snoops with an empty mask are answered without requests
+    reg_write(REG_CL_ENABLE, 32'h0);
+    for (int k = 0; k < 6; k++)
+      host.push(any_op(), random_line());
+    drain();
+    reg_write(REG_CL_ENABLE, 32'hff);
+
+    // sticky errors clear bit by bit
+    sb.allow_errors = 1;
+    host.push(2'd3, random_line());
+    void'(clusters[5].inject_malformed());
+    cycles(40);
+    reg_read(REG_ERR_STATUS, value);
+    reg_write(REG_ERR_STATUS, 32'h1);
+    reg_read(REG_ERR_STATUS, value);
+    reg_write(REG_ERR_STATUS, 32'h10);
+    reg_read(REG_ERR_STATUS, value);
+
+    make_pool(4);
+    set_clusters(10, 90, 2, 50, 6, 4, 50);
+    random_traffic(500, 60);
+    drain();
+    check_registers();
+  endtask
+
+  initial begin
+    int unsigned mix = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    for (int i = 0; i < test_name.len(); i++)
+      mix = mix * 31 + int'(test_name[i]);
+    seed_random(mix ^ seed);
+    sb = new;
+    host = new(sb);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      clusters[c] = new(c, sb);
+      cl_req_credit[c] = 1'b0;
+      cl_up_valid[c] = 1'b0;
+      cl_up_hdr[c] = '0;
+      cl_up_data[c] = '0;
+    end
+    case (test_name)
+      "workload": begin cycle_limit = 40000; test_workload(); end
+      "miss_stream": begin cycle_limit = 20000; test_miss_stream(); end
+      "latency": begin cycle_limit = 20000; test_latency(); end
+      "backpressure": begin cycle_limit = 40000; test_backpressure(); end
+      "races": begin cycle_limit = 40000; test_races(); end
+      "reset_core": begin cycle_limit = 40000; test_reset_core(); end
+      "reset_apb": begin cycle_limit = 40000; test_reset_apb(); end
+      "enables": begin cycle_limit = 40000; test_enables(); end
+      "errors": begin cycle_limit = 40000; test_errors(); end
+      "random": begin cycle_limit = 60000; test_random(); end
+      "registers": begin cycle_limit = 40000; test_registers(); end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
