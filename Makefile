@@ -30,7 +30,7 @@ dplace: $(BUILD)/dplace.odb
 
 # A stage reruns when the content of its inputs, or of any earlier stage's inputs, changes. The checkout is laid
 # anew between sessions while build/ is kept, so file dates say nothing.
-key = $(shell cat $(1) | sha256sum | cut -c1-32)
+key = $(shell cat $(sort $(1)) | sha256sum | cut -c1-32)
 SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl
 FLOORPLAN_INPUTS := $(SYNTH_INPUTS) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(FLOW_SDC)
 PDN_INPUTS := $(FLOORPLAN_INPUTS) flow/pdn.tcl
@@ -43,6 +43,9 @@ KEY_pdn := $(call key,$(PDN_INPUTS))
 KEY_place := $(call key,$(PLACE_INPUTS))
 KEY_repair := $(call key,$(REPAIR_INPUTS))
 KEY_dplace := $(call key,$(DPLACE_INPUTS))
+
+# A stage fails on a constraint that matches nothing and on an unconstrained endpoint or input.
+unmatched = ! grep -E 'STA-03(49|51|61|63|66)|Warning: There (is|are) [0-9]+ ' $(BUILD)/logs/$(1).log
 
 $(BUILD)/%.key: FORCE
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -69,12 +72,14 @@ $(BUILD)/synth.v: $(BUILD)/synth.key $(BUILD)/lib/done
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.key $(BUILD)/synth.v
 	$(call RUN,floorplan) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/floorplan.log
+	$(call unmatched,floorplan)
 
 $(BUILD)/pdn.odb: $(BUILD)/pdn.key $(BUILD)/floorplan.odb
 	$(call RUN,pdn) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/logs/pdn.log
 
 $(BUILD)/place.odb: $(BUILD)/place.key $(BUILD)/pdn.odb
 	$(call RUN,place) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log
+	$(call unmatched,place)
 
 $(BUILD)/repair.odb: $(BUILD)/repair.key $(BUILD)/place.odb
 	$(call RUN,repair) $(OPENROAD) flow/repair.tcl 2>&1 | tee $(BUILD)/logs/repair.log
@@ -84,12 +89,12 @@ $(BUILD)/dplace.odb: $(BUILD)/dplace.key $(BUILD)/repair.odb
 
 # placement picture, timing by path group and the floorplan check
 reports: $(BUILD)/dplace.odb check-floorplan
-	IMAGE_DB=$(BUILD)/place.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/place_full.png QT_QPA_PLATFORM=offscreen \
+	IMAGE_DB=$(BUILD)/dplace.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/place_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui flow/image.tcl > $(BUILD)/logs/image.log 2>&1
 	convert $(BUILD)/place_full.png -resize 600x $(BUILD)/place.png
 	REPORT_STAGE=place $(OPENROAD) flow/report.tcl 2>&1 | tee $(BUILD)/logs/report_place.log
 	REPORT_STAGE=dplace $(OPENROAD) flow/report.tcl 2>&1 | tee $(BUILD)/logs/report_dplace.log
-	cat $(BUILD)/logs/*.time
+	for stage in synth floorplan pdn place repair dplace; do echo "$$stage $$(cat $(BUILD)/logs/$$stage.time)"; done
 
 check-floorplan: $(BUILD)/place.odb
 	CHECK_DB=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl

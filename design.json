@@ -70,7 +70,8 @@
       "+test=enables",
       "+test=errors",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

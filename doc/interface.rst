@@ -395,7 +395,7 @@ Flow control at its limits
    * - a cluster returns no request credit
      - a snoop's requests leave together, in release order, once every expected cluster has a credit. Requests to all clusters therefore stop after ``CLUSTER_CREDITS`` are outstanding at that cluster, and resume when it returns a credit or is disabled. Snoops are still accepted while the host holds credits.
    * - ``cl<c>_up_ready`` low
-     - the cluster holds its transfer; the bridge lowers ready only while its two-entry input buffer is full
+     - the cluster holds its transfer. The bridge lowers ready only while its two-entry input buffer is full, which happens only while a writeback of that cluster waits for admission, or a data beat of that cluster waits for a buffer write slot that another cluster's beat has taken. A cluster that sends replies and reply data back to back while the other clusters send no data is taken at one transfer a cycle
 
 Cluster enables
 ---------------

@@ -35,13 +35,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
-set core_y [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 set core_right [ord::dbu_to_microns [$core xMax]]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
 
-# macros: two rows of nine, each row four mirrored pairs around a shared pin channel and the mask macro in the middle
+# Macros: two rows of nine, each row four mirrored pairs around a shared pin channel and the mask macro in the
+# middle. A channel holds its pair's write registers, about 150 flops or 55 um2, in 8.6 um of rows beside the
+# macros, and leaves the rest for the 416 pin wires.
 set macro_width 8.36
 set macro_height 28.0
 set channel 10.8
@@ -66,7 +65,8 @@ foreach slot {0 1 2 3 mask 4 5 6 7} {
   }
 }
 
-# rows on the 0.048 um M4 track pitch, so that the macro pins sit on tracks
+# Row heights on the 0.048 um M4 track pitch, so that the macro pins sit on tracks. The north band above the
+# snoop-data row holds the host registers and skid buffers, about 1,300 flops, which take a fifth of its rows.
 set north_band 16.0
 set row_gap 6.0
 set upper_y [expr {round(($core_top - $north_band - $macro_height) / 0.048) * 0.048}]
@@ -140,7 +140,7 @@ for {set slot 0} {$slot < 4} {incr slot} {
 }
 
 # south edge: core clock and reset at the centre, the APB to the right of them, scan chains on both sides
-set centre [expr {$die_width / 2}]
+set centre [expr {($core_width + 2 * $margin) / 2}]
 set left_scan {}
 set right_scan {}
 for {set chain 0} {$chain < 43} {incr chain} {

@@ -6,9 +6,7 @@ read_stage pdn
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net scan_en -buffer_name scan_en_buffer -net_name scan_en_buffered
 
-# The timing-driven placer's buffers are not kept, so that the placed netlist is the scan netlist that sized
-# the outline. Repair comes in its own stage.
-global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.62 -pad_left 1 -pad_right 1
+global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 
 # chains by location, and buffers at their inputs
 stitch_scan_chains 44 450
@@ -18,9 +16,7 @@ buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 global_connect
 
 estimate_parasitics -placement
-report_design_area
-report_tns
-report_wns
-check_setup -unconstrained_endpoints
+write_summary place
+check_setup -verbose
 
 write_db $::env(BUILD_DIR)/place.odb

@@ -4,12 +4,10 @@ estimate_parasitics -placement
 
 # slew, capacitance and fanout, then setup at the slow corner
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup
 global_connect
 
 estimate_parasitics -placement
-report_design_area
-report_tns
-report_wns
+write_summary repair
 
 write_db $::env(BUILD_DIR)/repair.odb

@@ -102,6 +102,9 @@ proc stitch_scan_chains {chains max_length} {
   set units {}
   set taken {}
   dict for {inst clock} $domain {
+    if {[dict exists $taken $inst]} {
+      continue
+    }
     set source [driver_root [$inst findITerm D]]
     if {$source in {rst_n presetn} || ([dict exists $domain $source] && [dict get $domain $source] ne $clock)} {
       set unit [list $inst]

@@ -24,3 +24,29 @@ proc read_stage {name} {
   read_db $::env(BUILD_DIR)/$name.odb
   read_constraints
 }
+
+# area, utilization and setup slack of a stage's database, in reports/<stage>.txt
+proc write_summary {stage} {
+  set block [ord::get_db_block]
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set file [open $::env(BUILD_DIR)/reports/$stage.txt w]
+  puts $file [format "cells %d, %.0f um2; macros %.0f um2; utilization %.1f%%" $cells $cell_area $macro_area \
+    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  puts $file [format "setup wns %.1f ps, tns %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  close $file
+}

@@ -38,6 +38,7 @@ opt
 set constr $out/abc.constr
 set file [open $constr w]
 puts $file "set_driving_cell BUFx2_ASAP7_75t_R"
+# four BUFx2 inputs
 puts $file "set_load 3.9"
 close $file
 set abc_libs {}
@@ -52,6 +53,10 @@ opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 insbuf -buf BUFx2_ASAP7_75t_R A Y
 opt_clean -purge
+
+# the wrappers' macros and clock gates come through as the kit's cells
+select -assert-count 18 t:fakeregfile_64x64
+select -assert-min 1 t:ICGx1_ASAP7_75t_R
 
 # reports
 tee -o $out/reports/synth_check.txt check -mapped

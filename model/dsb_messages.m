@@ -1,7 +1,6 @@
 const
   CLUSTERS: 2;
   LINES: 1;
-  CACHED_LINES: 1;
   TRACKERS: 2;
   WB_ENTRIES: 2;
   CLUSTER_CREDITS: 2;
@@ -617,7 +616,7 @@ end;
 
 ruleset c: Cluster; l: Line; exclusive: boolean do
   rule "cluster fills line"
-    l < CACHED_LINES & pending[l] = 0 & enable[c] & !fenced[c] & cl[c].cache[l] = INVALID &
+    pending[l] = 0 & enable[c] & !fenced[c] & cl[c].cache[l] = INVALID &
     (exclusive -> dir[l] = DIR_I) & (!exclusive -> dir[l] != DIR_M)
   ==>
   begin

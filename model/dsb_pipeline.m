@@ -4,7 +4,7 @@ const
   TRACKERS: 3;
   WB_ENTRIES: 2;
   CLUSTER_CREDITS: 1;
-  UP_DEPTH: 2;
+  UP_DEPTH: 1;
   BEATS: 2;
   HOST_STALLS: false;
   DISABLES: true;
@@ -98,7 +98,7 @@ type
   end;
 
   ClusterSide: record
-    owned: array [Line] of boolean;
+    owned: array [Line] of Bytes;
     dirty: array [Line] of Bytes;
     requests: array [0..CLUSTER_CREDITS-1] of Request;
     request_count: 0..CLUSTER_CREDITS;
@@ -124,7 +124,6 @@ type
     capture_valid: boolean;
     capture_line: Line;
     admit: Admit;
-    round_robin: Cluster;
     data_write: array [Beat] of array [0..1] of DataWrite;
     mask_write: array [0..1] of MaskWrite;
     bcast: array [TrackerIndex] of TrackerIndex;
@@ -133,7 +132,7 @@ type
     output: Output;
     enabled: array [Cluster] of boolean;
     mem: array [Line] of Bytes;
-    granted: array [Line] of boolean;
+    granted: array [Line] of Bytes;
     released: array [Line] of boolean;
     pending: array [Line] of 0..TRACKERS+1;
   end;
@@ -364,6 +363,24 @@ begin
   return v % 2 = 1;
 end;
 
+function any_dirty(c: Cluster; l: Line): boolean;
+begin
+  return exists b: Beat do s.cl[c].dirty[l][b] end;
+end;
+
+function owns_any(c: Cluster): boolean;
+begin
+  return exists l: Line do exists b: Beat do s.cl[c].owned[l][b] end end;
+end;
+
+procedure give_up(c: Cluster; l: Line);
+begin
+  for b: Beat do
+    s.cl[c].owned[l][b] := false;
+    s.cl[c].dirty[l][b] := false;
+  end;
+end;
+
 -- freed lines keep a worst-case leftover: every mask bit set, data stale
 procedure clear_entry(e: EntryIndex);
 begin
@@ -456,8 +473,9 @@ begin
       dw_used[b][kk] := false;
     end;
   end;
-  mw_used[0] := false;
-  mw_used[1] := false;
+  for kk: 0..1 do
+    mw_used[kk] := false;
+  end;
 
   -- host takes the output register
   if take & o.output.valid then
@@ -468,13 +486,17 @@ begin
       end;
     end;
     if o.output.kind = HWB then
-      assert o.granted[l] | o.released[l] "writeback of a line the host has not granted";
+      for b: Beat do
+        assert !o.output.mask[b] | o.granted[l][b] | o.released[l] "writeback of a byte the host has not granted";
+      end;
     else
       assert o.pending[l] > 0 "response with no snoop outstanding";
       s.pending[l] := s.pending[l] - 1;
-      s.granted[l] := false;
-      for c: Cluster do
-        assert !s.cl[c].owned[l] "snoop answered while a cluster owns the line";
+      for b: Beat do
+        s.granted[l][b] := false;
+        for c: Cluster do
+          assert !s.cl[c].owned[l][b] "snoop answered while a cluster owns the line";
+        end;
       end;
       if !o.released[l] then
         for b: Beat do
@@ -651,17 +673,21 @@ begin
 
   if o.admit.valid then
     l := o.admit.line;
-    target := merge_tracker(o, l);
-    if target = TRACKERS & fresh < TRACKERS then
+    -- merge, else coalesce, else a new entry behind every entry of the line
+    t := merge_tracker(o, l);
+    if t = TRACKERS & fresh < TRACKERS then
       if o.capture_line = l then
-        target := fresh;
+        t := fresh;
       end;
     end;
-    if target = TRACKERS then
+    if t < TRACKERS then
+      target := t;
+    else
       target := coalesce_entry(o, l);
     end;
-    if target = TRACKERS | target = ENTRIES then
-      target := ENTRIES;
+    if target < ENTRIES then
+      merged := target;
+    else
       for j: WbIndex do
         if target = ENTRIES & allocatable(o, TRACKERS + j, freed) then
           target := TRACKERS + j;
@@ -682,8 +708,6 @@ begin
           s.entry[e].wait_wb[j] := TRACKERS + j != e & of_line(o, TRACKERS + j, l);
         end;
       end;
-    else
-      merged := target;
     end;
 
     if target < ENTRIES then
@@ -764,13 +788,11 @@ begin
           end;
         end;
       else
-        -- first beat of a writeback waits for admission
+        -- first beat of a writeback waits for admission; a tie goes to the lower cluster
         granted := !o.admit.valid | admit_taken;
         for d: Cluster do
-          if d != c & o.cl[d].input.valid & o.cl[d].input.kind = WB & o.cl[d].input.beat = 0 then
-            if d = o.round_robin then
-              granted := false;
-            end;
+          if d < c & o.cl[d].input.valid & o.cl[d].input.kind = WB & o.cl[d].input.beat = 0 then
+            granted := false;
           end;
         end;
         if granted then
@@ -781,11 +803,6 @@ begin
           s.admit.enable := in.enable;
           s.admit.data := in.data;
           s.cl[c].accumulated[0] := in.enable;
-          if c = CLUSTERS - 1 then
-            s.round_robin := 0;
-          else
-            s.round_robin := c + 1;
-          end;
         end;
       end;
     end;
@@ -830,9 +847,9 @@ begin
 
   -- cluster caches
   if action = FILL then
-    s.cl[actor].owned[aline] := true;
-    s.granted[aline] := true;
-    assert (o.mem[aline][0] & o.mem[aline][1]) | o.released[aline] "line granted from stale memory";
+    s.cl[actor].owned[aline][abyte] := true;
+    s.granted[aline][abyte] := true;
+    assert o.mem[aline][abyte] | o.released[aline] "byte granted from stale memory";
   elsif action = WRITE then
     stale_byte(aline, abyte);
     s.cl[actor].dirty[aline][abyte] := true;
@@ -844,10 +861,12 @@ begin
     m.data := o.cl[actor].dirty[aline];
     s.cl[actor].up[s.cl[actor].up_count] := m;
     s.cl[actor].up_count := s.cl[actor].up_count + 1;
-    s.cl[actor].dirty[aline][0] := false;
-    s.cl[actor].dirty[aline][1] := false;
     if action = EVICT then
-      s.cl[actor].owned[aline] := false;
+      give_up(actor, aline);
+    else
+      for b: Beat do
+        s.cl[actor].dirty[aline][b] := false;
+      end;
     end;
   elsif action = DISABLE then
     s.enabled[actor] := false;
@@ -866,7 +885,7 @@ begin
     r := o.cl[actor].requests[0];
     m.tracker := r.tracker;
     m.line := r.line;
-    if o.cl[actor].owned[r.line] & (o.cl[actor].dirty[r.line][0] | o.cl[actor].dirty[r.line][1]) then
+    if any_dirty(actor, r.line) then
       m.kind := RSPD;
       m.enables := o.cl[actor].dirty[r.line];
       m.data := o.cl[actor].dirty[r.line];
@@ -875,9 +894,7 @@ begin
       undefine m.enables;
       undefine m.data;
     end;
-    s.cl[actor].owned[r.line] := false;
-    s.cl[actor].dirty[r.line][0] := false;
-    s.cl[actor].dirty[r.line][1] := false;
+    give_up(actor, r.line);
     s.cl[actor].up[s.cl[actor].up_count] := m;
     s.cl[actor].up_count := s.cl[actor].up_count + 1;
     for i := 0 to CLUSTER_CREDITS - 1 do
@@ -931,14 +948,6 @@ begin
     s.capture_line := snoop;
     s.pending[snoop] := s.pending[snoop] + 1;
   end;
-
-  for l2: Line do
-    if s.released[l2] & s.pending[l2] = 0 & !anything_in_flight(l2) then
-      if forall c: Cluster do !s.cl[c].owned[l2] end then
-        s.released[l2] := false;
-      end;
-    end;
-  end;
 end;
 
 function action_possible(action: Action; c: Cluster; l: Line; b: Beat): boolean;
@@ -947,20 +956,21 @@ begin
   case IDLE:
     return c = 0 & l = 0 & b = 0;
   case FILL:
-    return b = 0 & s.enabled[c] & !s.granted[l] & s.pending[l] = 0 & !s.capture_valid &
-           !exists d: Cluster do s.cl[d].owned[l] end;
+    return b = c % BEATS & s.enabled[c] & !s.released[l] & !s.granted[l][b] & s.pending[l] = 0 & !s.capture_valid;
   case WRITE:
-    return s.cl[c].owned[l] & !s.cl[c].dirty[l][b];
+    return s.cl[c].owned[l][b] & !s.cl[c].dirty[l][b];
   case EVICT, CLEAN:
-    return b = 0 & s.cl[c].owned[l] & (s.cl[c].dirty[l][0] | s.cl[c].dirty[l][1]) &
+    return b = 0 & any_dirty(c, l) &
            s.cl[c].up_count < UP_DEPTH;
   case ANSWER:
     return l = 0 & b = 0 & s.cl[c].request_count > 0 & s.cl[c].up_count < UP_DEPTH;
   case DISABLE:
     return DISABLES & l = 0 & b = 0 & c = CLUSTERS - 1 & s.enabled[c] &
-           (forall l2: Line do !s.cl[c].owned[l2] end) &
+           !owns_any(c) &
            !(s.cl[c].up_count > 0 & s.cl[c].up[0].kind = RSPD) &
-           !(s.cl[c].input.valid & s.cl[c].input.kind = RSPD);
+           !(s.cl[c].input.valid & s.cl[c].input.kind = RSPD) &
+           ((s.cl[c].up_count > 0 & s.cl[c].up[0].kind = WB) |
+            (s.cl[c].input.valid & s.cl[c].input.kind = WB));
   end;
   return false;
 end;
@@ -973,7 +983,6 @@ begin
   end;
   s.capture_valid := false;
   s.admit.valid := false;
-  s.round_robin := 0;
   for b: Beat do
     for k: 0..1 do
       s.data_write[b][k].valid := false;
@@ -986,8 +995,8 @@ begin
   for c: Cluster do
     s.enabled[c] := true;
     for l: Line do
-      s.cl[c].owned[l] := false;
       for b: Beat do
+        s.cl[c].owned[l][b] := false;
         s.cl[c].dirty[l][b] := false;
       end;
     end;
@@ -1003,7 +1012,9 @@ begin
     for b: Beat do
       s.mem[l][b] := true;
     end;
-    s.granted[l] := false;
+    for b: Beat do
+      s.granted[l][b] := false;
+    end;
     s.released[l] := false;
     s.pending[l] := 0;
   end;
@@ -1024,7 +1035,8 @@ ruleset action: Action; actor: Cluster; aline: Line; abyte: Beat; take: boolean;
     !draining &
     action_possible(action, actor, aline, abyte) &
     (take = s.output.valid | (HOST_STALLS & !take)) &
-    (snoop < LINES -> valid_trackers() + (s.capture_valid ? 1 : 0) < TRACKERS)
+    (forall c: Cluster do sends_beat(sends, c) -> s.cl[c].up_count > 0 end) &
+    (snoop < LINES -> action = IDLE & valid_trackers() + (s.capture_valid ? 1 : 0) < TRACKERS)
   ==>
   begin
     clock(snoop, sends, take, action, actor, aline, abyte);
@@ -1067,16 +1079,20 @@ end;
 
 -- properties
 
-invariant "at most one owner"
+invariant "at most one owner of each byte"
   forall l: Line do
-    forall c: Cluster do
-      s.cl[c].owned[l] -> forall d: Cluster do d != c -> !s.cl[d].owned[l] end
+    forall b: Beat do
+      forall c: Cluster do
+        s.cl[c].owned[l][b] -> forall d: Cluster do d != c -> !s.cl[d].owned[l][b] end
+      end
     end
   end;
 
 invariant "host holds the latest data once nothing is in flight"
   forall l: Line do
-    (!s.released[l] & !anything_in_flight(l) & forall c: Cluster do !s.cl[c].owned[l] end) ->
-    forall b: Beat do s.mem[l][b] end
+    !s.released[l] & !anything_in_flight(l) ->
+    forall b: Beat do
+      (forall c: Cluster do !s.cl[c].dirty[l][b] end) -> s.mem[l][b]
+    end
   end;
 

@@ -161,7 +161,7 @@ module dsb_lookup #(
   assign coalesce = wb_valid && !merge_old && !merge_new && (coalesce_target != 64'd0);
   assign allocate = wb_valid && !merge_old && !merge_new && !coalesce;
 
-  assign tracker_merge = merge_old ? oldest : '0;
+  assign tracker_merge = wb_valid ? oldest : '0;
   assign alloc_merge = merge_new;
   assign entry_candidate = wb_valid ? entry_pick[WB_DEPTH-1:0] : '0;
   assign entry_alloc = allocate ? entry_pick[WB_DEPTH-1:0] : '0;

@@ -120,7 +120,7 @@ module dsb_tracker #(
       expected_next[t] = expected[t] & cluster_enable;
       answered_next[t] = answered[t] | answer[t];
       pending_base[t] = pending[t] + 4'(start_hit[t]) - 4'(done_hit[t]);
-      pending_next[t] = pending_base[t] + 4'(merge[t]);
+      pending_next[t] = merge[t] ? (pending_base[t] + 4'd1) : pending_base[t];
       complete[t] = !link_pending_next[t] && !wb_pending_next[t] && !queued_next[t] && ((expected_next[t] & ~answered_next[t]) == 8'd0) && (pending_base[t] == 4'd0) && !merge[t];
       head_next[t] = valid[t] && !link_pending_next[t];
     end

@@ -55,7 +55,7 @@ module dsb_wb_table #(
       link_pending_next[w] = link_pending[w] && !(freed_valid && !freed_wb && (link_index[w] == freed_index));
       wb_pending_next[w] = wb_pending[w] && !(freed_valid && freed_wb && (wb_index[w] == freed_index));
       pending_base[w] = pending[w] - 4'(done_hit[w]);
-      pending_next[w] = pending_base[w] + 4'(coalesce[w]);
+      pending_next[w] = coalesce[w] ? (pending_base[w] + 4'd1) : pending_base[w];
       complete[w] = !link_pending_next[w] && !wb_pending_next[w] && (pending_base[w] == 4'd0) && !coalesce[w];
     end
   end
@@ -91,17 +91,22 @@ module dsb_wb_table #(
   end
 
   // admission runs one writeback ahead of the lookup, so it needs two free entries
-  logic [6:0] occupancy_next;
+  // both outcomes of the allocation are prepared, since the allocation is decided late
+  logic [6:0] occupancy_kept;
+  logic [6:0] occupancy_grown;
+  logic       allocating;
 
-  assign occupancy_next = occupancy + 7'(alloc != '0) - 7'(free_valid && free_wb);
+  assign occupancy_kept = occupancy - 7'(free_valid && free_wb);
+  assign occupancy_grown = occupancy_kept + 7'd1;
+  assign allocating = alloc != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       occupancy <= 7'd0;
       space <= 1'b0;
     end else begin
-      occupancy <= occupancy_next;
-      space <= occupancy_next <= 7'(WB_DEPTH - 2);
+      occupancy <= allocating ? occupancy_grown : occupancy_kept;
+      space <= allocating ? (occupancy_grown <= 7'(WB_DEPTH - 2)) : (occupancy_kept <= 7'(WB_DEPTH - 2));
     end
   end
 

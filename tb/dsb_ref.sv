@@ -8,14 +8,14 @@ package dsb_ref_pkg;
   typedef class Snoop;
 
   class Message;
-    int id;
-    int kind;
-    int cluster;
-    line_t line;
-    int tracker;
-    logic [63:0] mask;
-    logic [7:0] color;
-    logic [511:0] data;
+    int id = 0;
+    int kind = 0;
+    int cluster = 0;
+    line_t line = '0;
+    int tracker = 0;
+    logic [63:0] mask = '0;
+    logic [7:0] color = '0;
+    logic [511:0] data = '0;
     int wrong_beat = -1;
     int wrong_last = -1;
     message_state_e state = QUEUED;
@@ -23,7 +23,7 @@ package dsb_ref_pkg;
     longint last_taken = -1;
     int order = -1;
     Snoop snoop;
-    bit bounded;
+    bit bounded = 0;
     int latest_seq = 32'h7fff_ffff;
     Snoop must_snoop;
     int seq = -1;
@@ -38,23 +38,23 @@ package dsb_ref_pkg;
   endclass
 
   class Snoop;
-    int id;
-    logic [11:0] tag;
-    line_t line;
-    logic [1:0] op;
-    longint accepted;
-    int line_order;
-    logic [7:0] must_mask;
-    logic [7:0] may_mask;
-    logic [7:0] expected;
-    bit resolved;
-    logic [7:0] cleared;
-    logic [7:0] replied;
+    int id = 0;
+    logic [11:0] tag = '0;
+    line_t line = '0;
+    logic [1:0] op = '0;
+    longint accepted = 0;
+    int line_order = 0;
+    logic [7:0] must_mask = '0;
+    logic [7:0] may_mask = '0;
+    logic [7:0] expected = '0;
+    bit resolved = 0;
+    logic [7:0] cleared = '0;
+    logic [7:0] replied = '0;
     int tracker = -1;
     longint requested = -1;
     longint last_input = -1;
-    bit free_at_accept;
-    bit answered;
+    bit free_at_accept = 0;
+    bit answered = 0;
     int seq = -1;
     Message data_replies[$];
 
@@ -64,37 +64,37 @@ package dsb_ref_pkg;
   endclass
 
   class Entry;
-    int seq;
-    logic [1:0] op;
-    line_t line;
-    logic [63:0] mask;
-    logic [511:0] data;
-    longint presented;
+    int seq = 0;
+    logic [1:0] op = '0;
+    line_t line = '0;
+    logic [63:0] mask = '0;
+    logic [511:0] data = '0;
+    longint presented = 0;
     longint first_beat = -1;
-    int beats;
+    int beats = 0;
     Snoop snoop;
     longint oldest_open = 64'h7fff_ffff_ffff_ffff;
     Message writer[64];
   endclass
 
   class Beat;
-    logic [255:0] data;
-    bit last;
-    longint shown;
+    logic [255:0] data = '0;
+    bit last = 0;
+    longint shown = 0;
   endclass
 
   class LineState;
     Snoop snoops[$];
     Message writebacks[$];
     Entry history[$];
-    int next_order;
-    int next_color;
+    int next_order = 0;
+    int next_color = 0;
   endclass
 
   class Ingress;
-    int left;
-    int beat;
-    int kind;
+    int left = 0;
+    int beat = 0;
+    int kind = 0;
     Message message;
     Snoop snoop;
   endclass
@@ -104,60 +104,61 @@ package dsb_ref_pkg;
     int margin = 24;
     // events this close together may be ordered either way by the pipeline alignment of the two inputs.
     int guard = 3;
-    bit allow_errors;
+    bit allow_errors = 0;
 
     bit in_reset = 1;
-    int reset_age;
+    int reset_age = 0;
     longint reset_end = -1;
     bit credit_seen = 1;
 
     // register model
     logic [7:0] enable = 8'hff;
-    bit enable_open;
-    logic [7:0] enable_before;
-    logic [7:0] enable_after;
-    logic [7:0] fenced;
-    longint released[CLUSTERS];
-    int outstanding[CLUSTERS];
-    bit outstanding_unknown[CLUSTERS];
-    logic [5:0] error_bits;
+    bit enable_open = 0;
+    logic [7:0] enable_before = '0;
+    logic [7:0] enable_after = '0;
+    logic [7:0] fenced = '0;
+    longint released[CLUSTERS] = '{default: 0};
+    int outstanding[CLUSTERS] = '{default: 0};
+    bit outstanding_unknown[CLUSTERS] = '{default: 0};
+    logic [5:0] error_bits = '0;
     longint error_cycles[$];
-    int snoop_count;
-    int wb_count;
-    int rsp_count;
-    int hwb_count;
+    int snoop_count = 0;
+    int wb_count = 0;
+    int rsp_count = 0;
+    int hwb_count = 0;
 
     // host side
-    int host_credits;
+    int host_credits = 0;
     Snoop open_tags[int];
     Snoop unrequested[$];
     Snoop trackers[TRACKER_DEPTH];
-    int next_snoop_id;
-    int next_seq;
+    int next_snoop_id = 0;
+    int next_seq = 0;
     Entry data_headers[$];
+    Entry in_order[$];
     Beat beats[$];
-    bit header_waiting;
-    longint header_since;
-    logic [127:0] header_held;
-    bit header_known;
-    logic [127:0] header_value;
-    bit beat_waiting;
-    longint beat_since;
-    logic [256:0] beat_held;
-    bit beat_known;
-    logic [256:0] beat_value;
+    bit header_waiting = 0;
+    longint header_since = 0;
+    logic [127:0] header_held = '0;
+    bit header_known = 0;
+    logic [127:0] header_value = '0;
+    bit beat_waiting = 0;
+    longint beat_since = 0;
+    logic [256:0] beat_held = '0;
+    bit beat_known = 0;
+    logic [256:0] beat_value = '0;
 
     // cluster side
     LineState lines[line_t];
     Message by_color[longint];
-    int next_message_id;
+    int next_message_id = 0;
     Ingress ingress[CLUSTERS];
-    int next_order[CLUSTERS];
-    int open_writebacks;
-    bit request_seen[CLUSTERS];
-    logic [71:0] request_data[CLUSTERS];
-    bit request_known[CLUSTERS];
-    logic [71:0] request_value[CLUSTERS];
+    int next_order[CLUSTERS] = '{default: 0};
+    int open_writebacks = 0;
+    bit request_seen[CLUSTERS] = '{default: 0};
+    logic [71:0] request_data[CLUSTERS] = '{default: 0};
+    bit request_known[CLUSTERS] = '{default: 0};
+    logic [71:0] request_value[CLUSTERS] = '{default: 0};
 
     // figures
     int request_latency[$];
@@ -330,6 +331,7 @@ package dsb_ref_pkg;
       for (int i = 0; i < TRACKER_DEPTH; i++)
         trackers[i] = null;
       data_headers.delete();
+      in_order.delete();
       beats.delete();
       header_waiting = 0;
       header_known = 0;
@@ -686,6 +688,7 @@ package dsb_ref_pkg;
         hwb_count++;
         trace($sformatf("HWB line %h mask %h", e.line, e.mask));
         data_headers.push_back(e);
+        in_order.push_back(e);
         pair();
         return;
       end
@@ -731,12 +734,13 @@ package dsb_ref_pkg;
       open_tags.delete(int'(s.tag));
       if (s.tracker >= 0 && trackers[s.tracker] == s)
         trackers[s.tracker] = null;
+      in_order.push_back(e);
       if (e.op == HOST_SRSP) begin
         if (e.mask != 0)
           fail($sformatf("SRSP for %s has mask %h", s.name(), e.mask));
         if (s.data_replies.size() != 0)
           fail($sformatf("SRSP for %s although %s replied with data", s.name(), s.data_replies[0].name()));
-        complete_entry(e);
+        complete_in_order();
       end else begin
         data_headers.push_back(e);
         pair();
@@ -785,10 +789,20 @@ package dsb_ref_pkg;
         if (e.beats == 0)
           e.first_beat = b.shown;
         e.beats++;
-        if (e.beats == 2) begin
+        if (e.beats == 2)
           void'(data_headers.pop_front());
-          complete_entry(e);
-        end
+      end
+      complete_in_order();
+    endfunction
+
+    // host messages are judged in header order, so a response without data waits for the data of earlier ones
+    function void complete_in_order();
+      while (in_order.size() != 0) begin
+        Entry e = in_order[0];
+        if (e.op != HOST_SRSP && e.beats < 2)
+          break;
+        void'(in_order.pop_front());
+        complete_entry(e);
       end
     endfunction
 
@@ -955,17 +969,11 @@ package dsb_ref_pkg;
         late = state.writebacks;
         foreach (late[k]) begin
           Message w = late[k];
-          bit pending = 0;
           if (!(w.bounded && e.snoop.accepted >= w.first_taken + margin))
             continue;
           if (w.latest_seq > e.seq - 1)
             w.latest_seq = e.seq - 1;
-          if (settle_hidden(w, state))
-            continue;
-          foreach (data_headers[j])
-            if (data_headers[j].line == e.line && data_headers[j].seq < e.seq)
-              pending = 1;
-          if (!pending)
+          if (!settle_hidden(w, state))
             fail($sformatf("%s, taken before %s, did not leave ahead of its response", w.name(), what));
         end
       end
@@ -1040,7 +1048,8 @@ package dsb_ref_pkg;
     endfunction
 
     function bit quiet();
-      return open_tags.size() == 0 && data_headers.size() == 0 && beats.size() == 0 && !header_waiting && !beat_waiting;
+      return open_tags.size() == 0 && data_headers.size() == 0 && in_order.size() == 0 && beats.size() == 0 && !header_waiting
+             && !beat_waiting;
     endfunction
 
     // everything is answered and every writeback byte has reached the host

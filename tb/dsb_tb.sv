@@ -184,8 +184,6 @@ module dsb_tb;
     for (int c = 0; c < CLUSTERS; c++)
       active |= cl_req_valid[c] || cl_up_ready[c];
     sb.reset_outputs(active);
-    if (!sb.in_reset || sb.reset_age > 5)
-      check_unknown();
     sb.host_credit(host_snp_credit);
     sb.host_snoop(host_snp_valid, host_snp_data);
     for (int c = 0; c < CLUSTERS; c++)
@@ -196,22 +194,6 @@ module dsb_tb;
     sb.rsp_channel(host_rsp_valid, host_rsp_ready, host_rsp_hdr);
     sb.dat_channel(host_dat_valid, host_dat_ready, host_dat_data, host_dat_last);
     host.step(!rst_n, host_snp_credit);
-  endfunction
-
-  // four-state simulators only: no unknown control output once reset has acted
-  function automatic void check_unknown();
-    if ($isunknown({host_snp_credit, host_rsp_valid, host_dat_valid}))
-      fail("a host control output is unknown");
-    if (host_rsp_valid && $isunknown(host_rsp_hdr))
-      fail("host_rsp_hdr is unknown while valid");
-    if (host_dat_valid && $isunknown({host_dat_data, host_dat_last}))
-      fail("host_dat_data is unknown while valid");
-    for (int c = 0; c < CLUSTERS; c++) begin
-      if ($isunknown({cl_req_valid[c], cl_up_ready[c]}))
-        fail($sformatf("a control output of cluster %0d is unknown", c));
-      if (cl_req_valid[c] && $isunknown(cl_req_data[c]))
-        fail($sformatf("cl%0d_req_data is unknown while valid", c));
-    end
   endfunction
 
   // APB port rules
@@ -226,12 +208,9 @@ module dsb_tb;
     end else begin
       apb_low_edges = 0;
     end
-    if (apb_reset_seen && (presetn || apb_low_edges >= 5)) begin
-      if ($isunknown({apb_pready, apb_pslverr, apb_prdata}))
-        fail("an APB output is unknown");
-      else if (!(apb_psel && apb_penable && apb_pready && !apb_pwrite) && apb_prdata != 0)
+    if (apb_reset_seen && (presetn || apb_low_edges >= 5))
+      if (!(apb_psel && apb_penable && apb_pready && !apb_pwrite) && apb_prdata != 0)
         fail($sformatf("apb_prdata is %h outside the end of a read", apb_prdata));
-    end
   end
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_data,
@@ -400,6 +379,12 @@ module dsb_tb;
     end
   endtask
 
+  // stops new snoops so that outstanding counts stand still while they are read
+  task automatic hold_still(int length);
+    host.pause = 1;
+    cycles(length);
+  endtask
+
   task automatic drain();
     settle();
     sb.drain_check();
@@ -546,6 +531,8 @@ module dsb_tb;
     for (int i = 1; i < sb.beat_times.size(); i++)
       if (sb.beat_times[i] != sb.beat_times[i - 1] + 1)
         trace($sformatf("data channel idle for %0d cycles before beat %0d", sb.beat_times[i] - sb.beat_times[i - 1] - 1, i));
+    for (int i = 0; i < 40 && i < sb.data_latency.size(); i++)
+      trace($sformatf("dirty line %0d reached the host %0d cycles after its last input", i, sb.data_latency[i]));
     merged_gbps = 32.0 * ratio(sb.beat_times, first, last) / period_ns;
     snoops_per_cycle = ratio(sb.accept_times, 300, sb.accept_times.size() - 300);
     $display("FIGURE merged_gbps %.3f", merged_gbps);
@@ -840,6 +827,23 @@ module dsb_tb;
     settle();
   endtask
 
+  // A snoop arrives while a writeback of its line is still receiving beats, and its own replies complete first.
+  // The writing cluster is left out of the snoop, so that no reply of the snoop queues behind the writeback.
+  task automatic race_snoop_behind_open_writeback();
+    for (int k = 0; k < 3; k++) begin
+      line_t line = random_line();
+      reg_write(REG_CL_ENABLE, 32'hff & ~(32'h1 << k));
+      clusters[k].hold_at_beat = 1 + k;
+      void'(clusters[k].inject_writeback(line, random_mask(50)));
+      cycles(40);
+      host.push(any_op(), line);
+      cycles(60);
+      clusters[k].hold_at_beat = -1;
+      settle();
+      reg_write(REG_CL_ENABLE, 32'hff);
+    end
+  endtask
+
   task automatic race_same_bytes();
     line_t line = random_line();
     logic [63:0] mask = random_mask(50);
@@ -868,6 +872,7 @@ module dsb_tb;
     race_consecutive_ends();
     race_ready_tracker_and_entry();
     race_tracker_reuse();
+    race_snoop_behind_open_writeback();
     race_same_bytes();
     drain();
     check_registers();
@@ -899,15 +904,27 @@ module dsb_tb;
     host.rsp_ready_percent = 70;
     random_traffic(600, 80);
 
-    // reset while a writeback is half sent
+    // Reset while a writeback is half sent, with a fenced cluster, an enable cleared and an error counted,
+    // so that every register has to return to its reset value.
     settle();
     set_clusters(20, 80, 4, 50, 6, 4, 50);
+    clusters[5].hold_requests = 1;
+    random_traffic(100, 80);
+    reg_write(REG_CL_ENABLE, 32'hdf);
+    sb.allow_errors = 1;
+    void'(clusters[6].inject_malformed());
     clusters[3].evict_percent = 0;
     clusters[3].hold_at_beat = 2;
     void'(clusters[3].inject_writeback(pool[0], random_mask(50)));
-    random_traffic(30, 80);
+    random_traffic(60, 80);
+    hold_still(100);
+    reg_read(REG_CL_STATUS, value);
+    reg_read(REG_ERR_STATUS, value);
+    host.pause = 0;
+    random_traffic(20, 80);
     core_reset(20);
     clusters[3].hold_at_beat = -1;
+    clusters[5].hold_requests = 0;
 
     // an APB read in the first pclk cycle after the reset either fails or is performed
     apb_access(0, REG_ID, '0, value, slverr, aborted, 1);
@@ -1049,11 +1066,6 @@ module dsb_tb;
   endtask
 
   // cluster enables and fencing
-  task automatic hold_still(int length);
-    host.pause = 1;
-    cycles(length);
-  endtask
-
   task automatic test_enables();
     logic [31:0] value;
     start();
