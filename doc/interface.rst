@@ -408,7 +408,9 @@ Cluster c is fenced when its enable bit is cleared while it has outstanding requ
 Requests sent count up and every reply from that cluster, taken or dropped, counts down, stopping at zero.
 A fenced cluster is left out of new trackers, so an old reply can never be taken by a reused tracker.
 A cluster that never answers stays fenced until a core reset.
-Software should disable a cluster only once ``CL_STATUS`` shows it idle, and uses the disable to release a cluster that has stopped replying.
+Software should disable a cluster only once ``CL_STATUS`` shows it idle and the cluster has no writeback under way, and uses the disable to release a cluster that has stopped replying.
+A writeback that a disabled cluster still sends is taken, but a response to a later snoop of its line can then leave ahead of it.
+The host grants no line to a fenced cluster, even when its enable bit is set again.
 
 Protocol errors
 ---------------

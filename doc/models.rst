@@ -3,10 +3,10 @@ Protocol models
 
 Two Murphi models check the bridge's same-line rules ahead of the RTL.
 The message model (``model/dsb_messages.m``) follows whole messages between the host directory, the bridge's trackers and writeback entries, and two cluster caches.
-The pipeline model (``model/dsb_pipeline.m``) follows the lookup pipeline cycle by cycle, with every table that the lookup reads and writes, and with only the stalls that the plan states.
+The pipeline model (``model/dsb_pipeline.m``) follows the lookup pipeline cycle by cycle, with every table that the lookup reads and writes, and with only the stalls that the architecture plan states.
 Both are checked with rumur, an explicit-state model checker, at the smallest size at which requests to one line collide.
 
-The rules the models check are those of the interface specification (Requests that meet on one line, Cluster enables, Resets) and of the plan (The limiting loop, Pipeline and latency, Memories).
+The rules the models check are those of the interface specification (Requests that meet on one line, Cluster enables, Resets) and of the architecture plan (The limiting loop, Pipeline and latency, Memories).
 
 Running the models
 ------------------
@@ -91,7 +91,7 @@ Pipeline model
 --------------
 
 One rule is one clock cycle of the bridge and its neighbours.
-The host, the clusters and software each take at most one action a cycle, and each cluster may send or hold its next beat.
+In each cycle either the host sends a snoop or one cluster or software takes one action, and each cluster may also send or hold its next beat.
 The stages are these.
 
 .. list-table::
@@ -230,7 +230,7 @@ Each counterexample is written out in ``tests/cases/`` as a readable trace for a
      - ``model_reuse_when_freeing.trace``
    * - ``merge_into_ready``
      - ``MERGE_NOT_READY_ONLY``
-     - the lookup merges a writeback into a ready tracker in the cycle in which the scheduler picks it (design review, DR-3)
+     - the lookup coalesces a writeback into a ready writeback entry in the cycle in which the scheduler picks it (design review, DR-3)
      - ``model_merge_into_ready.trace``
    * - ``mask_clear_at_write``
      - ``MASK_CLEAR_AT_LOAD``
@@ -238,7 +238,7 @@ Each counterexample is written out in ``tests/cases/`` as a readable trace for a
      - ``model_mask_clear_at_write.trace``
 
 The variants ``merge_youngest`` and ``second_reply_ahead`` run with one cluster, and the pipeline variants with 2 trackers and 1 writeback entry, which gives shorter traces.
-Each also fails at the full model size.
+Each also fails at the full model size in a run with 4 threads.
 
 Decisions taken in the models
 -----------------------------
@@ -252,7 +252,7 @@ These points are not settled by the plan or the interface specification, and the
 #. A re-enabled cluster takes no line while ``CL_STATUS`` shows it fenced, because snoops accepted during the fence are not sent to it.
 #. After a core reset the host abandons its outstanding snoops and keeps its directory state. Data whose latest copy the reset discarded is marked lost, and the data checks skip that line until the next write.
 #. The lookup writes beat 0 of an admitted writeback in its decision cycle. Later beats of that message wait in the cluster input until the decision is known.
-#. A merged writeback is counted on its target until its last beat is loaded into the write register, and the target becomes ready at the edge at which that beat reaches the macro (edge 2 of the plan's latency table).
+#. A merged writeback is counted on its target until its last beat is loaded into the write register, and the target becomes ready at the edge at which that beat reaches the macro (edge 2 of the architecture plan's latency table).
 #. A reply is counted when its transfer leaves the input register, and an ``RSPD`` when its last beat is loaded into the write register.
 #. Two writes to one write port in one cycle are resolved with the admitted writeback's beat first, then the clusters in index order. The loser holds its beat in its input register.
 
@@ -262,7 +262,7 @@ Consequences for the design
 The models found no error in the design as the interface specification and the plan describe it, once the decisions above are applied.
 The following points come out of the runs.
 
-* The pending bit on links is needed. Without it, the plan's level links (wait while the linked index is valid for the same line) deadlock as shown in ``model_level_links.trace``. With legal traffic this needs a writeback that reaches the lookup behind a ready tracker, which happens only when a cluster is disabled with a writeback still on its channel, because otherwise the cluster's own reply follows its writeback on the channel.
+* The pending bit on links is needed. Without it, the architecture plan's level links (wait while the linked index is valid for the same line) deadlock as shown in ``model_level_links.trace``. In the model this needs a writeback that reaches the lookup behind a ready tracker, which happens only when a cluster is disabled with a writeback still on its channel, because otherwise the cluster's own reply follows its writeback on the channel. With ``DISABLES`` false, the level links ran to completion without an error (3,042,653 states, 138 s).
 * An index must not be reallocated in the cycle in which it frees. Otherwise a snoop can link behind its own index.
 * The specification should state that a second reply rides only on the newest message on the channel, and that a cluster is disabled only after its channel holds no data message.
 * The specification should state that a re-enabled cluster must not take lines until it is no longer fenced.
@@ -303,12 +303,12 @@ Runs of ``make -C model`` with rumur 2025.02.02, on 4 threads for the models and
    * - ``messages``
      - as above
      - 861,726
-     - 28 s
+     - 30 s
      - no error
    * - ``pipeline``
      - as above
-     - 3,398,559
-     - 151 s
+     - 2,459,940
+     - 114 s
      - no error
    * - ``merge_youngest``
      - 1 cluster
@@ -318,38 +318,39 @@ Runs of ``make -C model`` with rumur 2025.02.02, on 4 threads for the models and
    * - ``no_fencing``
      - as above
      - 17,358
-     - 1 s
+     - 0 s
      - counterexample as expected
    * - ``second_reply_ahead``
      - 1 cluster
      - 9,883
-     - 0 s
+     - 1 s
      - counterexample as expected
    * - ``disable_with_writeback``
      - as above
      - 11,417
-     - 0 s
+     - 1 s
      - counterexample as expected
    * - ``level_links``
      - 2 trackers, 1 writeback entry
-     - 531,821
-     - 77 s
+     - 691,231
+     - 103 s
      - deadlock as expected
    * - ``reuse_when_freeing``
      - 2 trackers, 1 writeback entry
-     - 181,853
-     - 23 s
+     - 204,524
+     - 28 s
      - deadlock as expected
    * - ``merge_into_ready``
      - 2 trackers, 1 writeback entry
-     - 23,413
-     - 2 s
+     - 22,085
+     - 1 s
      - counterexample as expected
    * - ``mask_clear_at_write``
      - 2 trackers, 1 writeback entry
-     - 260,494
-     - 36 s
+     - 322,967
+     - 46 s
      - counterexample as expected
 
-States are those rumur reports after symmetry reduction, and times are the verifier's own, without translation and compilation.
-The pipeline run with the full variant set (``level_links`` at 3 trackers and 2 writeback entries on one thread) did not finish within five minutes, so the pipeline variants run at the smaller size.
+States and times are the verifier's own report (the message model with symmetry reduction over clusters), without translation and compilation.
+The whole target, translation and compilation included, took 11 minutes.
+At the full size, a single-thread search for the ``level_links`` counterexample did not end within five minutes, so the pipeline variants run at the smaller size.

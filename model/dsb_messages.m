@@ -8,7 +8,7 @@ const
   HOST_DEPTH: 2;
   RESETS: 1;
 
-  -- design choices; false builds the rejected variant
+  -- design choices; flipping one builds a rejected variant
   MERGE_OLDEST: true;
   FENCING: true;
   SECOND_REPLY_TAIL: true;

@@ -9,7 +9,7 @@ const
   HOST_STALLS: false;
   DISABLES: true;
 
-  -- design choices; false builds the rejected variant
+  -- design choices; flipping one builds a rejected variant
   PENDING_LINKS: true;
   NO_REUSE_WHEN_FREEING: true;
   MERGE_NOT_READY_ONLY: true;
