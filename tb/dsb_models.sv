@@ -104,10 +104,12 @@ package dsb_models_pkg;
     int store_density = 50;
     int out_limit = 1 << 30;
     bit hold_requests = 0;
+    bit hold_credits = 0;
     bit hold_output = 0;
     int hold_at_beat = -1;
     bit junk = 0;
     bit present_in_reset = 1;
+    bit must_flow = 0;
 
     function new(int id, Ref sb);
       this.id = id;
@@ -157,15 +159,20 @@ package dsb_models_pkg;
       end
       reset_age = 0;
 
-      if (up_valid && !up_ready)
+      if (up_valid && !up_ready) begin
         stalls++;
+        if (must_flow)
+          fail($sformatf("cl%0d_up_ready low while only this cluster sends replies", id));
+      end
       if (up_valid && up_ready)
         transfer_taken();
 
+      // a request taken out of the queue holds its place until its credit has been returned
       if (req_valid) begin
         requests.push_back(req_data);
-        if (requests.size() > CLUSTER_CREDITS)
-          fail($sformatf("cluster %0d holds %0d requests, more than its queue", id, requests.size()));
+        if (requests.size() + credit_due.size() > CLUSTER_CREDITS)
+          fail($sformatf("cluster %0d got a request with its queue full (%0d queued, %0d credits not yet returned)", id,
+                         requests.size() - 1, credit_due.size()));
       end
 
       if (!hold_requests && requests.size() != 0 && out.size() < out_limit && chance(take_percent)) begin
@@ -178,7 +185,7 @@ package dsb_models_pkg;
       end
 
       req_credit = 0;
-      if (credit_due.size() != 0 && credit_due[0] <= now) begin
+      if (!hold_credits && credit_due.size() != 0 && credit_due[0] <= now) begin
         req_credit = 1;
         void'(credit_due.pop_front());
       end
@@ -241,10 +248,11 @@ package dsb_models_pkg;
         up_hdr[66] = noise[5];
         up_hdr[79:75] = noise[4:0];
       end
+      // carry_at is the beat that carries the next reply, -1 for any beat by chance and -2 for none
       if (out.size() > 1 && m.kind != UP_BAD) begin
         Message next = out[1];
         if (next.kind == UP_RSP && next.wrong_beat < 0 && next.wrong_last < 0 && (last || next.line != m.line)
-            && chance(second_percent)) begin
+            && (m.carry_at == -1 ? chance(second_percent) : m.carry_at == beat)) begin
           second = next;
           up_hdr[68] = 1'b1;
           up_hdr[74:69] = 6'(second.tracker);

@@ -18,6 +18,7 @@ package dsb_ref_pkg;
     logic [511:0] data = '0;
     int wrong_beat = -1;
     int wrong_last = -1;
+    int carry_at = -1;
     message_state_e state = QUEUED;
     longint first_taken = -1;
     longint last_taken = -1;
@@ -156,6 +157,7 @@ package dsb_ref_pkg;
     int next_order[CLUSTERS] = '{default: 0};
     int open_writebacks = 0;
     bit request_seen[CLUSTERS] = '{default: 0};
+    longint last_request[CLUSTERS] = '{default: -1000};
     logic [71:0] request_data[CLUSTERS] = '{default: 0};
     bit request_known[CLUSTERS] = '{default: 0};
     logic [71:0] request_value[CLUSTERS] = '{default: 0};
@@ -437,6 +439,7 @@ package dsb_ref_pkg;
       if (data[7:2] >= TRACKER_DEPTH)
         fail($sformatf("cl%0d_req_data names tracker %0d", c, data[7:2]));
       outstanding[c]++;
+      last_request[c] = now;
     endfunction
 
     function void end_requests();
@@ -583,10 +586,12 @@ package dsb_ref_pkg;
       Snoop s;
       m.order = next_order[c]++;
       m.first_taken = now;
+      // the count stops at zero. a request sent a few cycles earlier may be counted on either side of this reply
       outstanding[c]--;
       if (outstanding[c] < 0) begin
         outstanding[c] = 0;
-        outstanding_unknown[c] = 1;
+        if (now - last_request[c] < 8)
+          outstanding_unknown[c] = 1;
       end
       if (outstanding[c] == 0 && fenced[c]) begin
         fenced[c] = 1'b0;

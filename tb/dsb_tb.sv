@@ -620,6 +620,91 @@ module dsb_tb;
     check_registers();
   endtask
 
+  // Writebacks fill the first entries of the table while the host takes nothing. The next writeback stops after
+  // two beats, and one of another cluster to its line is coalesced into its entry. The host then takes the others
+  // while the first writeback still holds its last beats, so its entry must not leave. Repeated at every depth.
+  task automatic coalesce_into_every_entry();
+    for (int depth = 0; depth < WB_DEPTH - 2; depth++) begin
+      line_t line = random_line();
+      int first = depth % CLUSTERS;
+      int second = (depth + 3) % CLUSTERS;
+      host.rsp_ready_percent = 0;
+      host.dat_ready_percent = 0;
+      for (int k = 0; k < depth; k++)
+        void'(clusters[(first + 1 + k % (CLUSTERS - 1)) % CLUSTERS].inject_writeback(random_line(), random_mask(50)));
+      cycles(depth + 20);
+      clusters[first].hold_at_beat = 2;
+      void'(clusters[first].inject_writeback(line, random_mask(50)));
+      cycles(8);
+      void'(clusters[second].inject_writeback(line, random_mask(50)));
+      cycles(12);
+      host.rsp_ready_percent = 100;
+      host.dat_ready_percent = 100;
+      cycles(2 * depth + 30);
+      clusters[first].hold_at_beat = -1;
+      settle();
+    end
+  endtask
+
+  // Several clusters write one line back without a pause, so their writebacks coalesce and the buffer write slots
+  // are asked for in most cycles. A lone writeback of another cluster must get through while they still run.
+  task automatic writeback_contention(int victim);
+    line_t shared = random_line();
+    Message lone;
+    int streaming = 0;
+    foreach (clusters[c])
+      if (c != victim)
+        for (int k = 0; k < 12; k++)
+          void'(clusters[c].inject_writeback(shared, random_mask(50)));
+    cycles(20);
+    clusters[victim].hold_at_beat = 2;
+    lone = clusters[victim].inject_writeback(random_line(), random_mask(50));
+    cycles(10);
+    clusters[victim].hold_at_beat = -1;
+    do begin
+      cycles(1);
+      streaming = 0;
+      foreach (clusters[c])
+        if (c != victim && clusters[c].out.size() != 0)
+          streaming++;
+    end while (lone.state != DELIVERED && streaming != 0);
+    if (lone.state != DELIVERED)
+      fail($sformatf("a writeback of cluster %0d waited until the other clusters' writebacks had all been taken", victim));
+    settle();
+  endtask
+
+  // With the writeback table full, a cluster's writeback waits for admission after its first beat. The cluster
+  // pauses, so that beat is the only one in the bridge's two-entry input buffer, and the next beat must be taken.
+  task automatic admission_wait_one_entry(int c);
+    Message m;
+    int taken_before;
+    int stalls_before;
+    int waited = 0;
+    settle();
+    host.rsp_ready_percent = 0;
+    host.dat_ready_percent = 0;
+    for (int k = 0; k < WB_DEPTH + 8; k++)
+      void'(clusters[(c + 1 + k % (CLUSTERS - 1)) % CLUSTERS].inject_writeback(random_line(), random_mask(50)));
+    cycles(300);
+    clusters[c].hold_at_beat = 1;
+    m = clusters[c].inject_writeback(random_line(), random_mask(50));
+    while (m.first_taken < 0)
+      cycles(1);
+    cycles(10);
+    taken_before = clusters[c].transfers;
+    stalls_before = clusters[c].stalls;
+    clusters[c].hold_at_beat = -1;
+    while (clusters[c].transfers == taken_before && waited < 40) begin
+      cycles(1);
+      waited++;
+    end
+    // ready comes from a flop that counts a transfer that may be in flight, so it may stay low for one cycle
+    if (clusters[c].stalls - stalls_before > 1)
+      fail($sformatf("cl%0d_up_ready stayed low for %0d cycles with one transfer in the input buffer", c,
+                     clusters[c].stalls - stalls_before));
+    settle();
+  endtask
+
   // random readiness at every port
   task automatic test_backpressure();
     start();
@@ -640,6 +725,14 @@ module dsb_tb;
     for (int k = 0; k < WB_DEPTH + 32; k++)
       void'(clusters[k % CLUSTERS].inject_writeback(random_line(), random_mask(50)));
     cycles(400);
+    settle();
+
+    quiet_clusters();
+    coalesce_into_every_entry();
+    for (int c = 0; c < CLUSTERS; c++) begin
+      admission_wait_one_entry(c);
+      writeback_contention(c);
+    end
     drain();
     check_registers();
   endtask
@@ -862,6 +955,267 @@ module dsb_tb;
     settle();
   endtask
 
+  // Every kind of transfer, at every beat, carries a second reply from every cluster. The writeback's line has
+  // the second reply's tracker index in the bits where a reply names its own tracker.
+  task automatic second_reply_carriers();
+    for (int kind = 0; kind < 9; kind++) begin
+      line_t own_line = random_line();
+      line_t other_line = random_line();
+      Snoop s;
+      foreach (clusters[c]) begin
+        clusters[c].hold_output = 1;
+        clusters[c].hold_requests = 1;
+        if (kind >= 1 && kind <= 4)
+          clusters[c].store(own_line, random_mask(50));
+      end
+      if (kind <= 4)
+        host.push(any_op(), own_line);
+      host.push(any_op(), other_line);
+      wait_requested(other_line, s);
+      if (s == null)
+        return;
+      if (kind >= 5)
+        foreach (clusters[c]) begin
+          line_t line = random_line();
+          line[5:0] = 6'(s.tracker);
+          void'(clusters[c].inject_writeback(line, random_mask(50)));
+        end
+      foreach (clusters[c])
+        clusters[c].hold_requests = 0;
+      foreach (clusters[c])
+        wait_until_queued(c, 2);
+      foreach (clusters[c])
+        clusters[c].out[0].carry_at = kind == 0 ? 0 : (kind - 1) % 4;
+      cycles(5);
+      foreach (clusters[c])
+        clusters[c].hold_output = 0;
+      settle(3000);
+    end
+  endtask
+
+  // a cluster that sends replies and reply data back to back while the others send no data is taken every cycle
+  task automatic reply_stream();
+    foreach (clusters[c]) begin
+      clusters[c].hold_output = 1;
+      for (int k = 0; k < 10; k++) begin
+        line_t line = random_line();
+        if (k % 3 == 0)
+          clusters[c].store(line, random_mask(60));
+        host.push(any_op(), line);
+      end
+      wait_until_queued(c, 10);
+      cycles(10);
+      clusters[c].must_flow = 1;
+      clusters[c].hold_output = 0;
+      while (clusters[c].out.size() != 0)
+        cycles(1);
+      clusters[c].must_flow = 0;
+      settle();
+    end
+  endtask
+
+  // sequences from the protocol models' counterexamples, one task for each case file
+
+  task automatic wait_answered(Snoop s);
+    int waited = 0;
+    while (s != null && !s.answered) begin
+      cycles(1);
+      if (++waited > 1000) begin
+        fail($sformatf("%s was not answered", s.name()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(line_t line, int count, output Snoop found);
+    int waited = 0;
+    int seen;
+    found = null;
+    do begin
+      cycles(1);
+      seen = 0;
+      foreach (sb.log[i])
+        if (sb.log[i].line == line) begin
+          seen++;
+          if (seen == count)
+            found = sb.log[i];
+        end
+      if (++waited > 500) begin
+        fail($sformatf("snoop %0d of line %h was not accepted", count, line));
+        return;
+      end
+    end while (found == null);
+  endtask
+
+  // tests/cases/model_disable_with_writeback.trace
+  task automatic case_disable_with_writeback();
+    line_t line = random_line();
+    logic [31:0] value;
+    Snoop first;
+    sb.allow_errors = 1;
+    clusters[0].hold_requests = 1;
+    clusters[1].hold_requests = 1;
+    clusters[1].hold_output = 1;
+    clusters[1].store(line, random_mask(50));
+    clusters[1].write_back(line);
+    host.push(OP_BISNP, line);
+    wait_requested(line, first);
+    reg_write(REG_CL_ENABLE, 32'hfe);
+    reg_write(REG_CL_ENABLE, 32'hfc);
+    wait_answered(first);
+    clusters[1].hold_output = 0;
+    clusters[0].hold_requests = 0;
+    clusters[1].hold_requests = 0;
+    settle();
+    reg_read(REG_CL_STATUS, value);
+    reg_read(REG_ERR_STATUS, value);
+    reg_write(REG_ERR_STATUS, 32'h3f);
+    reg_write(REG_CL_ENABLE, 32'hff);
+    sb.allow_errors = 0;
+  endtask
+
+  // tests/cases/model_level_links.trace
+  task automatic case_level_links();
+    reg_write(REG_CL_ENABLE, 32'hfd);
+    for (int offset = 0; offset <= 12; offset++) begin
+      line_t line = random_line();
+      Snoop first;
+      host.push(OP_BISNP, line);
+      cycles(offset);
+      clusters[1].hold_at_beat = 3;
+      void'(clusters[1].inject_writeback(line, random_mask(50)));
+      wait_accepted(line, 1, first);
+
+      // the writeback may have been merged into the first snoop, which then waits for its last beat
+      for (int waited = 0; waited < 40 && !first.answered; waited++)
+        cycles(1);
+      host.push(OP_BISNP, line);
+      host.push(OP_BISNP, line);
+      cycles(30);
+      clusters[1].hold_at_beat = -1;
+      settle(3000);
+    end
+    reg_write(REG_CL_ENABLE, 32'hff);
+  endtask
+
+  // tests/cases/model_mask_clear_at_write.trace
+  task automatic case_mask_clear_at_write();
+    for (int offset = 0; offset <= 2; offset++) begin
+      line_t line = random_line();
+      Snoop first;
+      clusters[0].store(line, 64'h1);
+      clusters[1].store(line, 64'h2);
+      clusters[0].hold_output = 1;
+      clusters[1].hold_output = 1;
+      host.push(OP_BISNP, line);
+      wait_requested(line, first);
+      wait_until_queued(0, 1);
+      wait_until_queued(1, 1);
+      host.push(OP_BISNP, line);
+      cycles(4);
+      clusters[0].hold_output = 0;
+      cycles(offset);
+      clusters[1].hold_output = 0;
+      settle(3000);
+    end
+  endtask
+
+  // tests/cases/model_merge_into_ready.trace
+  task automatic case_merge_into_ready();
+    for (int offset = 0; offset <= 10; offset++) begin
+      line_t line = random_line();
+      void'(clusters[0].inject_writeback(line, 64'h1));
+      cycles(offset);
+      void'(clusters[1].inject_writeback(line, 64'h2));
+      settle(3000);
+    end
+  endtask
+
+  // tests/cases/model_merge_youngest.trace
+  task automatic case_merge_youngest();
+    line_t line = random_line();
+    Snoop first;
+    clusters[0].store(line, random_mask(60));
+    clusters[0].hold_requests = 1;
+    host.push(OP_BISNP, line);
+    wait_accepted(line, 1, first);
+    host.push(OP_BISNP, line);
+    while (first.requested < 0)
+      cycles(1);
+    clusters[0].hold_output = 1;
+    clusters[0].write_back(line);
+    clusters[0].hold_requests = 0;
+    wait_until_queued(0, 2);
+    clusters[0].out[0].carry_at = 3;
+    clusters[0].hold_output = 0;
+    settle(3000);
+  endtask
+
+  // tests/cases/model_no_fencing.trace
+  task automatic case_no_fencing();
+    line_t line = random_line();
+    logic [31:0] value;
+    Snoop first;
+    Snoop second;
+    sb.allow_errors = 1;
+    clusters[0].hold_output = 1;
+    clusters[1].hold_output = 1;
+    host.push(OP_BISNP, line);
+    wait_until_queued(0, 1);
+    wait_until_queued(1, 1);
+    wait_accepted(line, 1, first);
+    reg_write(REG_CL_ENABLE, 32'hfd);
+    reg_write(REG_CL_ENABLE, 32'hfc);
+    wait_answered(first);
+    reg_write(REG_CL_ENABLE, 32'hfe);
+    reg_read(REG_CL_STATUS, value);
+    host.push(OP_BISNP, line);
+    wait_accepted(line, 2, second);
+    wait_answered(second);
+    if (second != null && second.expected[1])
+      fail("a fenced cluster was asked again before its old reply arrived");
+    clusters[1].hold_output = 0;
+    clusters[0].hold_output = 0;
+    settle();
+    reg_read(REG_CL_STATUS, value);
+    reg_read(REG_ERR_STATUS, value);
+    reg_write(REG_ERR_STATUS, 32'h3f);
+    reg_write(REG_CL_ENABLE, 32'hff);
+    sb.allow_errors = 0;
+  endtask
+
+  // tests/cases/model_reuse_when_freeing.trace
+  task automatic case_reuse_when_freeing();
+    for (int offset = 0; offset <= 14; offset++) begin
+      line_t line = random_line();
+      host.push(OP_BISNP, line);
+      cycles(offset);
+      host.push(OP_BISNP, line);
+      settle(3000);
+    end
+  endtask
+
+  // tests/cases/model_second_reply_ahead.trace
+  task automatic case_second_reply_ahead();
+    line_t line = random_line();
+    logic [63:0] mask = random_mask(50);
+    Snoop first;
+    Message older;
+    Message newer;
+    clusters[0].hold_requests = 1;
+    clusters[0].hold_output = 1;
+    host.push(OP_BISNP, line);
+    wait_requested(line, first);
+    older = clusters[0].inject_writeback(line, mask);
+    newer = clusters[0].inject_writeback(line, mask | random_mask(30));
+    clusters[0].hold_requests = 0;
+    wait_until_queued(0, 3);
+    older.carry_at = -2;
+    newer.carry_at = 3;
+    clusters[0].hold_output = 0;
+    settle(3000);
+  endtask
+
   task automatic test_races();
     start();
     quiet_clusters();
@@ -874,6 +1228,16 @@ module dsb_tb;
     race_tracker_reuse();
     race_snoop_behind_open_writeback();
     race_same_bytes();
+    second_reply_carriers();
+    reply_stream();
+    case_disable_with_writeback();
+    case_level_links();
+    case_mask_clear_at_write();
+    case_merge_into_ready();
+    case_merge_youngest();
+    case_no_fencing();
+    case_reuse_when_freeing();
+    case_second_reply_ahead();
     drain();
     check_registers();
   endtask
@@ -1065,6 +1429,76 @@ module dsb_tb;
     check_registers();
   endtask
 
+  // every cluster holds its requests, so CL_OUTSTANDING reads 7 and then 8 everywhere and no ninth request is sent
+  task automatic outstanding_full();
+    logic [31:0] value;
+    foreach (clusters[c])
+      clusters[c].hold_requests = 1;
+    for (int k = 0; k < CLUSTER_CREDITS + 4; k++) begin
+      host.push(any_op(), random_line());
+      if (k == CLUSTER_CREDITS - 2 || k == CLUSTER_CREDITS + 3) begin
+        cycles(40);
+        reg_read(REG_CL_STATUS, value);
+        for (int c = 0; c < CLUSTERS; c++)
+          reg_read(REG_CL_OUTSTANDING + 12'(4 * c), value);
+      end
+    end
+    if (sb.unrequested.size() != 4)
+      fail($sformatf("%0d snoops wait for request credits, expected 4", sb.unrequested.size()));
+    foreach (clusters[c])
+      clusters[c].hold_requests = 0;
+    settle();
+  endtask
+
+  // each cluster in turn stops taking requests: requests to every cluster stop at its eighth
+  task automatic starve_each_cluster();
+    logic [31:0] value;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      clusters[c].hold_requests = 1;
+      for (int k = 0; k < CLUSTER_CREDITS + 6; k++)
+        host.push(any_op(), random_line());
+      while (host.pending_op.size() != 0)
+        cycles(1);
+      cycles(60);
+      reg_read(REG_CL_OUTSTANDING + 12'(4 * c), value);
+      reg_read(REG_CL_STATUS, value);
+      if (sb.outstanding[c] != CLUSTER_CREDITS || sb.unrequested.size() != 6)
+        fail($sformatf("cluster %0d holds %0d requests with %0d snoops waiting, expected %0d and 6", c, sb.outstanding[c],
+                       sb.unrequested.size(), CLUSTER_CREDITS));
+      clusters[c].hold_requests = 0;
+      settle();
+    end
+  endtask
+
+  // A snoop waits for an older snoop of its line, whose response waits for a writeback that a disabled cluster
+  // holds half sent. Meanwhile the broadcast queue stops on a cluster that keeps its credits and grows to the
+  // given depth. The writeback then ends, and the waiting snoop is released behind that many others.
+  task automatic release_into_queue(int depth);
+    line_t line = random_line();
+    int writer = 7 - depth % 3;
+    int holder = depth % 4;
+    reg_write(REG_CL_ENABLE, 32'hff & ~(32'h1 << writer));
+    clusters[writer].hold_at_beat = 2;
+    void'(clusters[writer].inject_writeback(line, random_mask(50)));
+    cycles(10);
+    host.push(any_op(), line);
+    cycles(20);
+    host.push(any_op(), line);
+    clusters[holder].hold_credits = 1;
+    for (int k = 0; k < CLUSTER_CREDITS + depth; k++)
+      host.push(any_op(), random_line());
+    while (host.pending_op.size() != 0)
+      cycles(1);
+    cycles(30);
+    if (sb.unrequested.size() != depth + 1)
+      fail($sformatf("%0d snoops wait for requests, expected %0d", sb.unrequested.size(), depth + 1));
+    clusters[writer].hold_at_beat = -1;
+    cycles(30);
+    clusters[holder].hold_credits = 0;
+    settle();
+    reg_write(REG_CL_ENABLE, 32'hff);
+  endtask
+
   // cluster enables and fencing
   task automatic test_enables();
     logic [31:0] value;
@@ -1124,6 +1558,108 @@ module dsb_tb;
     random_traffic(400, 60);
     drain();
     check_registers();
+
+    // request credits at their limit
+    quiet_clusters();
+    outstanding_full();
+    starve_each_cluster();
+    for (int depth = 0; depth <= TRACKER_DEPTH - 2; depth++)
+      release_into_queue(depth);
+    drain();
+    check_registers();
+  endtask
+
+  // one error from one cluster at a time, so that ERR_STATUS shows that cluster's detection alone
+  task automatic check_error_alone(int c);
+    logic [31:0] value;
+    reg_read(REG_ERR_STATUS, value);
+    reg_read(REG_CL_OUTSTANDING + 12'(4 * c), value);
+    reg_write(REG_ERR_STATUS, 32'h3f);
+    reg_read(REG_ERR_STATUS, value);
+  endtask
+
+  // a reply held until the cluster has queued it, then given a wrong beat number or last flag
+  task automatic held_reply(int c, bit dirty, output Message m);
+    line_t line = random_line();
+    if (dirty)
+      clusters[c].store(line, random_mask(60));
+    clusters[c].hold_output = 1;
+    host.push(any_op(), line);
+    wait_until_queued(c, 1);
+    m = clusters[c].out[0];
+  endtask
+
+  // a beat number or a last flag that disagrees with the bridge's count, each field alone, on each kind of message
+  task automatic beat_errors(int c);
+    Message m;
+    for (int kind = 0; kind < 6; kind++) begin
+      case (kind)
+        0: begin held_reply(c, 0, m); m.wrong_last = 0; end
+        1: begin held_reply(c, 0, m); m.wrong_beat = 0; end
+        2: begin held_reply(c, 1, m); m.wrong_last = 1; end
+        3: begin held_reply(c, 1, m); m.wrong_beat = 2; end
+        4: begin m = clusters[c].inject_writeback(random_line(), random_mask(50)); m.wrong_last = 3; end
+        default: begin m = clusters[c].inject_writeback(random_line(), random_mask(50)); m.wrong_beat = 0; end
+      endcase
+      clusters[c].hold_output = 0;
+      settle();
+      check_error_alone(c);
+    end
+  endtask
+
+  // a second reply that repeats a reply of the same transfer, of the transfer before, or of the transfer after,
+  // one on the last beat of reply data, and one on a writeback naming a free tracker
+  task automatic duplicate_second_replies(int c);
+    Message first;
+    Message other;
+    Message copy;
+    for (int kind = 0; kind < 5; kind++) begin
+      clusters[c].hold_output = 1;
+      case (kind)
+        0: begin
+          held_reply(c, 0, first);
+          void'(clusters[c].inject_reply(first.tracker, UP_RSP, '0, first.line));
+          first.carry_at = 0;
+        end
+        1: begin
+          host.push(any_op(), random_line());
+          host.push(any_op(), random_line());
+          wait_until_queued(c, 2);
+          first = clusters[c].out[0];
+          other = clusters[c].out[1];
+          void'(clusters[c].inject_reply(first.tracker, UP_RSP, '0, first.line));
+          first.carry_at = -2;
+          other.carry_at = 0;
+        end
+        2: begin
+          host.push(any_op(), random_line());
+          host.push(any_op(), random_line());
+          wait_until_queued(c, 2);
+          first = clusters[c].out[0];
+          other = clusters[c].out[1];
+          clusters[c].out[0] = other;
+          clusters[c].out[1] = first;
+          copy = clusters[c].inject_reply(first.tracker, UP_RSP, '0, first.line);
+          other.carry_at = 0;
+          copy.carry_at = -2;
+        end
+        3: begin
+          held_reply(c, 1, first);
+          void'(clusters[c].inject_reply(first.tracker, UP_RSP, '0, first.line));
+          first.carry_at = 3;
+        end
+        default: begin
+          int free_tracker = below(TRACKER_DEPTH);
+          first = clusters[c].inject_writeback(random_line(), random_mask(50));
+          void'(clusters[c].inject_reply(free_tracker, UP_RSP, '0, random_line()));
+          first.carry_at = 0;
+        end
+      endcase
+      cycles(10);
+      clusters[c].hold_output = 0;
+      settle();
+      check_error_alone(c);
+    end
   endtask
 
   // every protocol error and its outcome
@@ -1238,6 +1774,12 @@ module dsb_tb;
     reg_write(REG_ERR_STATUS, 32'h3f);
     reg_read(REG_ERR_STATUS, value);
 
+    // each cluster alone
+    for (int c = 0; c < CLUSTERS; c++) begin
+      beat_errors(c);
+      duplicate_second_replies(c);
+    end
+
     // traffic is served normally afterwards
     set_clusters(10, 90, 2, 50, 5, 3, 50);
     random_traffic(800, 70);
@@ -1337,8 +1879,8 @@ module dsb_tb;
       "races": begin cycle_limit = 40000; test_races(); end
       "reset_core": begin cycle_limit = 40000; test_reset_core(); end
       "reset_apb": begin cycle_limit = 40000; test_reset_apb(); end
-      "enables": begin cycle_limit = 40000; test_enables(); end
-      "errors": begin cycle_limit = 40000; test_errors(); end
+      "enables": begin cycle_limit = 60000; test_enables(); end
+      "errors": begin cycle_limit = 80000; test_errors(); end
       "random": begin cycle_limit = 60000; test_random(); end
       "registers": begin cycle_limit = 40000; test_registers(); end
       default: fail($sformatf("unknown test %s", test_name));
