@@ -21,7 +21,7 @@ export RTL_FILES
 OPENROAD := openroad -no_init -no_splash -exit
 RUN = /usr/bin/time -f '%e s, %M kB' -o $(BUILD)/logs/$(1).time
 
-.PHONY: synth floorplan place dplace reports check-floorplan check-floorplan-fault model clean FORCE
+.PHONY: synth floorplan place dplace reports check-floorplan check-floorplan-fault model ci clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
@@ -91,7 +91,7 @@ $(BUILD)/dplace.odb: $(BUILD)/dplace.key $(BUILD)/repair.odb
 reports: $(BUILD)/dplace.odb check-floorplan
 	IMAGE_DB=$(BUILD)/dplace.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/place_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui flow/image.tcl > $(BUILD)/logs/image.log 2>&1
-	convert $(BUILD)/place_full.png -resize 600x $(BUILD)/place.png
+	convert $(BUILD)/place_full.png -resize 600x -colors 64 PNG8:$(BUILD)/place.png
 	REPORT_STAGE=place $(OPENROAD) flow/report.tcl 2>&1 | tee $(BUILD)/logs/report_place.log
 	REPORT_STAGE=dplace $(OPENROAD) flow/report.tcl 2>&1 | tee $(BUILD)/logs/report_dplace.log
 	for stage in synth floorplan pdn place repair dplace; do echo "$$stage $$(cat $(BUILD)/logs/$$stage.time)"; done
@@ -111,6 +111,9 @@ check-floorplan-fault: $(BUILD)/place.odb
 
 model:
 	$(MAKE) -C model
+
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -309,8 +309,9 @@ for {set chain 0} {[$block findBTerm scan_in\[$chain\]] ne "NULL"} {incr chain} 
     incr length
   }
   set ends [reaches_port $net scan_out\[$chain\]]
+  set where [expr {$ends ? "ends at" : "does not reach"}]
   result [expr {[llength $loads] == 0 && $ends && $length > 0 && $length <= 450 && [dict size $clocks] == 1}] \
-    "chain $chain: $length flops on [dict keys $clocks], ends at scan_out\[$chain\] $ends"
+    "chain $chain: $length flops on [dict keys $clocks], $where scan_out\[$chain\]"
   if {$last ne ""} {
     lassign [source_of [[$last findITerm D] getNet]] kind source
     set first_stage [expr {($kind eq "port" && $source in {rst_n presetn}) || ($kind eq "inst" &&
@@ -321,6 +322,37 @@ for {set chain 0} {[$block findBTerm scan_in\[$chain\]] ne "NULL"} {incr chain} 
   incr chained $length
   set longest [expr {max($longest, $length)}]
 }
+# every scan flop and clock gate takes its SE from scan_en, through buffers only
+proc on_scan_enable {net} {
+  global enable_nets
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set name [$net getName]
+  if {![dict exists $enable_nets $name]} {
+    set found 0
+    foreach bterm [$net getBTerms] {
+      set found [expr {[$bterm getName] eq "scan_en"}]
+    }
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        set found [on_scan_enable [[$driver findITerm A] getNet]]
+      }
+    }
+    dict set enable_nets $name $found
+  }
+  return [dict get $enable_nets $name]
+}
+
+set enable_nets {}
+set off_enable 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDFH|ICG)} [[$inst getMaster] getName]] && ![on_scan_enable [[$inst findITerm SE] getNet]]} {
+    incr off_enable
+  }
+}
+result [expr {$off_enable == 0}] "$off_enable scan flops or clock gates with SE not on scan_en"
 result [expr {$chains == 44}] "$chains scan chains, 44 planned"
 result [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on a chain, longest chain $longest"
 
