@@ -8,7 +8,7 @@ The fix in each row is the one that *Specification of the downstream snoop bridg
 
 A serious fault loses or corrupts data, hangs the bridge or misses a target. A medium fault gives a wrong or sampling-dependent result in a special case. A minor fault is a wrong estimate or an implementation slip.
 Bench runs are named by their plusargs (``test=races``), and flow runs by what they measure.
-The result column is filled in only from those runs.
+The result column is filled in only from those runs, named as in the run table of runs/.
 
 .. list-table::
    :header-rows: 1
@@ -25,73 +25,73 @@ The result column is filled in only from those runs.
      - serious
      - The two host ready inputs drive the hold enables of the output registers and their skid buffers directly, within the 570 ps left after the input delay.
      - ``test=backpressure,seed=1``, ``test=workload``
-     - not yet run
+     - backpressure run passes (B1); workload 31.973 GB/s, below 32.0, open
    * - DR-2
      - At one snoop a cycle with every second snoop dirty, headers and data on one channel need three transfers every two cycles, so lines leave at 21 GB/s.
      - serious
      - Headers and data leave on separate channels (``host_rsp_*`` and ``host_dat_*``).
      - ``test=workload``, ``test=miss_stream``
-     - not yet run
+     - miss stream 1.000 snoop a cycle (B1); workload 31.973 GB/s, open
    * - DR-3
      - A writeback coalesces into an entry at the edge at which the scheduler picks that entry, so the entry leaves without the new beats, which then land in a freed line.
      - serious
      - The lookup merges only into entries that are not ready, an entry cannot become ready in a cycle that merges into it, and links wait on a state, not on an event.
      - ``test=races``, ``test=random,seed=1``, ``test=random,seed=2``, ``model/dsb_pipeline.m``
-     - not yet run
+     - runs pass (B1); pipeline model passes and its variant without the rule fails (M1)
    * - DR-4
      - After two snoops to line X, a snoop to line Y waits behind the second one at the head of an allocation-order queue and reaches the clusters about 14 cycles after capture, against a limit of 5.
      - serious
      - A ``WAIT_LINE`` tracker joins the broadcast queue only when it is released, so the queue holds released trackers in release order.
      - ``test=latency``
-     - not yet run
+     - 4 cycles on every sample (B1)
    * - DR-5
      - A cluster's writeback of X, sent before its data-less reply to the collecting tracker T1, meets a new snoop to X in the same cycle and merges into that snoop's waiting tracker, so T1 answers without the data.
      - serious
      - A writeback merges into the oldest tracker of its line that is not ready.
      - ``test=races``, ``model/dsb_messages.m``
-     - not yet run
+     - races run passes (B1); the variant that merges into the youngest tracker fails (M1)
    * - DR-6
      - A core reset alone in mid-traffic loses the tracked snoops and their credits, leaves the request credit counters out of step with the clusters, and lets an old reply land in a reused tracker.
      - serious
      - A core reset also resets the snoop interface state at the host link and at each cluster, and the bench models follow it.
      - ``test=reset_core``
-     - not yet run
+     - passes (B1)
    * - DR-7
      - With the host holding its credits through a core reset, a snoop sent in the first cycle after ``rst_n`` rises is sampled while the internal reset still holds, and is lost.
      - serious
      - The host starts from zero credits and the bridge returns them once its internal reset has ended. Request credit counters start at ``CLUSTER_CREDITS``.
      - ``test=reset_core``, ``test=reset_apb``
-     - not yet run
+     - passes (B1)
    * - DR-8
      - With cluster 7 disabled, requests still go to it and use credits that never return, and a cluster that stops replying holds its trackers with no end.
      - serious
      - Requests go only to a tracker's expected clusters. Clearing an enable bit clears it in live trackers and drops that cluster's later replies, and ``CL_STATUS`` shows which clusters have requests outstanding.
      - ``test=enables``, ``test=errors``
-     - not yet run
+     - passes (B1)
    * - DR-9
      - A core reset of 8 ns inside an APB access lets the core perform the held write after its reset while the APB side may or may not see the reset, so the response depends on sampling.
      - medium
      - The core serves a request only after it has seen the request low since its reset, and a reset flag held until acknowledged ends an overlapped access with ``apb_pslverr``, not performed.
      - ``test=reset_core``, ``test=reset_apb``
-     - not yet run
+     - passes (B1)
    * - DR-10
      - Read capture registers in the macro channels make the data latency 6 cycles with no margin and add 1,152 flops that were not counted.
      - medium
      - The macros have no read capture register. The read into the host data register is one budgeted cycle, and the path takes 5 cycles in all.
      - ``test=latency``, placed timing of the macro read path
-     - not yet run
+     - 5 cycles (B1); placed read-path timing not yet reported
    * - DR-11
      - The size table was about 2,900 flops short in the ingress skid buffers and tracker fields, gave the macro 213 signal pins instead of 208, and counted 224 compares instead of 225.
      - minor
      - The size table, the chain count and the outline estimate were corrected.
      - first synthesis counts
-     - not yet run
+     - 18,945 flops and 100,504 cells (F2), twice the planned cells, open
    * - DR-12
      - A core sized from the cell area after repair comes out near 52% utilization at global placement instead of 56%.
      - minor
      - The outline is sized from the area at global placement with the scan netlist.
      - floorplan check on the placed design
-     - not yet run
+     - 56.5% at global placement (F2)
    * - DR-13
      - An entry whose clock gate is closed during a synchronous reset keeps its power-up state.
      - minor
@@ -103,40 +103,40 @@ The result column is filled in only from those runs.
      - minor
      - The flag clears when the first mask write is loaded into the write register.
      - ``test=races``
-     - not yet run
+     - races run passes (B1); the variant that clears at the macro write fails (M1)
    * - R2-1
      - Writeback entry W of line X is linked behind tracker 5, which leaves, and its index is given to a snoop S of X. S waits for W as an unsent writeback of its line, and W, seeing index 5 valid for X again, waits for S.
      - serious
      - A link holds an index and a pending bit, set at allocation and cleared for good in the first cycle in which the linked entry is not valid. A freed index is not reallocated before the next edge, so an entry waits only for the old occupant of an index.
      - ``test=races``, ``test=random,seed=1``, ``test=random,seed=2``, ``model/dsb_pipeline.m``
-     - not yet run
+     - runs pass (B1); variants without pending bits or with reuse in the freeing cycle deadlock (M1)
    * - R2-2
      - At one snoop a cycle with half of them dirty and the dirty lines spread over the clusters, each cluster channel must carry 15 data-less replies and one four-beat reply, 19 transfers, in 16 cycles.
      - serious
      - Every upstream transfer can carry a second data-less reply (header bits 74:68), which brings the load to 15 transfers in 16 slots.
      - ``test=workload``
-     - not yet run
+     - workload 31.973 GB/s with second replies in use (B1), open
    * - R2-3
      - A snoop to line X that finds both a collecting tracker and an unsent writeback entry of X matches two rows of the plan's table, and under either row alone it is either sent while the older snoop is still collecting or answered ahead of the writeback.
      - serious
      - Both rows apply. The snoop waits in ``WAIT_LINE`` behind the youngest tracker of X, and its response also waits for every writeback entry of X present at its allocation.
      - ``test=races``, ``model/dsb_messages.m``
-     - not yet run
+     - races run passes (B1); message model passes (M1)
    * - R2-4
      - Cluster 3 is disabled while it owes tracker 7 a reply, tracker 7 completes and is reused for a new snoop after cluster 3 is enabled again, and the late reply to the old snoop is taken as cluster 3's answer to the new one.
      - serious
      - A cluster whose enable bit is clear while it has outstanding requests is fenced until its outstanding count reaches zero, whatever its enable bit. New trackers expect only enabled clusters that are not fenced, and the count includes every reply, taken or dropped.
      - ``test=enables``, ``test=errors``, ``model/dsb_messages.m``
-     - not yet run
+     - runs pass (B1); the variant without fencing fails (M1)
    * - R2-5
      - A reply that waits in cluster 2 behind that cluster's own writeback is not partly sent, so it survives a core reset and completes whatever new tracker holds its index.
      - serious
      - On a core reset each cluster discards every snoop request and every reply not fully transferred, second replies included. Unsent writebacks are kept, a partly sent one is sent again from beat 0, and the host starts from zero credits.
      - ``test=reset_core``, ``model/dsb_messages.m``
-     - not yet run
+     - passes (B1); message model passes (M1)
    * - R2-6
      - The request of an APB write raised just after a core reset ends has been low since that reset, so the core performs the write, while the APB side, seeing the core's reset flag, ends it with ``apb_pslverr``.
      - medium
      - The core serves no request while its reset flag is set. The APB side ends any open access with ``apb_pslverr``, lowers its request, then acknowledges the flag, and starts no request until the flag clears.
      - ``test=reset_core``
-     - not yet run
+     - passes (B1)

@@ -299,7 +299,7 @@ module dsb_tb;
       reg_read(REG_CL_OUTSTANDING + 12'(4 * c), value);
   endtask
 
-  // sequencing helpers
+  // sequencing tasks
   task automatic cycles(int count);
     repeat (count) @(negedge clk);
   endtask

@@ -1,0 +1,64 @@
+Runs
+====
+
+Every figure in the documents names one of these runs.
+Timing is at the SS corner with the 5% derates, 30 ps setup uncertainty and ideal clocks, because no clock tree has been built yet.
+Hold, routing overflow and DRC are not yet measured, since no run has reached the clock tree or global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - F1
+     - bbe2e61
+     - synthesis
+     - -634 (netlist, no wires)
+     -
+     - not run
+     - not run
+     - not run
+     - 100,842
+     - 18,089
+   * - F2
+     - 3cc42a4
+     - detailed placement
+     - -172.7
+     - -303.0
+     - not run
+     - not run
+     - not run
+     - 118,608
+     - 16,885 cells, 4,213 macros
+
+Other runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What was run
+     - Result
+   * - B1
+     - ca617f8
+     - ``signoff run signoff/dsb.toml --only lock,design,bench,coverage,mutants``
+     - bench 16 of 16, lines 99.465%, branches 98.881%, mutants 27 of 30 and 20 of 20, ``merged_gbps`` 31.973
+   * - M1
+     - 3cc42a4
+     - ``make model``
+     - both models pass, and each of the eight rejected variants gives its counterexample, as *Protocol models* describes
+   * - E1
+     - cdc08e2
+     - ``signoff run signoff/dsb.toml --early build/flow/dplace.odb`` on the database of F2
+     - SIGNOFF PARTIAL: lock, placement (taps), constrained, exceptions and sdc pass
+
+Each run that decided something has a record of its own in this folder.
