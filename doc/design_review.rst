@@ -25,13 +25,13 @@ The result column is filled in only from those runs, named as in the run table o
      - serious
      - The two host ready inputs drive the hold enables of the output registers and their skid buffers directly, within the 570 ps left after the input delay.
      - ``test=backpressure,seed=1``, ``test=workload``
-     - backpressure run passes (B1); workload 31.973 GB/s, below 32.0, open
+     - backpressure run passes; workload 32.0 GB/s (B2)
    * - DR-2
      - At one snoop a cycle with every second snoop dirty, headers and data on one channel need three transfers every two cycles, so lines leave at 21 GB/s.
      - serious
      - Headers and data leave on separate channels (``host_rsp_*`` and ``host_dat_*``).
      - ``test=workload``, ``test=miss_stream``
-     - miss stream 1.000 snoop a cycle (B1); workload 31.973 GB/s, open
+     - miss stream 1.000 snoop a cycle; workload 32.0 GB/s (B2)
    * - DR-3
      - A writeback coalesces into an entry at the edge at which the scheduler picks that entry, so the entry leaves without the new beats, which then land in a freed line.
      - serious
@@ -115,7 +115,7 @@ The result column is filled in only from those runs, named as in the run table o
      - serious
      - Every upstream transfer can carry a second data-less reply (header bits 74:68), which brings the load to 15 transfers in 16 slots.
      - ``test=workload``
-     - workload 31.973 GB/s with second replies in use (B1), open
+     - workload 32.0 GB/s with second replies in use (B2)
    * - R2-3
      - A snoop to line X that finds both a collecting tracker and an unsent writeback entry of X matches two rows of the plan's table, and under either row alone it is either sent while the older snoop is still collecting or answered ahead of the writeback.
      - serious

@@ -50,6 +50,9 @@ The response scheduler picks one ready tracker or writeback entry a cycle.
 For a line with data it registers the read address, reads the line and its mask, and loads the header and the two data beats into the host output registers.
 A tracker answers ``SRSPD`` when a reply with data or a merged writeback reached it, and ``SRSP`` otherwise.
 An ``SRSP`` needs no buffer read and takes only a header slot, so it can leave between the data beats of other lines.
+A line occupies the data channel for two cycles, so in the cycle after a line starts the scheduler picks a response without data when one is ready, and otherwise an entry with data.
+Picks with data alternate between trackers and writeback entries, each class in round-robin order.
+Without this rule, responses without data could take the cycle in which the next line should start, and the data channel would fall below one line every two cycles at full load.
 An entry is freed once its header and data are in the host output registers, and a freed tracker returns one credit to the host.
 
 Each host output register has a two-entry skid buffer.

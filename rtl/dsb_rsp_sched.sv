@@ -105,9 +105,13 @@ module dsb_rsp_sched #(
   assign read_index = pick_index;
 
   // fair pick
-  // round robin among trackers and among writebacks, alternating between the two
+  // A line leaves every other cycle, so right after a line starts the next pick is a
+  // response without data when one is ready. Data picks alternate between trackers and
+  // writebacks, each in round robin.
   logic [63:0] tracker_eligible;
   logic [63:0] entry_eligible;
+  logic [63:0] plain_trackers;
+  logic [63:0] data_trackers;
   logic [63:0] tracker_grant;
   logic [63:0] entry_grant;
   logic [63:0] with_data_lines;
@@ -115,6 +119,9 @@ module dsb_rsp_sched #(
   logic [5:0]  entry_pointer;
   logic        prefer_wb;
   logic        pick_open;
+  logic        has_plain;
+  logic        has_data;
+  logic        take_plain;
   logic        choose_wb;
   logic        choose_any;
 
@@ -131,13 +138,19 @@ module dsb_rsp_sched #(
     if (pick_valid && pick_wb) begin
       entry_eligible[pick_index] = 1'b0;
     end
-    tracker_grant = round_robin(tracker_eligible, tracker_pointer);
-    entry_grant = round_robin(entry_eligible, entry_pointer);
+    plain_trackers = tracker_eligible & ~with_data_lines;
+    data_trackers = tracker_eligible & with_data_lines;
   end
 
+  assign has_plain = plain_trackers != 64'd0;
+  assign has_data = (data_trackers != 64'd0) || (entry_eligible != 64'd0);
+  assign take_plain = has_plain && ((go && pick_data) || !has_data);
+  assign tracker_grant = round_robin(take_plain ? plain_trackers : data_trackers, tracker_pointer);
+  assign entry_grant = round_robin(entry_eligible, entry_pointer);
+
   assign pick_open = !pick_valid || go;
-  assign choose_wb = (entry_eligible != 64'd0) && ((tracker_eligible == 64'd0) || prefer_wb);
-  assign choose_any = pick_open && ((entry_eligible != 64'd0) || (tracker_eligible != 64'd0));
+  assign choose_wb = !take_plain && (entry_eligible != 64'd0) && ((data_trackers == 64'd0) || prefer_wb);
+  assign choose_any = pick_open && (has_plain || has_data);
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -153,8 +166,10 @@ module dsb_rsp_sched #(
       if (choose_any) begin
         pick_wb <= choose_wb;
         pick_index <= choose_wb ? encode(entry_grant) : encode(tracker_grant);
-        pick_data <= choose_wb || ((tracker_grant & with_data_lines) != 64'd0);
-        prefer_wb <= !choose_wb;
+        pick_data <= !take_plain;
+        if (!take_plain) begin
+          prefer_wb <= !choose_wb;
+        end
         if (choose_wb) begin
           entry_pointer <= encode(entry_grant) + 6'd1;
         end else begin

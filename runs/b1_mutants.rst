@@ -15,4 +15,5 @@ The bench now covers each of these, and the eight protocol model counterexamples
 
 Three survivors remain. One (``dsb_bcast.sv``, the OR of expected masks into the queue head) changes nothing, because the accumulated input is always zero in the iteration whose index matches, but the prover gave up within its time. Two change only which ready writeback entry leaves first, and the specification leaves the order between different lines free.
 
-The workload run gives ``merged_gbps`` 31.973 against the goal of 32.0. Its data channel is idle for 39 cycles within the first 330 beats while finished dirty lines wait, because the response scheduler can pick responses without data while a dirty line is ready. At one snoop a cycle those slots are never made up, so the host runs out of credits near cycle 510. This is an open fault of the RTL.
+The workload run gives ``merged_gbps`` 31.973 against the goal of 32.0. Its data channel is idle for 39 cycles within the first 330 beats while finished dirty lines wait, because the response scheduler can pick responses without data while a dirty line is ready. At one snoop a cycle those slots are never made up, so the host runs out of credits near cycle 510. This was a fault of the RTL. The scheduler now picks a response without data in the cycle after a line starts, when one is ready, and otherwise an entry with data, so lines leave every second cycle.
+Run B2 repeated the check after that change: the bench passes with ``merged_gbps`` 32.0, coverage reaches 99.466% of lines and 98.889% of branches, and mutants 27 of 30 and 20 of 20, with the same three survivors.

@@ -19,10 +19,10 @@ Runs are named as in the run table in `runs/`. Timing is at SS with ideal clocks
 | --- | --- | --- | --- |
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS -172.7 ps, TNS -303.0 ns, 3,946 endpoints, after detailed placement | F2, 3cc42a4 |
 | Hold at FF | 10 ps uncertainty | not run | |
-| Snoop to requests | at most 5 cycles | 4 | B1, ca617f8 |
-| Last reply to first data beat | at most 6 cycles | 5 | B1, ca617f8 |
-| Snoops accepted | 1.0 a cycle | 1.000 | B1, ca617f8 |
-| Merged data | 32.0 GB/s | 31.973, open | B1, ca617f8 |
+| Snoop to requests | at most 5 cycles | 4 | B2, this commit |
+| Last reply to first data beat | at most 6 cycles | 5 | B2, this commit |
+| Snoops accepted | 1.0 a cycle | 1.000 | B2, this commit |
+| Merged data | 32.0 GB/s | 32.0 | B2, this commit |
 | Cells | about 50,000 planned, 100,000 ceiling | 100,504 synthesized (18,945 flops), 118,608 placed | F2, 3cc42a4 |
 | Utilization at global placement | 56% with the scan netlist | 56.5% (62.0% with the placer's buffers) | F2, 3cc42a4 |
 | Outline | rectangle 1.2 tall to 1 wide | 170.10 x 204.12 um die | F2, 3cc42a4 |
@@ -30,9 +30,9 @@ Runs are named as in the run table in `runs/`. Timing is at SS with ideal clocks
 | Scan | chains of at most 500 flops | 44 chains, at most 439 flops, split by clock | F2, 3cc42a4 |
 | Static IR drop | 3% per rail | not run | |
 | Routing layers | signals M1-M7, M8-M9 power | set in the flow; not routed yet | |
-| Bench | every run passes | 12 of 12 | B1, ca617f8 |
-| Coverage | 90% of lines and branches | 99.465% lines, 98.881% branches | B1, ca617f8 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | B1, ca617f8 |
+| Bench | every run passes | 12 of 12 | B2, this commit |
+| Coverage | 90% of lines and branches | 99.466% lines, 98.889% branches | B2, this commit |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | B2, this commit |
 | Protocol models | no error, each rejected variant fails | pass | M1, 3cc42a4 |
 
 Open items are listed with their figures in `signoff/pending`. The block is flat, so flat timing across a hierarchy does not apply.
@@ -43,7 +43,6 @@ Done: the specification, the interface, the review table, both protocol models, 
 
 Open:
 - Placed timing misses by 17% of the period. The broadcast queue, the response scheduler, the lookup's line fan-out and the write arbiters need RTL changes, as the record of run F2 in `runs/` shows.
-- The sustained workload delivers 31.973 GB/s, because the response scheduler can leave the data channel idle while a dirty line is ready.
 - The cell count is twice the planned 50,000, and `TRACKER_DEPTH` is still 48.
 - Clock tree, routing, GDS, the whole sign-off run, the scan shift and four-state reset simulations, the IR drop and the late change are not built yet.
 
