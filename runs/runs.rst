@@ -53,7 +53,7 @@ Other runs:
      - ``signoff run signoff/dsb.toml --only lock,design,bench,coverage,mutants``
      - bench 16 of 16, lines 99.465%, branches 98.881%, mutants 27 of 30 and 20 of 20, ``merged_gbps`` 31.973
    * - B2
-     - the commit that adds this row
+     - bca87de
      - the same, with ``goals``, after the response scheduler's change
      - bench 16 of 16, lines 99.466%, branches 98.889%, mutants 27 of 30 and 20 of 20, ``merged_gbps`` 32.0, goals pass
    * - M1

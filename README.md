@@ -19,10 +19,10 @@ Runs are named as in the run table in `runs/`. Timing is at SS with ideal clocks
 | --- | --- | --- | --- |
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup WNS -172.7 ps, TNS -303.0 ns, 3,946 endpoints, after detailed placement | F2, 3cc42a4 |
 | Hold at FF | 10 ps uncertainty | not run | |
-| Snoop to requests | at most 5 cycles | 4 | B2, this commit |
-| Last reply to first data beat | at most 6 cycles | 5 | B2, this commit |
-| Snoops accepted | 1.0 a cycle | 1.000 | B2, this commit |
-| Merged data | 32.0 GB/s | 32.0 | B2, this commit |
+| Snoop to requests | at most 5 cycles | 4 | B2, bca87de |
+| Last reply to first data beat | at most 6 cycles | 5 | B2, bca87de |
+| Snoops accepted | 1.0 a cycle | 1.000 | B2, bca87de |
+| Merged data | 32.0 GB/s | 32.0 | B2, bca87de |
 | Cells | about 50,000 planned, 100,000 ceiling | 100,504 synthesized (18,945 flops), 118,608 placed | F2, 3cc42a4 |
 | Utilization at global placement | 56% with the scan netlist | 56.5% (62.0% with the placer's buffers) | F2, 3cc42a4 |
 | Outline | rectangle 1.2 tall to 1 wide | 170.10 x 204.12 um die | F2, 3cc42a4 |
@@ -30,9 +30,9 @@ Runs are named as in the run table in `runs/`. Timing is at SS with ideal clocks
 | Scan | chains of at most 500 flops | 44 chains, at most 439 flops, split by clock | F2, 3cc42a4 |
 | Static IR drop | 3% per rail | not run | |
 | Routing layers | signals M1-M7, M8-M9 power | set in the flow; not routed yet | |
-| Bench | every run passes | 12 of 12 | B2, this commit |
-| Coverage | 90% of lines and branches | 99.466% lines, 98.889% branches | B2, this commit |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | B2, this commit |
+| Bench | every run passes | 12 of 12 | B2, bca87de |
+| Coverage | 90% of lines and branches | 99.466% lines, 98.889% branches | B2, bca87de |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | B2, bca87de |
 | Protocol models | no error, each rejected variant fails | pass | M1, 3cc42a4 |
 
 Open items are listed with their figures in `signoff/pending`. The block is flat, so flat timing across a hierarchy does not apply.
