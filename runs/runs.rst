@@ -60,6 +60,10 @@ Other runs:
      - 3cc42a4
      - ``make model``
      - both models pass, and each of the eight rejected variants gives its counterexample, as *Protocol models* describes
+   * - C1
+     - cdc08e2
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, on 15 cores
+     - ``ci: 5 passed, 0 failed`` in 20 min 39 s
    * - E1
      - cdc08e2
      - ``signoff run signoff/dsb.toml --early build/flow/dplace.odb`` on the database of F2

@@ -55,6 +55,6 @@ Open:
 | `make reports` | timing by path group, utilization, the placement picture and the floorplan check |
 | `make model` | both Murphi models and their rejected variants (about 11 minutes, outside CI) |
 
-`build/` is a scratch folder. `NUM_CORES` (default 8) pins the OpenROAD thread count.
+`make ci` took 20 min 39 s on a fresh clone (run C1). `build/` is a scratch folder. `NUM_CORES` (default 8) pins the OpenROAD thread count.
 
 Tools that the project needs: the machine's `signoff` command, which is the project's sign-off; Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, ImageMagick for the picture, and rumur (Debian package) for `make model`.
