@@ -345,8 +345,8 @@ Requests that meet on one line
 
 Events are ordered by the cycle in which they reach the bridge's lookup.
 A snoop reaches it two cycles after the edge at which it is sampled.
-A writeback reaches it two cycles after the edge at which its first beat is taken, or later when writebacks of other clusters are chosen first or earlier messages of the same cluster are still waiting.
-A snoop and a writeback whose first beat is taken at the same edge therefore meet in one cycle when nothing delays the writeback.
+A writeback reaches it three cycles after the edge at which its first beat is taken, or later when writebacks of other clusters are chosen first or earlier messages of the same cluster are still waiting.
+A writeback whose first beat is taken one edge before a snoop is sampled therefore meets that snoop in one cycle when nothing delays the writeback.
 In the table, a tracker is ready once it meets the conditions above for sending its response, and a writeback entry is ready once all its beats are written and its links are released.
 
 .. list-table::

@@ -147,8 +147,9 @@ Last reply or data beat to first host data beat:
 The snoop path takes 4 cycles against a limit of 5, and the reply path 5 cycles against a limit of 6, both macro write and read included.
 The macro outputs have no capture register. The read from edge 4 to edge 5 is budgeted in one cycle (see Timing budgets).
 
-A writeback header is captured at edge 0 and loaded into the admit register at edge 1 at the earliest, which feeds the lookup as the snoop's transport register does.
-A snoop and a writeback whose first beat is taken at the same edge therefore meet in one lookup cycle when nothing delays the writeback, which is the order defined in *Interface of the downstream snoop bridge*, section Requests that meet on one line.
+A writeback header is captured at edge 0 and loaded into the admit register at edge 1 at the earliest.
+Its line is compared with the tables from the admit register, and the writeback enters the lookup at edge 2 with the result, one cycle behind a snoop sampled at the same edge.
+A writeback whose first beat is taken one edge before a snoop is sampled therefore meets that snoop in one lookup cycle when nothing delays the writeback, which is the order defined in *Interface of the downstream snoop bridge*, section Requests that meet on one line.
 Its beats wait in the cluster's skid buffer until the lookup has chosen their line, and the registered ready then holds the cluster for a few cycles.
 The writeback path has no latency limit.
 
@@ -187,10 +188,18 @@ The limiting loop
 -----------------
 
 The lookup is the only single-cycle loop in the block.
-Its inputs are the snoop in its transport register and the writeback in the admit register.
-In one cycle it compares both with all trackers, all writeback entries and each other, decides, and writes the tracker and writeback tables. The next cycle's compare sees that write.
-At a depth of 48 with 64 writeback entries this is 225 compares of 46 bits (2 x 112 + 1), and 257 at a depth of 64.
-The decision must be made in the same cycle. Against tables one cycle old, a snoop and a writeback to one line could each miss the other and pass.
+Its inputs are the snoop in its transport register and the writeback in the lookup register behind the admit register.
+In one cycle it forms the hit masks, decides, and writes the tracker and writeback tables, and the next cycle's decision must see that write.
+Against tables one cycle old, a snoop and a writeback to one line could each miss the other and pass.
+
+The line compares are taken out of the loop.
+At a depth of 48 with 64 writeback entries they are 224 compares of 46 bits (2 x 112), and 256 at a depth of 64.
+They run one cycle ahead, on the snoop in the capture register and the writeback in the admit register, against the tables as they stand in that cycle, and their results are registered.
+Only two entries can be written at the edge in between: the tracker of the snoop then in the lookup and the writeback entry allocated by the writeback then in the lookup.
+Four registered compares of the new events against those two replace the results for exactly those entries, and one more compares the new snoop with the new writeback.
+A tracker or writeback entry that frees at that edge is removed by its valid bit, which the loop reads as it is.
+
+Because the writeback is compared from the admit register, admission runs two writebacks ahead of the allocation and needs three free writeback entries to grant.
 
 The response scheduler also changes entry state, and three rules keep the two apart:
 

@@ -183,6 +183,7 @@ module dsb #(
   logic [1:0]  snoop_opcode;
   logic [11:0] snoop_tag;
   logic [45:0] snoop_line;
+  logic [45:0] next_snoop_line;
   logic [1:0]  snoop_error;
   logic        tracker_freed;
 
@@ -195,6 +196,7 @@ module dsb #(
     .host_snp_data   (host_snp_data),
     .host_snp_credit (host_snp_credit),
     .tracker_freed   (tracker_freed),
+    .next_snoop_line (next_snoop_line),
     .snoop_valid     (snoop_valid),
     .snoop_opcode    (snoop_opcode),
     .snoop_tag       (snoop_tag),
@@ -204,7 +206,7 @@ module dsb #(
 
   // cluster ingress
   logic [7:0]                      admit_request;
-  logic [7:0][45:0]                admit_line;
+  logic [7:0][45:0]                admit_request_line;
   logic [7:0]                      admit_grant;
   logic                            dest_valid;
   logic [2:0]                      dest_cluster;
@@ -245,7 +247,7 @@ module dsb #(
       .up_data       (up_data[c]),
       .up_ready      (up_ready[c]),
       .admit_request (admit_request[c]),
-      .admit_line    (admit_line[c]),
+      .admit_line    (admit_request_line[c]),
       .admit_grant   (admit_grant[c]),
       .dest_valid    (dest_valid),
       .dest_cluster  (dest_cluster),
@@ -278,23 +280,24 @@ module dsb #(
 
   // writeback admission
   logic        wb_space;
-  logic        wb_valid;
-  logic [2:0]  wb_cluster;
+  logic        admitted_valid;
+  logic [2:0]  admitted_cluster;
+  logic [45:0] admitted_line;
   logic [45:0] wb_line;
   logic [3:0]  cluster_error_pulse;
 
   dsb_wb_admit u_wb_admit (
-    .clk           (clk),
-    .rst_n_sync    (rst_n_sync),
-    .admit_request (admit_request),
-    .admit_line    (admit_line),
-    .wb_space      (wb_space),
-    .admit_grant   (admit_grant),
-    .wb_valid      (wb_valid),
-    .wb_cluster    (wb_cluster),
-    .wb_line       (wb_line),
-    .cluster_error (cluster_error),
-    .error_pulse   (cluster_error_pulse)
+    .clk              (clk),
+    .rst_n_sync       (rst_n_sync),
+    .admit_request    (admit_request),
+    .admit_line       (admit_request_line),
+    .wb_space         (wb_space),
+    .admit_grant      (admit_grant),
+    .admitted_valid   (admitted_valid),
+    .admitted_cluster (admitted_cluster),
+    .admitted_line    (admitted_line),
+    .cluster_error    (cluster_error),
+    .error_pulse      (cluster_error_pulse)
   );
 
   // lookup and allocate
@@ -340,11 +343,12 @@ module dsb #(
   ) u_lookup (
     .clk                  (clk),
     .rst_n_sync           (rst_n_sync),
+    .next_snoop_line      (next_snoop_line),
     .snoop_valid          (snoop_valid),
     .snoop_line           (snoop_line),
-    .wb_valid             (wb_valid),
-    .wb_cluster           (wb_cluster),
-    .wb_line              (wb_line),
+    .admit_valid          (admitted_valid),
+    .admit_cluster        (admitted_cluster),
+    .admit_line           (admitted_line),
     .tracker_valid        (tracker_valid),
     .tracker_line         (tracker_line),
     .tracker_tail         (tracker_tail),
@@ -356,6 +360,7 @@ module dsb #(
     .entry_line           (entry_line),
     .entry_tail           (entry_tail),
     .entry_ready          (entry_ready),
+    .wb_line              (wb_line),
     .tracker_alloc        (tracker_alloc),
     .alloc_link_pending   (alloc_link_pending),
     .alloc_link_index     (alloc_link_index),
@@ -704,7 +709,7 @@ module dsb #(
     .request_sent       (request_valid),
     .reply_seen         (reply_count),
     .snoop_accepted     (snoop_valid),
-    .wb_admitted        (wb_valid),
+    .wb_admitted        (admitted_valid),
     .rsp_sent           (rsp_sent),
     .hwb_sent           (hwb_sent),
     .merged             (merged),

@@ -48,7 +48,9 @@ module dsb_bcast #(
   logic                   head_valid;
   logic [5:0]             head_index;
 
-  assign queue_empty = queue_count == '0;
+  logic                   queue_filled;
+
+  assign queue_empty = !queue_filled;
   assign head_valid = !queue_empty || released_valid || new_valid;
 
   always_comb begin
@@ -94,23 +96,33 @@ module dsb_bcast #(
   assign send = head_valid && ((head_mask & ~credit_present) == 8'd0);
 
   // queue update
-  logic                   pop_queue;
-  logic                   keep_released;
-  logic                   keep_new;
-  logic [COUNT_WIDTH-1:0] base;
+  // the slot choices with and without a send are prepared from the count, and the late send
+  // only selects between them
+  logic [COUNT_WIDTH-1:0] count_less;
+  logic [COUNT_WIDTH-1:0] count_kept;
+  logic [COUNT_WIDTH-1:0] count_sent;
+  logic                   both_pushed;
 
-  assign pop_queue = send && !queue_empty;
-  assign keep_released = released_valid && !(send && queue_empty);
-  assign keep_new = new_valid && !(send && queue_empty && !released_valid);
-  assign base = queue_count - COUNT_WIDTH'(pop_queue);
+  assign count_less = queue_count - COUNT_WIDTH'(1);
+  assign both_pushed = released_valid && new_valid;
+  assign count_kept = queue_count + COUNT_WIDTH'(released_valid) + COUNT_WIDTH'(new_valid);
+  assign count_sent = queue_empty ? COUNT_WIDTH'(both_pushed) : (count_less + COUNT_WIDTH'(released_valid) + COUNT_WIDTH'(new_valid));
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < TRACKER_DEPTH; i++) begin
-      if (keep_released && (base == COUNT_WIDTH'(i))) begin
+      logic released_kept;
+      logic new_kept;
+      logic released_sent;
+      logic new_sent;
+      released_kept = released_valid && (queue_count == COUNT_WIDTH'(i));
+      new_kept = new_valid && (queue_count + COUNT_WIDTH'(released_valid) == COUNT_WIDTH'(i));
+      released_sent = !queue_empty && released_valid && (count_less == COUNT_WIDTH'(i));
+      new_sent = queue_empty ? (both_pushed && (i == 0)) : (new_valid && (count_less + COUNT_WIDTH'(released_valid) == COUNT_WIDTH'(i)));
+      if (send ? released_sent : released_kept) begin
         queue[i] <= released_index;
-      end else if (keep_new && (base + COUNT_WIDTH'(keep_released) == COUNT_WIDTH'(i))) begin
+      end else if (send ? new_sent : new_kept) begin
         queue[i] <= new_index;
-      end else if (pop_queue && (i < TRACKER_DEPTH - 1)) begin
+      end else if (send && !queue_empty && (i < TRACKER_DEPTH - 1)) begin
         queue[i] <= queue[(i + 1) % TRACKER_DEPTH];
       end
     end
@@ -119,8 +131,10 @@ module dsb_bcast #(
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       queue_count <= '0;
+      queue_filled <= 1'b0;
     end else begin
-      queue_count <= base + COUNT_WIDTH'(keep_released) + COUNT_WIDTH'(keep_new);
+      queue_count <= send ? count_sent : count_kept;
+      queue_filled <= send ? (count_sent != '0) : (count_kept != '0);
     end
   end
 

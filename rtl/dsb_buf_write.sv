@@ -30,15 +30,12 @@ module dsb_buf_write #(
 );
 
   function automatic logic [7:0] lowest(input logic [7:0] bits);
-    logic [7:0] pick;
-    logic       seen;
-    pick = 8'd0;
-    seen = 1'b0;
-    for (int i = 0; i < 8; i++) begin
-      pick[i] = bits[i] && !seen;
-      seen = seen || bits[i];
-    end
-    return pick;
+    logic [7:0] below;
+    below = bits << 1;
+    below = below | (below << 1);
+    below = below | (below << 2);
+    below = below | (below << 4);
+    return bits & ~below;
   endfunction
 
   // first request at or after the pointer, else the first of all

@@ -79,8 +79,8 @@ module dsb_cluster_in #(
   assign pop = head_from_skid && consume;
   assign skid_count_next = skid_count + 2'(push) - 2'(pop);
 
-  // Every taken transfer is written to the free slot, and only a real push moves the pointer.
-  // This keeps the grant from the buffer arbiter off the skid write enables.
+  // every taken transfer is written to the free slot, and only a real push moves the pointer,
+  // which keeps the grant from the buffer arbiter off the skid write enables
   always_ff @(posedge clk) begin
     if (capture_taken) begin
       skid[skid_write_pointer] <= capture_entry;
@@ -294,7 +294,7 @@ module dsb_cluster_in #(
     end
   end
 
-  // The head holds until it is consumed, so these load from the head alone, ahead of the grant.
+  // the head holds until it is consumed, so these load from the head alone, ahead of the grant
   always_ff @(posedge clk) begin
     if ((wb_state == WB_ADMITTED) && dest_mine) begin
       message_buffer <= dest_tracker ? dsb_pkg::BUFFER_SNOOP : dsb_pkg::BUFFER_WB;

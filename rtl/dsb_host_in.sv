@@ -10,6 +10,7 @@ module dsb_host_in #(
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        host_snp_credit,
   input  logic        tracker_freed,
+  output logic [45:0] next_snoop_line,
   output logic        snoop_valid,
   output logic [1:0]  snoop_opcode,
   output logic [11:0] snoop_tag,
@@ -34,6 +35,8 @@ module dsb_host_in #(
     capture_valid <= host_snp_valid;
     capture_data <= host_snp_data[dsb_pkg::SNOOP_USED-1:0];
   end
+
+  assign next_snoop_line = capture_data[dsb_pkg::SNOOP_LINE_LSB +: dsb_pkg::LINE_WIDTH];
 
   // checks
   assign known_opcode = (capture_data[1:0] == dsb_pkg::OPCODE_BISNP) || (capture_data[1:0] == dsb_pkg::OPCODE_RDSNP);

@@ -4,11 +4,12 @@ module dsb_lookup #(
 ) (
   input  logic                            clk,
   input  logic                            rst_n_sync,
+  input  logic [45:0]                     next_snoop_line,
   input  logic                            snoop_valid,
   input  logic [45:0]                     snoop_line,
-  input  logic                            wb_valid,
-  input  logic [2:0]                      wb_cluster,
-  input  logic [45:0]                     wb_line,
+  input  logic                            admit_valid,
+  input  logic [2:0]                      admit_cluster,
+  input  logic [45:0]                     admit_line,
   input  logic [TRACKER_DEPTH-1:0]        tracker_valid,
   input  logic [TRACKER_DEPTH-1:0][45:0]  tracker_line,
   input  logic [TRACKER_DEPTH-1:0]        tracker_tail,
@@ -20,6 +21,7 @@ module dsb_lookup #(
   input  logic [WB_DEPTH-1:0][45:0]       entry_line,
   input  logic [WB_DEPTH-1:0]             entry_tail,
   input  logic [WB_DEPTH-1:0]             entry_ready,
+  output logic [45:0]                     wb_line,
   output logic [TRACKER_DEPTH-1:0]        tracker_alloc,
   output logic                            alloc_link_pending,
   output logic [5:0]                      alloc_link_index,
@@ -67,25 +69,78 @@ module dsb_lookup #(
     return bits & ~below;
   endfunction
 
-  // 225 line compares at depth 48
+  // line compares
+  // the compares run one cycle ahead, on the snoop in the host capture register and on the
+  // writeback in the admit register, against the tables as they are in that cycle. the
+  // entries written at the edge in between are compared with the two events that wrote them
+  logic [TRACKER_DEPTH-1:0] next_snoop_tracker_match;
+  logic [TRACKER_DEPTH-1:0] next_wb_tracker_match;
+  logic [WB_DEPTH-1:0]      next_snoop_entry_match;
+  logic [WB_DEPTH-1:0]      next_wb_entry_match;
+
+  always_comb begin
+    for (int t = 0; t < TRACKER_DEPTH; t++) begin
+      next_snoop_tracker_match[t] = tracker_line[t] == next_snoop_line;
+      next_wb_tracker_match[t] = tracker_line[t] == admit_line;
+    end
+    for (int w = 0; w < WB_DEPTH; w++) begin
+      next_snoop_entry_match[w] = entry_line[w] == next_snoop_line;
+      next_wb_entry_match[w] = entry_line[w] == admit_line;
+    end
+  end
+
+  // writeback in the lookup stage, with the compare results
+  logic                     wb_valid;
+  logic [2:0]               wb_cluster;
+  logic [TRACKER_DEPTH-1:0] snoop_tracker_match;
+  logic [TRACKER_DEPTH-1:0] wb_tracker_match;
+  logic [WB_DEPTH-1:0]      snoop_entry_match;
+  logic [WB_DEPTH-1:0]      wb_entry_match;
+  logic                     same_line;
+  logic                     snoop_after_snoop;
+  logic                     snoop_after_wb;
+  logic                     wb_after_snoop;
+  logic                     wb_after_wb;
+  logic [TRACKER_DEPTH-1:0] tracker_written;
+  logic                     entry_written;
+
+  always_ff @(posedge clk) begin
+    wb_cluster <= admit_cluster;
+    wb_line <= admit_line;
+    snoop_tracker_match <= next_snoop_tracker_match;
+    wb_tracker_match <= next_wb_tracker_match;
+    snoop_entry_match <= next_snoop_entry_match;
+    wb_entry_match <= next_wb_entry_match;
+    same_line <= next_snoop_line == admit_line;
+    snoop_after_snoop <= next_snoop_line == snoop_line;
+    snoop_after_wb <= next_snoop_line == wb_line;
+    wb_after_snoop <= admit_line == snoop_line;
+    wb_after_wb <= admit_line == wb_line;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      wb_valid <= 1'b0;
+    end else begin
+      wb_valid <= admit_valid;
+    end
+  end
+
   logic [TRACKER_DEPTH-1:0] snoop_tracker_hit;
   logic [TRACKER_DEPTH-1:0] wb_tracker_hit;
   logic [WB_DEPTH-1:0]      snoop_entry_hit;
   logic [WB_DEPTH-1:0]      wb_entry_hit;
-  logic                     same_line;
 
   always_comb begin
     for (int t = 0; t < TRACKER_DEPTH; t++) begin
-      snoop_tracker_hit[t] = tracker_valid[t] && (tracker_line[t] == snoop_line);
-      wb_tracker_hit[t] = tracker_valid[t] && (tracker_line[t] == wb_line);
+      snoop_tracker_hit[t] = tracker_valid[t] && (tracker_written[t] ? snoop_after_snoop : snoop_tracker_match[t]);
+      wb_tracker_hit[t] = tracker_valid[t] && (tracker_written[t] ? wb_after_snoop : wb_tracker_match[t]);
     end
     for (int w = 0; w < WB_DEPTH; w++) begin
-      snoop_entry_hit[w] = entry_valid[w] && (entry_line[w] == snoop_line);
-      wb_entry_hit[w] = entry_valid[w] && (entry_line[w] == wb_line);
+      snoop_entry_hit[w] = entry_valid[w] && ((entry_written && (dest_index == 6'(w))) ? snoop_after_wb : snoop_entry_match[w]);
+      wb_entry_hit[w] = entry_valid[w] && ((entry_written && (dest_index == 6'(w))) ? wb_after_wb : wb_entry_match[w]);
     end
   end
-
-  assign same_line = snoop_line == wb_line;
 
   // free entries, lowest index first
   logic [63:0] tracker_free;
@@ -133,6 +188,7 @@ module dsb_lookup #(
   // a writeback merges into the oldest tracker of its line that is not ready. only the head
   // of a line's chain can be ready, so that is the head or else the waiting tracker behind it
   logic [TRACKER_DEPTH-1:0] head_not_ready;
+  logic [TRACKER_DEPTH-1:0] follower;
   logic [TRACKER_DEPTH-1:0] oldest;
   logic [63:0]              oldest_wide;
   logic [63:0]              coalesce_target;
@@ -145,7 +201,8 @@ module dsb_lookup #(
 
   always_comb begin
     head_not_ready = wb_tracker_hit & ~tracker_link_pending & ~tracker_ready;
-    oldest = wb_tracker_hit & ~tracker_ready & (~tracker_link_pending | (tracker_pred_head & {TRACKER_DEPTH{head_not_ready == '0}}));
+    follower = wb_tracker_hit & ~tracker_ready & tracker_link_pending & tracker_pred_head;
+    oldest = (head_not_ready != '0) ? head_not_ready : follower;
     oldest_wide = '0;
     oldest_wide[TRACKER_DEPTH-1:0] = oldest;
     coalesce_target = '0;
@@ -156,7 +213,7 @@ module dsb_lookup #(
     wb_entry_tail[WB_DEPTH-1:0] = wb_entry_hit & entry_tail;
   end
 
-  assign merge_old = wb_valid && (oldest != '0);
+  assign merge_old = wb_valid && ((head_not_ready != '0) || (follower != '0));
   assign merge_new = wb_valid && !merge_old && snoop_valid && same_line;
   assign coalesce = wb_valid && !merge_old && !merge_new && (coalesce_target != 64'd0);
   assign allocate = wb_valid && !merge_old && !merge_new && !coalesce;
@@ -191,6 +248,18 @@ module dsb_lookup #(
     dest_cluster <= wb_cluster;
     dest_tracker <= merge_old || merge_new;
     dest_index <= destination;
+  end
+
+  // entries written at this edge, for the next lookup's compare. an allocated writeback
+  // entry is the one that dest_index names
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      tracker_written <= '0;
+      entry_written <= 1'b0;
+    end else begin
+      tracker_written <= tracker_alloc;
+      entry_written <= allocate;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -125,6 +125,10 @@ module dsb_rsp_sched #(
   logic        choose_wb;
   logic        choose_any;
 
+  // the picked entry as a registered mask, kept out of the next choice
+  logic [63:0] picked_tracker;
+  logic [63:0] picked_entry;
+
   always_comb begin
     tracker_eligible = '0;
     entry_eligible = '0;
@@ -132,12 +136,8 @@ module dsb_rsp_sched #(
     tracker_eligible[TRACKER_DEPTH-1:0] = tracker_ready;
     entry_eligible[WB_DEPTH-1:0] = entry_ready;
     with_data_lines[TRACKER_DEPTH-1:0] = tracker_with_data;
-    if (pick_valid && !pick_wb) begin
-      tracker_eligible[pick_index] = 1'b0;
-    end
-    if (pick_valid && pick_wb) begin
-      entry_eligible[pick_index] = 1'b0;
-    end
+    tracker_eligible = tracker_eligible & ~picked_tracker;
+    entry_eligible = entry_eligible & ~picked_entry;
     plain_trackers = tracker_eligible & ~with_data_lines;
     data_trackers = tracker_eligible & with_data_lines;
   end
@@ -161,8 +161,12 @@ module dsb_rsp_sched #(
       tracker_pointer <= 6'd0;
       entry_pointer <= 6'd0;
       prefer_wb <= 1'b0;
+      picked_tracker <= '0;
+      picked_entry <= '0;
     end else if (pick_open) begin
       pick_valid <= choose_any;
+      picked_tracker <= (choose_any && !choose_wb) ? tracker_grant : 64'd0;
+      picked_entry <= (choose_any && choose_wb) ? entry_grant : 64'd0;
       if (choose_any) begin
         pick_wb <= choose_wb;
         pick_index <= choose_wb ? encode(entry_grant) : encode(tracker_grant);
@@ -186,6 +190,7 @@ module dsb_rsp_sched #(
   logic [45:0]       pick_line;
   logic              pick_mask_clear;
 
+  // the registered one-hot masks of the pick select the fields, with no index decode
   always_comb begin
     tracker_clear_lines = '0;
     entry_clear_lines = '0;
@@ -193,22 +198,18 @@ module dsb_rsp_sched #(
     entry_clear_lines[WB_DEPTH-1:0] = entry_mask_clear;
     pick_tag = 12'd0;
     pick_line = '0;
-    if (pick_wb) begin
-      for (int w = 0; w < WB_DEPTH; w++) begin
-        if (pick_index == 6'(w)) begin
-          pick_line = pick_line | entry_line[w];
-        end
+    for (int t = 0; t < TRACKER_DEPTH; t++) begin
+      if (picked_tracker[t]) begin
+        pick_tag = pick_tag | tracker_tag[t];
+        pick_line = pick_line | tracker_line[t];
       end
-      pick_mask_clear = entry_clear_lines[pick_index];
-    end else begin
-      for (int t = 0; t < TRACKER_DEPTH; t++) begin
-        if (pick_index == 6'(t)) begin
-          pick_tag = pick_tag | tracker_tag[t];
-          pick_line = pick_line | tracker_line[t];
-        end
-      end
-      pick_mask_clear = tracker_clear_lines[pick_index];
     end
+    for (int w = 0; w < WB_DEPTH; w++) begin
+      if (picked_entry[w]) begin
+        pick_line = pick_line | entry_line[w];
+      end
+    end
+    pick_mask_clear = ((picked_tracker & tracker_clear_lines) != 64'd0) || ((picked_entry & entry_clear_lines) != 64'd0);
   end
 
   always_ff @(posedge clk) begin

@@ -5,9 +5,9 @@ module dsb_wb_admit (
   input  logic [7:0][45:0] admit_line,
   input  logic            wb_space,
   output logic [7:0]      admit_grant,
-  output logic            wb_valid,
-  output logic [2:0]      wb_cluster,
-  output logic [45:0]     wb_line,
+  output logic            admitted_valid,
+  output logic [2:0]      admitted_cluster,
+  output logic [45:0]     admitted_line,
   input  logic [7:0][3:0] cluster_error,
   output logic [3:0]      error_pulse
 );
@@ -19,15 +19,12 @@ module dsb_wb_admit (
   logic [45:0] winner_line;
 
   function automatic logic [7:0] lowest(input logic [7:0] bits);
-    logic [7:0] first;
-    logic       seen;
-    first = 8'd0;
-    seen = 1'b0;
-    for (int i = 0; i < 8; i++) begin
-      first[i] = bits[i] && !seen;
-      seen = seen || bits[i];
-    end
-    return first;
+    logic [7:0] below;
+    below = bits << 1;
+    below = below | (below << 1);
+    below = below | (below << 2);
+    below = below | (below << 4);
+    return bits & ~below;
   endfunction
 
   // round robin
@@ -50,16 +47,16 @@ module dsb_wb_admit (
   end
 
   always_ff @(posedge clk) begin
-    wb_cluster <= winner;
-    wb_line <= winner_line;
+    admitted_cluster <= winner;
+    admitted_line <= winner_line;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      wb_valid <= 1'b0;
+      admitted_valid <= 1'b0;
       pointer <= 8'hff;
     end else begin
-      wb_valid <= admit_grant != 8'd0;
+      admitted_valid <= admit_grant != 8'd0;
       if (admit_grant != 8'd0) begin
         pointer <= ~((admit_grant << 1) - 8'd1);
       end

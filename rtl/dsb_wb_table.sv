@@ -90,7 +90,7 @@ module dsb_wb_table #(
     end
   end
 
-  // admission runs one writeback ahead of the lookup, so it needs two free entries
+  // admission runs two writebacks ahead of the allocation, so it needs three free entries
   // both outcomes of the allocation are prepared, since the allocation is decided late
   logic [6:0] occupancy_kept;
   logic [6:0] occupancy_grown;
@@ -106,7 +106,7 @@ module dsb_wb_table #(
       space <= 1'b0;
     end else begin
       occupancy <= allocating ? occupancy_grown : occupancy_kept;
-      space <= allocating ? (occupancy_grown <= 7'(WB_DEPTH - 2)) : (occupancy_kept <= 7'(WB_DEPTH - 2));
+      space <= allocating ? (occupancy_grown <= 7'(WB_DEPTH - 3)) : (occupancy_kept <= 7'(WB_DEPTH - 3));
     end
   end
 
