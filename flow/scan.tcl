@@ -204,6 +204,12 @@ proc connect_scan_out {bterm net} {
   set old [$sink getNet]
   $sink disconnect
   $sink connect $net
+
+  # The shared tie net can still carry this port's name, and a netlist written later would then drive the port
+  # from both the tie and the chain.
+  if {$old ne "NULL" && [$old getName] eq [$bterm getName]} {
+    $old rename "scan_tie_[$old getId]"
+  }
   if {$old ne "NULL" && [$old getBTerms] eq "" && [llength [$old getITerms]] == 1} {
     set tie [[lindex [$old getITerms] 0] getInst]
     if {![string match TIE* [[$tie getMaster] getName]]} {
