@@ -221,6 +221,7 @@ module dsb #(
   logic [7:0][127:0]               write_data;
   logic [7:0][15:0]                write_enables;
   logic [7:0]                      write_last;
+  logic [7:0][5:0]                 write_last_index;
   logic [7:0][63:0]                write_mask;
   logic [7:0]                      write_commit;
   logic [7:0]                      write_grant;
@@ -262,6 +263,7 @@ module dsb #(
       .write_data    (write_data[c]),
       .write_enables (write_enables[c]),
       .write_last    (write_last[c]),
+      .write_last_index (write_last_index[c]),
       .write_mask    (write_mask[c]),
       .write_commit  (write_commit[c]),
       .write_grant   (write_grant[c]),
@@ -533,6 +535,7 @@ module dsb #(
     .write_data         (write_data),
     .write_enables      (write_enables),
     .write_last         (write_last),
+    .write_last_index   (write_last_index),
     .write_mask         (write_mask),
     .write_commit       (write_commit),
     .write_grant        (write_grant),

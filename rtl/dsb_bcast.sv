@@ -45,13 +45,11 @@ module dsb_bcast #(
   logic [5:0]             queue [TRACKER_DEPTH];
   logic [COUNT_WIDTH-1:0] queue_count;
   logic                   queue_empty;
-  logic                   head_valid;
   logic [5:0]             head_index;
 
   logic                   queue_filled;
 
   assign queue_empty = !queue_filled;
-  assign head_valid = !queue_empty || released_valid || new_valid;
 
   always_comb begin
     if (!queue_empty) begin
@@ -81,34 +79,61 @@ module dsb_bcast #(
     end
   end
 
-  // every cluster in the mask needs a credit, and then all requests leave together
-  logic [7:0][3:0] credits;
-  logic [7:0]      credit_return;
-  logic [7:0]      credit_present;
-  logic            send;
+  // every cluster in the mask needs a credit, and then all requests leave together. each
+  // tracker's wait is found from the credits first, and the three head candidates pick theirs
+  // from registered indices, which keeps the head choice off the send path
+  logic [7:0][3:0]          credits;
+  logic [7:0]               credit_return;
+  logic [7:0]               credit_present;
+  logic [TRACKER_DEPTH-1:0] blocked;
+  logic                     queue_blocked;
+  logic                     released_blocked;
+  logic                     new_blocked;
+  logic                     send;
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       credit_present[c] = credits[c] != 4'd0;
     end
+    for (int t = 0; t < TRACKER_DEPTH; t++) begin
+      blocked[t] = (tracker_expected[t] & ~credit_present) != 8'd0;
+    end
+    queue_blocked = 1'b0;
+    released_blocked = 1'b0;
+    new_blocked = 1'b0;
+    for (int t = 0; t < TRACKER_DEPTH; t++) begin
+      queue_blocked = queue_blocked | (blocked[t] && (queue[0] == 6'(t)));
+      released_blocked = released_blocked | (blocked[t] && (released_index == 6'(t)));
+      new_blocked = new_blocked | (blocked[t] && (new_index == 6'(t)));
+    end
   end
 
-  assign send = head_valid && ((head_mask & ~credit_present) == 8'd0);
+  always_comb begin
+    if (!queue_empty) begin
+      send = !queue_blocked;
+    end else if (released_valid) begin
+      send = !released_blocked;
+    end else begin
+      send = new_valid && !new_blocked;
+    end
+  end
 
   // queue update
-  // the slot choices with and without a send are prepared from the count, and the late send
+  // the slot contents with and without a send are prepared from the count, and the late send
   // only selects between them
   logic [COUNT_WIDTH-1:0] count_less;
   logic [COUNT_WIDTH-1:0] count_kept;
   logic [COUNT_WIDTH-1:0] count_sent;
   logic                   both_pushed;
+  logic [5:0]             slot_kept [TRACKER_DEPTH];
+  logic [5:0]             slot_sent [TRACKER_DEPTH];
 
   assign count_less = queue_count - COUNT_WIDTH'(1);
   assign both_pushed = released_valid && new_valid;
   assign count_kept = queue_count + COUNT_WIDTH'(released_valid) + COUNT_WIDTH'(new_valid);
   assign count_sent = queue_empty ? COUNT_WIDTH'(both_pushed) : (count_less + COUNT_WIDTH'(released_valid) + COUNT_WIDTH'(new_valid));
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int i = 0; i < TRACKER_DEPTH; i++) begin
       logic released_kept;
       logic new_kept;
@@ -118,13 +143,28 @@ module dsb_bcast #(
       new_kept = new_valid && (queue_count + COUNT_WIDTH'(released_valid) == COUNT_WIDTH'(i));
       released_sent = !queue_empty && released_valid && (count_less == COUNT_WIDTH'(i));
       new_sent = queue_empty ? (both_pushed && (i == 0)) : (new_valid && (count_less + COUNT_WIDTH'(released_valid) == COUNT_WIDTH'(i)));
-      if (send ? released_sent : released_kept) begin
-        queue[i] <= released_index;
-      end else if (send ? new_sent : new_kept) begin
-        queue[i] <= new_index;
-      end else if (send && !queue_empty && (i < TRACKER_DEPTH - 1)) begin
-        queue[i] <= queue[(i + 1) % TRACKER_DEPTH];
+      if (released_kept) begin
+        slot_kept[i] = released_index;
+      end else if (new_kept) begin
+        slot_kept[i] = new_index;
+      end else begin
+        slot_kept[i] = queue[i];
       end
+      if (released_sent) begin
+        slot_sent[i] = released_index;
+      end else if (new_sent) begin
+        slot_sent[i] = new_index;
+      end else if (!queue_empty && (i < TRACKER_DEPTH - 1)) begin
+        slot_sent[i] = queue[(i + 1) % TRACKER_DEPTH];
+      end else begin
+        slot_sent[i] = queue[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      queue[i] <= send ? slot_sent[i] : slot_kept[i];
     end
   end
 
@@ -168,12 +208,23 @@ module dsb_bcast #(
     credit_return <= request_credit;
   end
 
+  // both next counts are ready before the send
+  logic [7:0][3:0] credits_kept;
+  logic [7:0][3:0] credits_used;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      credits_kept[c] = credits[c] + 4'(credit_return[c]);
+      credits_used[c] = credits[c] - 4'(!credit_return[c]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       credits <= {8{4'(CLUSTER_CREDITS)}};
     end else begin
       for (int c = 0; c < 8; c++) begin
-        credits[c] <= credits[c] + 4'(credit_return[c]) - 4'(send && head_mask[c]);
+        credits[c] <= (send && head_mask[c]) ? credits_used[c] : credits_kept[c];
       end
     end
   end

@@ -12,6 +12,7 @@ module dsb_buf_write #(
   input  logic [7:0][127:0]               write_data,
   input  logic [7:0][15:0]                write_enables,
   input  logic [7:0]                      write_last,
+  input  logic [7:0][5:0]                 write_last_index,
   input  logic [7:0][63:0]                write_mask,
   input  logic [7:0]                      write_commit,
   output logic [7:0]                      write_grant,
@@ -29,26 +30,12 @@ module dsb_buf_write #(
   output logic [1:0][63:0]                mask_enables
 );
 
-  function automatic logic [7:0] lowest(input logic [7:0] bits);
-    logic [7:0] below;
-    below = bits << 1;
-    below = below | (below << 1);
-    below = below | (below << 2);
-    below = below | (below << 4);
-    return bits & ~below;
-  endfunction
-
-  // first request at or after the pointer, else the first of all
-  function automatic logic [7:0] rotate_pick(input logic [7:0] request, input logic [7:0] from);
-    logic [7:0] upper;
-    upper = request & from;
-    return (upper != 8'd0) ? lowest(upper) : lowest(request);
-  endfunction
-
   // one pointer serves every port, so the cluster it names wins every port it asks for. a
   // last beat needs its macro pair and the mask port in the same cycle. the pointer marks
   // the clusters at or after it and moves every cycle
   logic [7:0]             pointer;
+  logic [7:0][7:0]        ahead;
+  logic [7:0]             ahead_row;
   logic [1:0][3:0][7:0]   pair_request;
   logic [1:0][3:0][7:0]   pair_winner;
   logic [1:0][3:0][5:0]   pair_index_next;
@@ -58,6 +45,43 @@ module dsb_buf_write #(
   logic [1:0][7:0]        mask_winner;
   logic [1:0][5:0]        mask_index_next;
   logic [1:0][63:0]       mask_bits_next;
+  logic [1:0]             mask_first_next;
+
+  // clusters served before each cluster, from the pointer alone, so that a pick is one
+  // AND-OR level after the requests
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      for (int j = 0; j < 8; j++) begin
+        ahead_row[j] = (j != c) && ((pointer[j] && !pointer[c]) || ((pointer[j] == pointer[c]) && (j < c)));
+      end
+      ahead[c] = ahead_row;
+    end
+  end
+
+  function automatic logic [7:0] rotate_pick(input logic [7:0] request, input logic [7:0][7:0] served);
+    logic [7:0] winner;
+    for (int c = 0; c < 8; c++) begin
+      winner[c] = request[c] && ((request & served[c]) == 8'd0);
+    end
+    return winner;
+  endfunction
+
+  // the first mask write of a line writes every bit. each cluster's last-beat line is looked
+  // up before the pick, which then selects the flag
+  logic [63:0]     tracker_clear_lines;
+  logic [63:0]     entry_clear_lines;
+  logic [1:0][7:0] clear_line;
+
+  always_comb begin
+    tracker_clear_lines = '0;
+    entry_clear_lines = '0;
+    tracker_clear_lines[TRACKER_DEPTH-1:0] = tracker_mask_clear;
+    entry_clear_lines[WB_DEPTH-1:0] = entry_mask_clear;
+    for (int c = 0; c < 8; c++) begin
+      clear_line[0][c] = tracker_clear_lines[write_last_index[c]];
+      clear_line[1][c] = entry_clear_lines[write_last_index[c]];
+    end
+  end
 
   for (genvar x = 0; x < 2; x++) begin : g_select
     for (genvar b = 0; b < 4; b++) begin : g_pair
@@ -71,7 +95,7 @@ module dsb_buf_write #(
         for (int c = 0; c < 8; c++) begin
           request[c] = write_request[c] && (write_buffer[c] == 1'(x)) && (write_beat[c] == 2'(b));
         end
-        winner = rotate_pick(request, pointer);
+        winner = rotate_pick(request, ahead);
         index = 6'd0;
         data = '0;
         enables = 16'd0;
@@ -95,18 +119,21 @@ module dsb_buf_write #(
     logic [7:0]  winner;
     logic [5:0]  index;
     logic [63:0] bits;
+    logic        first;
 
     always_comb begin
       for (int c = 0; c < 8; c++) begin
         request[c] = write_request[c] && (write_buffer[c] == 1'(x)) && write_last[c];
       end
-      winner = rotate_pick(request, pointer);
+      winner = rotate_pick(request, ahead);
       index = 6'd0;
       bits = 64'd0;
+      first = 1'b0;
       for (int c = 0; c < 8; c++) begin
         if (winner[c]) begin
-          index = index | write_index[c];
+          index = index | write_last_index[c];
           bits = bits | write_mask[c];
+          first = first | clear_line[x][c];
         end
       end
     end
@@ -115,6 +142,7 @@ module dsb_buf_write #(
     assign mask_winner[x] = winner;
     assign mask_index_next[x] = index;
     assign mask_bits_next[x] = bits;
+    assign mask_first_next[x] = first;
   end
 
   logic [7:0]      won_pair;
@@ -133,21 +161,8 @@ module dsb_buf_write #(
     assign mask_load[x] = (mask_winner[x] & write_grant) != 8'd0;
   end
 
-  // the first mask write of a line writes every bit. its flag clears as the write is loaded
-  // here, not at the macro, so a message ending one cycle later only sets bits
-  logic [63:0] tracker_clear_lines;
-  logic [63:0] entry_clear_lines;
-  logic [1:0]  mask_first_next;
-
-  always_comb begin
-    tracker_clear_lines = '0;
-    entry_clear_lines = '0;
-    tracker_clear_lines[TRACKER_DEPTH-1:0] = tracker_mask_clear;
-    entry_clear_lines[WB_DEPTH-1:0] = entry_mask_clear;
-    mask_first_next[0] = tracker_clear_lines[mask_index_next[0]];
-    mask_first_next[1] = entry_clear_lines[mask_index_next[1]];
-  end
-
+  // a flag clears as its write is loaded here, not at the macro, so a message ending one
+  // cycle later only sets bits
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       tracker_mask_clear <= '1;

@@ -27,6 +27,7 @@ module dsb_cluster_in #(
   output logic [127:0]             write_data,
   output logic [15:0]              write_enables,
   output logic                     write_last,
+  output logic [5:0]               write_last_index,
   output logic [63:0]              write_mask,
   output logic                     write_commit,
   input  logic                     write_grant,
@@ -56,13 +57,11 @@ module dsb_cluster_in #(
   logic                   skid_write_pointer;
   logic                   skid_read_pointer;
   logic [1:0]             skid_count;
-  logic [1:0]             skid_count_next;
   logic                   head_from_skid;
   logic                   head_valid;
   logic [ENTRY_WIDTH-1:0] head;
   logic                   consume;
-  logic                   push;
-  logic                   pop;
+  logic                   taken;
 
   // pin capture, without the data-error bit
   always_ff @(posedge clk) begin
@@ -75,9 +74,6 @@ module dsb_cluster_in #(
   assign head_from_skid = skid_count != 2'd0;
   assign head_valid = head_from_skid || capture_taken;
   assign head = head_from_skid ? skid[skid_read_pointer] : capture_entry;
-  assign push = capture_taken && (head_from_skid || !consume);
-  assign pop = head_from_skid && consume;
-  assign skid_count_next = skid_count + 2'(push) - 2'(pop);
 
   // every taken transfer is written to the free slot, and only a real push moves the pointer,
   // which keeps the grant from the buffer arbiter off the skid write enables
@@ -87,7 +83,18 @@ module dsb_cluster_in #(
     end
   end
 
-  // ready is registered, so one transfer may already be in flight when it falls
+  // ready is registered, so one transfer may already be in flight when it falls. the skid
+  // state for both outcomes of the buffer arbitration is prepared, and consume only selects
+  logic [1:0] count_consumed;
+  logic [1:0] count_kept;
+  logic       ready_consumed;
+  logic       ready_kept;
+
+  assign count_consumed = skid_count + 2'(capture_taken && head_from_skid) - 2'(head_from_skid);
+  assign count_kept = skid_count + 2'(capture_taken);
+  assign ready_consumed = (count_consumed == 2'd0) || ((count_consumed == 2'd1) && !up_ready);
+  assign ready_kept = (count_kept == 2'd0) || ((count_kept == 2'd1) && !up_ready);
+
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       up_ready <= 1'b0;
@@ -96,11 +103,11 @@ module dsb_cluster_in #(
       skid_write_pointer <= 1'b0;
       skid_read_pointer <= 1'b0;
     end else begin
-      up_ready <= (skid_count_next == 2'd0) || ((skid_count_next == 2'd1) && !up_ready);
+      up_ready <= consume ? ready_consumed : ready_kept;
       ready_delay <= up_ready;
-      skid_count <= skid_count_next;
-      skid_write_pointer <= skid_write_pointer ^ push;
-      skid_read_pointer <= skid_read_pointer ^ pop;
+      skid_count <= consume ? count_consumed : count_kept;
+      skid_write_pointer <= skid_write_pointer ^ (consume ? (capture_taken && head_from_skid) : capture_taken);
+      skid_read_pointer <= skid_read_pointer ^ (consume && head_from_skid);
     end
   end
 
@@ -192,46 +199,43 @@ module dsb_cluster_in #(
   assign write_data = head_data;
   assign write_enables = head_enables;
   assign write_last = !first && (message_beat == 2'd3);
+  assign write_last_index = message_index;
   assign write_mask = {head_enables, message_mask};
 
   // writeback admission
   assign admit_request = head_valid && is_wb && (wb_state == WB_IDLE);
   assign admit_line = head_line;
 
-  // transfers leave the head in channel order
-  always_comb begin
-    consume = 1'b0;
-    if (head_valid) begin
-      if (unknown || is_rsp) begin
-        consume = 1'b1;
-      end else if (is_rspd) begin
-        consume = !own_open || write_grant;
-      end else if (is_wb) begin
-        consume = (wb_state == WB_PLACED) && write_grant;
-      end else begin
-        consume = !message_write || write_grant;
-      end
-    end
-  end
+  // transfers leave the head in channel order. a granted write always consumes, since the
+  // grant carries the request and the commit
+  logic consume_free;
 
-  // events and errors of the consumed transfer
-  logic       taken;
-  logic       count_own;
-  logic       count_second;
+  assign consume_free = head_valid && (unknown || is_rsp || (is_rspd && !own_open) || (!first && !message_write));
+  assign consume = consume_free || write_grant;
+
+  // events and errors of the consumed transfer, prepared ahead of consume
+  logic       grab;
   logic       beat_expected_last;
   logic [1:0] beat_expected;
+  logic       own_idle;
+  logic       own_dup;
+  logic       second_idle;
+  logic       second_dup;
   logic       error_idle;
   logic       error_dup;
   logic       error_beat;
 
+  assign grab = head_valid && !unknown;
   assign taken = consume && !unknown;
-  assign count_own = taken && own_reply;
-  assign count_second = taken && head_second;
   assign beat_expected = first ? 2'd0 : message_beat;
   assign beat_expected_last = first ? is_rsp : (message_beat == 2'd3);
-  assign error_idle = (count_own && !own_open && !own_taken) || (count_second && !second_open && !second_taken);
-  assign error_dup = (count_own && !own_open && own_taken) || (count_second && !second_open && second_taken);
-  assign error_beat = taken && ((head_beat != beat_expected) || (head_last != beat_expected_last));
+  assign own_idle = own_reply && !own_open && !own_taken;
+  assign own_dup = own_reply && !own_open && own_taken;
+  assign second_idle = head_second && !second_open && !second_taken;
+  assign second_dup = head_second && !second_open && second_taken;
+  assign error_idle = grab && (own_idle || second_idle);
+  assign error_dup = grab && (own_dup || second_dup);
+  assign error_beat = grab && ((head_beat != beat_expected) || (head_last != beat_expected_last));
 
   always_ff @(posedge clk) begin
     reply_index <= head_index;
@@ -249,11 +253,11 @@ module dsb_cluster_in #(
       reply_count <= 2'd0;
       error_flags <= 4'd0;
     end else begin
-      reply_valid <= count_own && own_open;
-      second_valid <= count_second && second_open;
-      done_valid <= taken && !first && message_write && (message_beat == 2'd3);
-      reply_count <= 2'(count_own) + 2'(count_second);
-      error_flags <= {error_beat, consume && unknown, error_dup, error_idle};
+      reply_valid <= consume && grab && own_reply && own_open;
+      second_valid <= consume && grab && head_second && second_open;
+      done_valid <= consume && grab && !first && message_write && (message_beat == 2'd3);
+      reply_count <= consume ? (2'(grab && own_reply) + 2'(grab && head_second)) : 2'd0;
+      error_flags <= consume ? {error_beat, head_valid && unknown, error_dup, error_idle} : 4'd0;
     end
   end
 

@@ -35,33 +35,40 @@ module dsb_rsp_sched #(
   output logic                           hwb_sent
 );
 
-  // lowest set bit, with the OR of the lower bits built as a prefix tree
-  function automatic logic [63:0] lowest(input logic [63:0] bits);
-    logic [63:0] below;
+  // first eligible entry at or after the start, else the first of all, from one prefix tree
+  // over both halves
+  function automatic logic [63:0] round_robin(input logic [63:0] eligible, input logic [63:0] from);
+    logic [127:0] bits;
+    logic [127:0] below;
+    bits = {eligible, eligible & from};
     below = bits << 1;
-    for (int step = 1; step < 64; step = step * 2) begin
+    for (int step = 1; step < 128; step = step * 2) begin
       below = below | (below << step);
     end
-    return bits & ~below;
+    bits = bits & ~below;
+    return bits[63:0] | bits[127:64];
   endfunction
 
-  function automatic logic [63:0] round_robin(input logic [63:0] eligible, input logic [5:0] start);
-    logic [63:0] upper;
-    for (int i = 0; i < 64; i++) begin
-      upper[i] = eligible[i] && (6'(i) >= start);
-    end
-    return (upper != 64'd0) ? lowest(upper) : lowest(eligible);
-  endfunction
-
+  // index bits as plain OR trees. the pointers load from here, and a mux tree of constants
+  // would let synthesis take them for state machines
   function automatic logic [5:0] encode(input logic [63:0] onehot);
     logic [5:0] index;
     index = 6'd0;
     for (int i = 0; i < 64; i++) begin
-      if (onehot[i]) begin
-        index = index | 6'(i);
+      for (int k = 0; k < 6; k++) begin
+        index[k] = index[k] | (onehot[i] & i[k]);
       end
     end
     return index;
+  endfunction
+
+  // entries at or after a pointer
+  function automatic logic [63:0] from_pointer(input logic [5:0] pointer);
+    logic [63:0] from;
+    for (int i = 0; i < 64; i++) begin
+      from[i] = 6'(i) >= pointer;
+    end
+    return from;
   endfunction
 
   // picked entry, waiting to go
@@ -142,11 +149,35 @@ module dsb_rsp_sched #(
     data_trackers = tracker_eligible & with_data_lines;
   end
 
+  // both tracker grants and their indices are prepared, and the late choice only selects.
+  // the pointer after a grant is the index of the grant rotated up by one, so no adder
+  logic [63:0] tracker_from;
+  logic [63:0] entry_from;
+  logic [63:0] plain_grant;
+  logic [63:0] data_grant;
+  logic [5:0]  plain_index;
+  logic [5:0]  data_index;
+  logic [5:0]  entry_index;
+  logic [5:0]  plain_next;
+  logic [5:0]  data_next;
+  logic [5:0]  entry_next;
+
+  assign tracker_from = from_pointer(tracker_pointer);
+  assign entry_from = from_pointer(entry_pointer);
+  assign plain_grant = round_robin(plain_trackers, tracker_from);
+  assign data_grant = round_robin(data_trackers, tracker_from);
+  assign entry_grant = round_robin(entry_eligible, entry_from);
+  assign plain_index = encode(plain_grant);
+  assign data_index = encode(data_grant);
+  assign entry_index = encode(entry_grant);
+  assign plain_next = encode({plain_grant[62:0], plain_grant[63]});
+  assign data_next = encode({data_grant[62:0], data_grant[63]});
+  assign entry_next = encode({entry_grant[62:0], entry_grant[63]});
+
   assign has_plain = plain_trackers != 64'd0;
   assign has_data = (data_trackers != 64'd0) || (entry_eligible != 64'd0);
   assign take_plain = has_plain && ((go && pick_data) || !has_data);
-  assign tracker_grant = round_robin(take_plain ? plain_trackers : data_trackers, tracker_pointer);
-  assign entry_grant = round_robin(entry_eligible, entry_pointer);
+  assign tracker_grant = take_plain ? plain_grant : data_grant;
 
   assign pick_open = !pick_valid || go;
   assign choose_wb = !take_plain && (entry_eligible != 64'd0) && ((data_trackers == 64'd0) || prefer_wb);
@@ -169,15 +200,15 @@ module dsb_rsp_sched #(
       picked_entry <= (choose_any && choose_wb) ? entry_grant : 64'd0;
       if (choose_any) begin
         pick_wb <= choose_wb;
-        pick_index <= choose_wb ? encode(entry_grant) : encode(tracker_grant);
+        pick_index <= choose_wb ? entry_index : (take_plain ? plain_index : data_index);
         pick_data <= !take_plain;
         if (!take_plain) begin
           prefer_wb <= !choose_wb;
         end
         if (choose_wb) begin
-          entry_pointer <= encode(entry_grant) + 6'd1;
+          entry_pointer <= entry_next;
         end else begin
-          tracker_pointer <= encode(tracker_grant) + 6'd1;
+          tracker_pointer <= take_plain ? plain_next : data_next;
         end
       end
     end

@@ -12,26 +12,24 @@ module dsb_wb_admit (
   output logic [3:0]      error_pulse
 );
 
-  logic [7:0]  pointer;
-  logic [7:0]  upper;
-  logic [7:0]  pick;
-  logic [2:0]  winner;
-  logic [45:0] winner_line;
-
-  function automatic logic [7:0] lowest(input logic [7:0] bits);
-    logic [7:0] below;
-    below = bits << 1;
-    below = below | (below << 1);
-    below = below | (below << 2);
-    below = below | (below << 4);
-    return bits & ~below;
-  endfunction
+  logic [7:0]      pointer;
+  logic [7:0][7:0] ahead;
+  logic [7:0]      ahead_row;
+  logic [7:0]      pick;
+  logic [2:0]      winner;
+  logic [45:0]     winner_line;
 
   // round robin
-  // the pointer marks every cluster after the last winner
+  // the pointer marks every cluster after the last winner. the clusters served before each
+  // one come from the pointer alone, so the pick is one AND-OR level after the requests
   always_comb begin
-    upper = admit_request & pointer;
-    pick = (upper != 8'd0) ? lowest(upper) : lowest(admit_request);
+    for (int c = 0; c < 8; c++) begin
+      for (int j = 0; j < 8; j++) begin
+        ahead_row[j] = (j != c) && ((pointer[j] && !pointer[c]) || ((pointer[j] == pointer[c]) && (j < c)));
+      end
+      ahead[c] = ahead_row;
+      pick[c] = admit_request[c] && ((admit_request & ahead[c]) == 8'd0);
+    end
     admit_grant = wb_space ? pick : 8'd0;
   end
 

@@ -955,6 +955,38 @@ module dsb_tb;
     settle();
   endtask
 
+  // Cluster last has the latest writeback admitted, and then every cluster starts a writeback at one edge. In
+  // round-robin order the k-th cluster after last has k - 1 writebacks chosen ahead of it, so it reaches the
+  // lookup k + 2 cycles after that edge. A snoop of its line is sampled k + 1 cycles after the edge and reaches
+  // the lookup one cycle later. The writeback must therefore keep its own entry and leave ahead of that snoop's
+  // response. A cluster taken later than its turn is merged into the snoop instead.
+  task automatic admission_order(int last);
+    line_t lines[CLUSTERS];
+    Message writebacks[CLUSTERS];
+    void'(clusters[last].inject_writeback(random_line(), random_mask(50)));
+    cycles(20);
+    foreach (clusters[c]) begin
+      lines[c] = random_line();
+      writebacks[c] = clusters[c].inject_writeback(lines[c], random_mask(50));
+    end
+    cycles(2);
+    for (int k = 1; k <= CLUSTERS; k++)
+      host.push(any_op(), lines[(last + k) % CLUSTERS]);
+    settle();
+    for (int k = 1; k <= CLUSTERS; k++) begin
+      int c = (last + k) % CLUSTERS;
+      Snoop s = newest_snoop(lines[c]);
+      if (s == null || writebacks[c].state != DELIVERED)
+        fail($sformatf("the writeback of cluster %0d or the snoop of its line did not complete", c));
+      else if (s.accepted != writebacks[c].first_taken + k + 1)
+        fail($sformatf("bench: the snoop of line %h was sampled %0d cycles after the writebacks started, not %0d", lines[c],
+                       s.accepted - writebacks[c].first_taken, k + 1));
+      else if (writebacks[c].seq == s.seq)
+        fail($sformatf("the writeback of cluster %0d, number %0d in round-robin order after cluster %0d, was merged into %s",
+                       c, k, last, s.name()));
+    end
+  endtask
+
   // Every kind of transfer, at every beat, carries a second reply from every cluster. The writeback's line has
   // the second reply's tracker index in the bits where a reply names its own tracker.
   task automatic second_reply_carriers();
@@ -1228,6 +1260,8 @@ module dsb_tb;
     race_tracker_reuse();
     race_snoop_behind_open_writeback();
     race_same_bytes();
+    for (int last = 0; last < CLUSTERS; last++)
+      admission_order(last);
     second_reply_carriers();
     reply_stream();
     case_disable_with_writeback();
