@@ -42,7 +42,6 @@ module dsb_buf_write #(
   logic [1:0][3:0][127:0] pair_data_next;
   logic [1:0][3:0][15:0]  pair_enables_next;
   logic [1:0][7:0]        mask_request;
-  logic [1:0][7:0]        mask_winner;
   logic [1:0][5:0]        mask_index_next;
   logic [1:0][63:0]       mask_bits_next;
   logic [1:0]             mask_first_next;
@@ -139,26 +138,26 @@ module dsb_buf_write #(
     end
 
     assign mask_request[x] = request;
-    assign mask_winner[x] = winner;
     assign mask_index_next[x] = index;
     assign mask_bits_next[x] = bits;
     assign mask_first_next[x] = first;
   end
 
+  // every mask requester also asks for pair 3 of its buffer, and both ports rank the clusters
+  // alike, so the winner of pair 3 with a last beat has the mask port too. the grant and the
+  // loads therefore need no mask winner
   logic [7:0]      won_pair;
-  logic [7:0]      won_mask;
   logic [1:0][3:0] pair_load;
   logic [1:0]      mask_load;
 
   assign won_pair = pair_winner[0][0] | pair_winner[0][1] | pair_winner[0][2] | pair_winner[0][3] | pair_winner[1][0] | pair_winner[1][1] | pair_winner[1][2] | pair_winner[1][3];
-  assign won_mask = mask_winner[0] | mask_winner[1];
-  assign write_grant = won_pair & (~write_last | won_mask) & write_commit;
+  assign write_grant = won_pair & write_commit;
 
   for (genvar x = 0; x < 2; x++) begin : g_load
     for (genvar b = 0; b < 4; b++) begin : g_pair
-      assign pair_load[x][b] = (pair_winner[x][b] & write_grant) != 8'd0;
+      assign pair_load[x][b] = (pair_winner[x][b] & write_commit) != 8'd0;
     end
-    assign mask_load[x] = (mask_winner[x] & write_grant) != 8'd0;
+    assign mask_load[x] = (pair_winner[x][3] & write_last) != 8'd0;
   end
 
   // a flag clears as its write is loaded here, not at the macro, so a message ending one

@@ -53,13 +53,17 @@ module dsb_cluster_in #(
   logic [ENTRY_WIDTH-1:0] capture_entry;
   logic                   ready_delay;
   logic                   capture_taken;
-  logic [ENTRY_WIDTH-1:0] skid [2];
+  logic [ENTRY_WIDTH-1:0] skid_first;
+  logic [ENTRY_WIDTH-1:0] skid_second;
   logic                   skid_write_pointer;
   logic                   skid_read_pointer;
   logic [1:0]             skid_count;
   logic                   head_from_skid;
   logic                   head_valid;
   logic [ENTRY_WIDTH-1:0] head;
+  logic [ENTRY_WIDTH-1:0] head_control;
+  logic                   control_first;
+  logic                   control_second;
   logic                   consume;
   logic                   taken;
 
@@ -73,13 +77,20 @@ module dsb_cluster_in #(
   assign capture_taken = capture_valid && ready_delay;
   assign head_from_skid = skid_count != 2'd0;
   assign head_valid = head_from_skid || capture_taken;
-  assign head = head_from_skid ? skid[skid_read_pointer] : capture_entry;
+  assign head = head_from_skid ? (skid_read_pointer ? skid_second : skid_first) : capture_entry;
+
+  // the decoded header fields take their own registered selects, so the wide select of the
+  // data does not load the path to the write arbiter
+  assign head_control = control_first ? skid_first : (control_second ? skid_second : capture_entry);
 
   // every taken transfer is written to the free slot, and only a real push moves the pointer,
   // which keeps the grant from the buffer arbiter off the skid write enables
   always_ff @(posedge clk) begin
-    if (capture_taken) begin
-      skid[skid_write_pointer] <= capture_entry;
+    if (capture_taken && !skid_write_pointer) begin
+      skid_first <= capture_entry;
+    end
+    if (capture_taken && skid_write_pointer) begin
+      skid_second <= capture_entry;
     end
   end
 
@@ -89,11 +100,13 @@ module dsb_cluster_in #(
   logic [1:0] count_kept;
   logic       ready_consumed;
   logic       ready_kept;
+  logic       read_consumed;
 
   assign count_consumed = skid_count + 2'(capture_taken && head_from_skid) - 2'(head_from_skid);
   assign count_kept = skid_count + 2'(capture_taken);
   assign ready_consumed = (count_consumed == 2'd0) || ((count_consumed == 2'd1) && !up_ready);
   assign ready_kept = (count_kept == 2'd0) || ((count_kept == 2'd1) && !up_ready);
+  assign read_consumed = skid_read_pointer ^ head_from_skid;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -102,12 +115,16 @@ module dsb_cluster_in #(
       skid_count <= 2'd0;
       skid_write_pointer <= 1'b0;
       skid_read_pointer <= 1'b0;
+      control_first <= 1'b0;
+      control_second <= 1'b0;
     end else begin
       up_ready <= consume ? ready_consumed : ready_kept;
       ready_delay <= up_ready;
       skid_count <= consume ? count_consumed : count_kept;
       skid_write_pointer <= skid_write_pointer ^ (consume ? (capture_taken && head_from_skid) : capture_taken);
-      skid_read_pointer <= skid_read_pointer ^ (consume && head_from_skid);
+      skid_read_pointer <= consume ? read_consumed : skid_read_pointer;
+      control_first <= consume ? ((count_consumed != 2'd0) && !read_consumed) : ((count_kept != 2'd0) && !skid_read_pointer);
+      control_second <= consume ? ((count_consumed != 2'd0) && read_consumed) : ((count_kept != 2'd0) && skid_read_pointer);
     end
   end
 
@@ -122,14 +139,14 @@ module dsb_cluster_in #(
   logic [5:0]   head_second_index;
   logic [127:0] head_data;
 
-  assign head_opcode = head[1:0];
+  assign head_opcode = head_control[1:0];
   assign head_line = head[dsb_pkg::UP_LINE_LSB +: dsb_pkg::LINE_WIDTH];
-  assign head_index = head[dsb_pkg::UP_LINE_LSB +: dsb_pkg::INDEX_WIDTH];
-  assign head_beat = head[dsb_pkg::UP_BEAT_LSB +: 2];
+  assign head_index = head_control[dsb_pkg::UP_LINE_LSB +: dsb_pkg::INDEX_WIDTH];
+  assign head_beat = head_control[dsb_pkg::UP_BEAT_LSB +: 2];
   assign head_enables = head[dsb_pkg::UP_ENABLES_LSB +: dsb_pkg::BEAT_BYTES];
-  assign head_last = head[dsb_pkg::UP_LAST_BIT];
-  assign head_second = head[dsb_pkg::UP_SECOND_VALID_BIT];
-  assign head_second_index = head[dsb_pkg::UP_SECOND_INDEX_LSB +: dsb_pkg::INDEX_WIDTH];
+  assign head_last = head_control[dsb_pkg::UP_LAST_BIT];
+  assign head_second = head_control[dsb_pkg::UP_SECOND_VALID_BIT];
+  assign head_second_index = head_control[dsb_pkg::UP_SECOND_INDEX_LSB +: dsb_pkg::INDEX_WIDTH];
   assign head_data = head[dsb_pkg::UP_CAPTURED +: dsb_pkg::BEAT_WIDTH];
 
   // message state

@@ -190,7 +190,6 @@ module dsb_lookup #(
   logic [TRACKER_DEPTH-1:0] head_not_ready;
   logic [TRACKER_DEPTH-1:0] follower;
   logic [TRACKER_DEPTH-1:0] oldest;
-  logic [63:0]              oldest_wide;
   logic [63:0]              coalesce_target;
   logic [63:0]              wb_tracker_tail;
   logic [63:0]              wb_entry_tail;
@@ -203,8 +202,6 @@ module dsb_lookup #(
     head_not_ready = wb_tracker_hit & ~tracker_link_pending & ~tracker_ready;
     follower = wb_tracker_hit & ~tracker_ready & tracker_link_pending & tracker_pred_head;
     oldest = (head_not_ready != '0) ? head_not_ready : follower;
-    oldest_wide = '0;
-    oldest_wide[TRACKER_DEPTH-1:0] = oldest;
     coalesce_target = '0;
     coalesce_target[WB_DEPTH-1:0] = wb_entry_hit & entry_tail & ~entry_ready;
     wb_tracker_tail = '0;
@@ -230,11 +227,26 @@ module dsb_lookup #(
   assign entry_coalesce = coalesce ? coalesce_target[WB_DEPTH-1:0] : '0;
 
   // writeback destination
-  logic [5:0] destination;
+  // both merge targets are encoded ahead of the choice between them
+  logic [63:0] head_wide;
+  logic [63:0] follower_wide;
+  logic [5:0]  head_index;
+  logic [5:0]  follower_index;
+  logic [5:0]  destination;
+
+  always_comb begin
+    head_wide = '0;
+    follower_wide = '0;
+    head_wide[TRACKER_DEPTH-1:0] = head_not_ready;
+    follower_wide[TRACKER_DEPTH-1:0] = follower;
+  end
+
+  assign head_index = encode(head_wide);
+  assign follower_index = encode(follower_wide);
 
   always_comb begin
     if (merge_old) begin
-      destination = encode(oldest_wide);
+      destination = (head_not_ready != '0) ? head_index : follower_index;
     end else if (merge_new) begin
       destination = tracker_new_index;
     end else if (coalesce) begin
