@@ -1533,6 +1533,57 @@ module dsb_tb;
     reg_write(REG_CL_ENABLE, 32'hff);
   endtask
 
+  // The first trackers wait for replies that cluster 7 holds, and clusters 3 and 5 take their requests but keep
+  // their credits until both have none. The snoop at the head of the broadcast queue leaves cluster 3 out, and
+  // every snoop queued behind it expects cluster 3. Once cluster 5 returns its credits the head has a credit at
+  // every cluster of its mask and must leave, while the others still wait. The number of held trackers moves
+  // the head and the queue over the tracker indices.
+  task automatic head_with_credits(int busy);
+    line_t line;
+    Snoop head;
+    int behind = TRACKER_DEPTH - busy - CLUSTER_CREDITS - 1;
+    int waited = 0;
+    clusters[7].hold_output = 1;
+    for (int k = 0; k < busy; k++)
+      host.push(any_op(), random_line());
+    while (!host.idle() || sb.unrequested.size() != 0 || clusters[3].credit_due.size() != 0
+           || clusters[5].credit_due.size() != 0)
+      cycles(1);
+    cycles(4);
+
+    clusters[3].hold_credits = 1;
+    clusters[5].hold_credits = 1;
+    for (int k = 0; k < CLUSTER_CREDITS; k++)
+      host.push(any_op(), random_line());
+    while (!host.idle() || sb.unrequested.size() != 0 || sb.outstanding[3] != 0)
+      cycles(1);
+
+    reg_write(REG_CL_ENABLE, 32'hf7);
+    line = random_line();
+    host.push(any_op(), line);
+    wait_accepted(line, 1, head);
+    reg_write(REG_CL_ENABLE, 32'hff);
+    for (int k = 0; k < behind; k++)
+      host.push(any_op(), random_line());
+    while (host.pending_op.size() != 0)
+      cycles(1);
+    cycles(20);
+
+    clusters[5].hold_credits = 0;
+    while (head != null && head.requested < 0 && waited < 40) begin
+      cycles(1);
+      waited++;
+    end
+    if (head != null && head.requested < 0)
+      fail($sformatf("%s, at the head of the broadcast queue with a credit at every cluster of its mask, waited for cluster 3",
+                     head.name()));
+    else if (sb.unrequested.size() != behind)
+      fail($sformatf("%0d snoops wait for cluster 3, expected %0d", sb.unrequested.size(), behind));
+    clusters[3].hold_credits = 0;
+    clusters[7].hold_output = 0;
+    settle();
+  endtask
+
   // cluster enables and fencing
   task automatic test_enables();
     logic [31:0] value;
@@ -1599,6 +1650,8 @@ module dsb_tb;
     starve_each_cluster();
     for (int depth = 0; depth <= TRACKER_DEPTH - 2; depth++)
       release_into_queue(depth);
+    for (int busy = 0; busy <= TRACKER_DEPTH - CLUSTER_CREDITS - 1; busy++)
+      head_with_credits(busy);
     drain();
     check_registers();
   endtask
@@ -1694,6 +1747,32 @@ module dsb_tb;
       settle();
       check_error_alone(c);
     end
+  endtask
+
+  // replies without and with data to a free tracker, and a reply to a live tracker that leaves this cluster out
+  task automatic idle_replies(int c);
+    Snoop s;
+    line_t line;
+    int other = (c + 1) % CLUSTERS;
+    void'(clusters[c].inject_reply(below(TRACKER_DEPTH), UP_RSP, '0, '0));
+    settle();
+    check_error_alone(c);
+    void'(clusters[c].inject_reply(below(TRACKER_DEPTH), UP_RSPD, random_mask(50), random_line()));
+    settle();
+    check_error_alone(c);
+
+    reg_write(REG_CL_ENABLE, 32'hff & ~(32'h1 << c));
+    clusters[other].hold_output = 1;
+    line = random_line();
+    host.push(any_op(), line);
+    wait_requested(line, s);
+    if (s != null)
+      void'(clusters[c].inject_reply(s.tracker, UP_RSP, '0, line));
+    cycles(20);
+    clusters[other].hold_output = 0;
+    settle();
+    reg_write(REG_CL_ENABLE, 32'hff);
+    check_error_alone(c);
   endtask
 
   // every protocol error and its outcome
@@ -1812,6 +1891,7 @@ module dsb_tb;
     for (int c = 0; c < CLUSTERS; c++) begin
       beat_errors(c);
       duplicate_second_replies(c);
+      idle_replies(c);
     end
 
     // traffic is served normally afterwards
@@ -1913,7 +1993,7 @@ module dsb_tb;
       "races": begin cycle_limit = 40000; test_races(); end
       "reset_core": begin cycle_limit = 40000; test_reset_core(); end
       "reset_apb": begin cycle_limit = 40000; test_reset_apb(); end
-      "enables": begin cycle_limit = 60000; test_enables(); end
+      "enables": begin cycle_limit = 80000; test_enables(); end
       "errors": begin cycle_limit = 80000; test_errors(); end
       "random": begin cycle_limit = 60000; test_random(); end
       "registers": begin cycle_limit = 40000; test_registers(); end
