@@ -18,13 +18,12 @@ report_checks -path_delay max -fields {fanout} > $build/reports/synth_path.txt
 # buffers that ABC put in for fanout; placement and repair buffer again where the wires are known
 remove_buffers
 
-# Outline. Synthesis gives 13,209 um2 of cells once ABC's buffers are gone. Scan flops add 18,945 x 0.073 um2,
-# port buffers 2,933 x 0.073 um2 and taps about 2,800 x 0.029 um2, so 14,887 um2 of cells and 4,213 um2 of macros
-# stand at global placement. At 56% that is a core of 34,107 um2, 168.6 um wide and 202.3 um tall at 1.2 to 1.
-# The core is rounded to 3,110 sites by 748 rows (167.94 x 201.96 um), which keeps the die with its 1.08 um margin
-# at exactly 1.2 to 1 and the utilization at 56.3%.
-set core_width 167.94
-set core_height 201.96
+# Outline. At global placement the scan netlist holds 15,741 um2 of standard cells, port buffers and taps
+# (run F6), and the macros 4,213 um2. At 56% that is a core of 35,632 um2, 172.3 um wide and 206.8 um tall at
+# 1.2 to 1. The core is rounded to 3,185 sites by 766 rows (171.99 x 206.82 um), which keeps the die with its
+# 1.08 um margin at exactly 1.2 to 1 (174.15 x 208.98 um, 36,394 um2) and the utilization at 56.1%.
+set core_width 171.99
+set core_height 206.82
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

@@ -38,6 +38,36 @@ Hold, routing overflow and DRC are not yet measured, since no run has reached th
      - not run
      - 118,608
      - 16,885 cells, 4,213 macros
+   * - F3
+     - 9c575dc
+     - detailed placement
+     - -136.4
+     - -51.1
+     - not run
+     - not run
+     - not run
+     - 113,823
+     - 16,651 cells, 4,213 macros
+   * - F4
+     - b745a56
+     - detailed placement
+     - -29.7
+     - -0.088
+     - not run
+     - not run
+     - not run
+     - 117,030
+     - 17,013 cells, 4,213 macros
+   * - F6
+     - aa5471c
+     - detailed placement
+     - -6.5
+     - -0.014
+     - not run
+     - not run
+     - not run
+     - 117,132
+     - 16,990 cells, 4,213 macros
 
 Other runs:
 
@@ -56,6 +86,14 @@ Other runs:
      - bca87de
      - the same, with ``goals``, after the response scheduler's change
      - bench 16 of 16, lines 99.466%, branches 98.889%, mutants 27 of 30 and 20 of 20, ``merged_gbps`` 32.0, goals pass
+   * - B3
+     - 9c575dc
+     - the same, after the lookup rework
+     - bench 16 of 16, lines 99.49%, branches 98.94%, mutants 26 of 30 and 20 of 20, goals pass
+   * - B4
+     - c89b9ce
+     - the same, with the bench's checks of the broadcast head and idle replies
+     - bench 16 of 16, lines 99.51%, branches 99.03%, mutants 29 of 30 and 19 of 20, goals pass
    * - M1
      - 3cc42a4
      - ``make model``
