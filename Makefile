@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 BUILD := build/flow
 
 export NUM_CORES FLOW_HOME
@@ -22,11 +23,17 @@ OPENROAD := openroad -no_init -no_splash -exit
 RUN = /usr/bin/time -f '%e s, %M kB' -o $(BUILD)/logs/$(1).time
 
 .PHONY: synth floorplan place dplace reports check-floorplan check-floorplan-fault model ci clean FORCE
+.PHONY: cts groute route final gds layout signoff
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
 dplace: $(BUILD)/dplace.odb
+cts: $(BUILD)/cts.odb
+groute: $(BUILD)/groute.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 # A stage reruns when the content of its inputs, or of any earlier stage's inputs, changes. The checkout is laid
 # anew between sessions while build/ is kept, so file dates say nothing.
@@ -43,6 +50,16 @@ KEY_pdn := $(call key,$(PDN_INPUTS))
 KEY_place := $(call key,$(PLACE_INPUTS))
 KEY_repair := $(call key,$(REPAIR_INPUTS))
 KEY_dplace := $(call key,$(DPLACE_INPUTS))
+CTS_INPUTS := $(DPLACE_INPUTS) flow/timing.tcl flow/cts.tcl
+GROUTE_INPUTS := $(CTS_INPUTS) flow/groute.tcl
+ROUTE_INPUTS := $(GROUTE_INPUTS) flow/droute.tcl
+FINAL_INPUTS := $(ROUTE_INPUTS) flow/finish.tcl
+GDS_INPUTS := $(FINAL_INPUTS) flow/gds.py
+KEY_cts := $(call key,$(CTS_INPUTS))
+KEY_groute := $(call key,$(GROUTE_INPUTS))
+KEY_route := $(call key,$(ROUTE_INPUTS))
+KEY_final := $(call key,$(FINAL_INPUTS))
+KEY_gds := $(call key,$(GDS_INPUTS))
 
 # A stage fails on a constraint that matches nothing and on an unconstrained endpoint or input.
 unmatched = ! grep -E 'STA-03(49|51|61|63|66)|Warning: There (is|are) [0-9]+ ' $(BUILD)/logs/$(1).log
@@ -87,6 +104,39 @@ $(BUILD)/repair.odb: $(BUILD)/repair.key $(BUILD)/place.odb
 $(BUILD)/dplace.odb: $(BUILD)/dplace.key $(BUILD)/repair.odb
 	$(call RUN,dplace) $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/logs/dplace.log
 
+$(BUILD)/cts.odb: $(BUILD)/cts.key $(BUILD)/dplace.odb
+	$(call RUN,cts) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
+	$(call unmatched,cts)
+
+# global_route fails the stage where overflow is left. The router's last congestion table goes to the reports.
+$(BUILD)/groute.odb: $(BUILD)/groute.key $(BUILD)/cts.odb
+	$(call RUN,groute) $(OPENROAD) flow/groute.tcl 2>&1 | tee $(BUILD)/logs/groute.log
+	awk '/Final congestion report/ {table = ""} /Final congestion report/, /Total/ {table = table $$0 "\n"} \
+	  END {printf "%s", table}' $(BUILD)/logs/groute.log > $(BUILD)/reports/groute_overflow.txt
+	cat $(BUILD)/reports/groute_overflow.txt
+
+# The routed database is kept with any violations left, and their count is printed.
+$(BUILD)/route.odb: $(BUILD)/route.key $(BUILD)/groute.odb
+	$(call RUN,route) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(BUILD)/logs/route.log
+	cat $(BUILD)/reports/route_drc.txt
+
+$(BUILD)/final.odb: $(BUILD)/final.key $(BUILD)/route.odb
+	$(call RUN,final) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/final.log
+	$(call unmatched,final)
+
+$(BUILD)/final.gds: $(BUILD)/gds.key $(BUILD)/final.odb
+	$(call RUN,gds) $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(BUILD)/logs/gds.log
+
+# picture of the routed block
+layout: $(BUILD)/route.odb
+	IMAGE_DB=$(BUILD)/route.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/layout_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui flow/image.tcl > $(BUILD)/logs/layout_image.log 2>&1
+	convert $(BUILD)/layout_full.png -resize 600x -colors 64 PNG8:$(BUILD)/layout.png
+
+# every stage to GDS, the sign-off command and the project's own checks; hours, outside CI
+signoff:
+	scripts/signoff.sh
+
 # placement picture, timing by path group and the floorplan check
 reports: $(BUILD)/dplace.odb check-floorplan
 	IMAGE_DB=$(BUILD)/dplace.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/place_full.png QT_QPA_PLATFORM=offscreen \
@@ -119,3 +169,5 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include scripts/checks.mk

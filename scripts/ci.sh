@@ -33,6 +33,14 @@ make check-floorplan-fault > build/ci/check_floorplan_fault.log 2>&1
 record "floorplan check fails on a planted fault" $?
 tail -n 1 build/ci/check_floorplan_fault.log
 
+make check-reset > build/ci/check_reset.log 2>&1
+record "four-state reset simulation" $?
+tail -n 1 build/ci/check_reset.log
+
+make check-reset-fault > build/ci/check_reset_fault.log 2>&1
+record "reset check fails without a core reset" $?
+tail -n 1 build/ci/check_reset_fault.log
+
 signoff run signoff/dsb.toml --early build/flow/place.odb --out build/signoff-early > build/ci/early.log 2>&1
 record "early sign-off on the placed database" $?
 grep -E "^(PASS|FAIL|SIGNOFF)|^ +fail" build/ci/early.log

@@ -1,0 +1,20 @@
+source $::env(FLOW_DIR)/setup.tcl
+read_stage groute
+set reports $::env(BUILD_DIR)/reports
+
+# The rounds are capped, so that a block with global overflow still ends with a database to measure and mend.
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
+
+# A routed database with violations is still written, since a late change starts from it. The count stands
+# in the log and in reports/route_drc.txt, and sign-off's routing check fails on it.
+set violations [drt::detailed_route_num_drvs]
+set file [open $reports/route_drc.txt w]
+puts $file "detailed route: $violations violations"
+close $file
+if {$violations > 0} {
+  puts "droute: WARNING $violations violations left, listed in $reports/route_drc.rpt"
+}
+
+check_antennas -report_file $reports/route_antennas.txt
+
+write_db $::env(BUILD_DIR)/route.odb

@@ -1,0 +1,63 @@
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/timing.tcl
+read_stage cts
+set reports $::env(BUILD_DIR)/reports
+
+# Capacity kept back on every routing layer, from the congestion map of the first tree. At the platform's 0.25
+# the router had not cleared its overflow after eleven extra rounds; two rounds left 7,982, mostly on M2, M4
+# and M6 in the dense logic left of the centre (x 30 to 50 um, y 70 to 130 um). With 0.2 on M2 and 0.15 on
+# M3 it had not cleared it after ten. At 0.10 it converges in seven, with M2 at 57% and M3 at 62%.
+set_global_routing_layer_adjustment M2-M7 0.10
+
+# The router could not keep double width and spacing on the tree within the tracks left: it dropped the rule
+# one net a round, ten rounds each, down to the fourth level. The rule is taken off every net here, so the
+# trunk is routed at the default width.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# On the full netlist with the hold buffers of the tree the router still had overflow after sixteen extra rounds.
+# The rounds are cut to ten and the overflow that is left goes to the congestion report and on to detailed
+# routing, which then shows where the block is short of tracks.
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/groute_congestion.rpt \
+  -verbose
+estimate_parasitics -global_routing
+write_slack groute_initial
+
+# slew, capacitance and fanout on the routed wires, then the moved cells' nets again
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion_design.rpt
+
+# Setup repair on the routed estimates ran for over eight minutes without finishing its first pass (-194.6 ps,
+# 2,313 endpoints, worst in the buffer-write data registers), so this pass repairs hold only and leaves setup
+# to the routed database.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 5
+global_connect
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion_timing.rpt
+
+# ASAP7's technology LEF has no antenna rules, so this is expected to find nothing
+if {[check_antennas -report_file $reports/groute_antennas.txt] > 0} {
+  repair_antennas -iterations 5
+  check_antennas -report_file $reports/groute_antennas.txt
+}
+check_placement -verbose
+
+estimate_parasitics -global_routing
+write_clock_latency groute
+write_slack groute
+write_summary groute
+
+# Decaps fill the gaps before detailed routing, so that the router sees them; decaps added after routing can
+# break spacing to its wires. Fillers close what is left once the block is routed.
+filler_placement -prefix DECAP_ {DECAPx*_ASAP7_75t_*}
+global_connect
+
+write_db $::env(BUILD_DIR)/groute.odb
