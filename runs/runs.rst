@@ -2,8 +2,8 @@ Runs
 ====
 
 Every figure in the documents names one of these runs.
-Timing is at the SS corner with the 5% derates, 30 ps setup uncertainty and ideal clocks, because no clock tree has been built yet.
-Hold, routing overflow and DRC are not yet measured, since no run has reached the clock tree or global routing.
+Timing is at the SS corner with the 5% derates and 30 ps setup uncertainty, with ideal clocks up to detailed placement and the propagated tree after it.
+Run F5 is the only one past placement, and it stopped after global routing, so DRC is not yet measured.
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +68,26 @@ Hold, routing overflow and DRC are not yet measured, since no run has reached th
      - not run
      - 117,132
      - 16,990 cells, 4,213 macros
+   * - F5
+     - b745a56
+     - global routing
+     - -194.6 (after slew repair, no setup repair)
+     - -158.5
+     - +1.2 after repair at FF
+     - 113
+     - not run
+     - 133,597 after the tree
+     - 18,841 cells, 4,213 macros
+   * - F7
+     - eeab392
+     - global placement
+     - -218.1 (before repair)
+     - -84.8
+     - not run
+     - not run
+     - not run
+     - 117,780
+     - 17,055 cells, 4,213 macros
 
 Other runs:
 
@@ -94,6 +114,10 @@ Other runs:
      - c89b9ce
      - the same, with the bench's checks of the broadcast head and idle replies
      - bench 16 of 16, lines 99.51%, branches 99.03%, mutants 29 of 30 and 19 of 20, goals pass
+   * - S1
+     - aa5471c
+     - ``signoff run signoff/dsb.toml --only size`` on the netlist of F6
+     - size passes: 95,354 logic cells, 105,897 with buffers and ties, 19,394 registers
    * - M1
      - 3cc42a4
      - ``make model``

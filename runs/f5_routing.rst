@@ -1,0 +1,72 @@
+F5: clock tree and global routing
+=================================
+
+The RTL and placement of run F4 (commit b745a56), taken on through ``flow/cts.tcl`` and ``flow/groute.tcl`` on 8 and 12 threads.
+This was the first pass beyond placement, and the stage scripts were changed during it as recorded below. The committed scripts are the ones of the last attempt.
+
+Clock tree
+----------
+
+The tree builder put 2,254 clock buffers (BUFx12f) under 125 roots, with the 18 macros' clock pins taken off beforehand and each macro then hung on a buffer of its own.
+Arrival of the ``clk`` edge at the sinks, from the stage's own report (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - SS min
+     - SS mean
+     - SS max
+     - FF mean
+   * - registers without a gate
+     - 10,793
+     - 342.8
+     - 369.6
+     - 398.8
+     - 178.5
+   * - registers behind a clock gate
+     - 8,510
+     - 340.7
+     - 362.6
+     - 387.8
+     - 170.9
+   * - macros
+     - 18
+     - 291.0
+     - 300.0
+     - 308.2
+     - 142.4
+
+The macros are clocked about 70 ps ahead of the registers on purpose, for their 50 ps input hold.
+With the propagated tree the clock gates' enables began at -218.1 ps (the gate's clock pin sees the edge about 200 ps before the registers do).
+Setup repair ended at -3.8 ps (TNS -8.3 ps) and hold repair at -4.9 ps, with 8,126 hold buffers inserted.
+The stage took 2,166 s and 2.8 GB, and left 133,597 cells, 68.0% of the core.
+
+Global routing
+--------------
+
+Five attempts were made:
+
+1. With the tree's double width and spacing rule on 103 nets, the router dropped the rule from one net every ten rounds (``[WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_5_0_0_clk_regs``) and had not converged after 25 minutes. It was stopped.
+2. With the rule left on the first four levels only, it dropped ``clknet_3_1_0_clk_regs`` after ten rounds. Stopped again, and the rule was taken off every net.
+3. Without the rule, ten rounds left 113 overflows, which go on to detailed routing (``-allow_congestion``). Setup repair on the routed estimates then had not finished its first pass after eight minutes and was stopped.
+4. With hold repair only, the stage failed at the decap fill, since every decap of the kit is an even number of sites wide: ``[ERROR DPL-0002] Could not fill gap of 55 sites``.
+5. Without decaps ahead of routing, fillers after it (the committed scripts).
+
+The router's last table of attempt 3:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              852380        507766           59.57%             1 /  0 / 22
+   M3             1237112        854094           69.04%             0 /  1 /  1
+   M4              911028        481616           52.87%             2 /  0 / 36
+   M5              927020        486317           52.46%             0 /  1 / 11
+   M6              725008        300029           41.38%             1 /  0 / 30
+   M7              788026        193287           24.53%             0 /  1 / 13
+   Total          5440574       2823109           51.89%             4 /  3 / 113
+
+On the global routes setup is at -333.1 ps (TNS -145.7 ns) and hold at -14.3 ps, and -194.6 ps over 2,313 endpoints after slew and capacitance repair, worst in the buffer-write data registers (``u_buf_write.g_buffer[1].g_data[2].data_bits[8]``).
+Hold repair brought hold to +1.2 ps.
+The placement estimate had shown -3.8 ps after the tree, so the routed wires of the wide write-data selects cost about 190 ps.
