@@ -55,9 +55,4 @@ write_clock_latency groute
 write_slack groute
 write_summary groute
 
-# Decaps fill the gaps before detailed routing, so that the router sees them; decaps added after routing can
-# break spacing to its wires. Fillers close what is left once the block is routed.
-filler_placement -prefix DECAP_ {DECAPx*_ASAP7_75t_*}
-global_connect
-
 write_db $::env(BUILD_DIR)/groute.odb
