@@ -79,25 +79,25 @@ The result column is filled in only from those runs, named as in the run table o
      - medium
      - The macros have no read capture register. The read into the host data register is one budgeted cycle, and the path takes 5 cycles in all.
      - ``test=latency``, placed timing of the macro read path
-     - 5 cycles (B1); placed read-path timing not yet reported
+     - 5 cycles (B4); the read path meets setup after detailed placement, with none of the seven failing endpoints on it (F6)
    * - DR-11
      - The size table was about 2,900 flops short in the ingress skid buffers and tracker fields, gave the macro 213 signal pins instead of 208, and counted 224 compares instead of 225.
      - minor
      - The size table, the chain count and the outline estimate were corrected.
      - first synthesis counts
-     - 18,945 flops and 100,504 cells (F2), twice the planned cells, open
+     - 19,394 flops and 105,915 cells (F6), twice the planned cells, open
    * - DR-12
      - A core sized from the cell area after repair comes out near 52% utilization at global placement instead of 56%.
      - minor
      - The outline is sized from the area at global placement with the scan netlist.
      - floorplan check on the placed design
-     - 56.5% at global placement (F2)
+     - 56.1% at global placement on the resized outline (F7)
    * - DR-13
      - An entry whose clock gate is closed during a synchronous reset keeps its power-up state.
      - minor
      - The synchronized reset is ORed into every gate enable, and ``rst_n`` is held low for at least 16 cycles of a running ``clk``.
-     - four-state reset simulation
-     - not yet run
+     - four-state reset simulation (``make check-reset``)
+     - no control output unknown after reset and one snoop, and the check fails without a core reset (R1)
    * - DR-14
      - If ``mask_clear`` clears when the macro is written, a second message to the line that ends one cycle later also writes all 64 mask bits and erases the first message's bits.
      - minor

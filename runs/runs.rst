@@ -118,6 +118,10 @@ Other runs:
      - aa5471c
      - ``signoff run signoff/dsb.toml --only size`` on the netlist of F6
      - size passes: 95,354 logic cells, 105,897 with buffers and ties, 19,394 registers
+   * - R1
+     - cf0d128
+     - ``make check-reset check-reset-fault``
+     - four-state simulation passes, and fails as it must when ``rst_n`` is never asserted
    * - M1
      - 3cc42a4
      - ``make model``
