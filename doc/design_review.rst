@@ -4,6 +4,7 @@ Design review
 The plan of the downstream snoop bridge was reviewed before any design work, against the requirements alone.
 The review worked concrete cases through the plan and recomputed its budgets, and each row below is a fault that was shown with its failing case.
 Rows R2-1 to R2-6 come from a second review of the revised plan, and each of them was a real fault of the plan as written.
+Rows P-1 to P-3 were found while the design was built: P-1 by a stress bench of the RTL, P-2 by reading the RTL against the interface, and P-3 in the timing of the first clock tree.
 The fix in each row is the one that *Specification of the downstream snoop bridge* and *Interface of the downstream snoop bridge* now adopt.
 
 A serious fault loses or corrupts data, hangs the bridge or misses a target. A medium fault gives a wrong or sampling-dependent result in a special case. A minor fault is a wrong estimate or an implementation slip.
@@ -140,3 +141,21 @@ The result column is filled in only from those runs, named as in the run table o
      - The core serves no request while its reset flag is set. The APB side ends any open access with ``apb_pslverr``, lowers its request, then acknowledges the flag, and starts no request until the flag clears.
      - ``test=reset_core``
      - passes (B1)
+   * - P-1
+     - A steady stream of writebacks from one cluster to one line keeps merging into that line's oldest tracker that is not ready, so its response can be held for as long as the stream lasts. A stress bench with writebacks to one line in 60% of cycles showed it.
+     - medium
+     - None yet. A coherent cluster does not keep writing a line that it is being snooped for, but the interface sets no bound. One fix is to stop merging into a tracker once all its replies are in, which changes a row of the interface's same-line table.
+     - not covered
+     - open
+   * - P-2
+     - The interface does not say whether a snoop in ``WAIT_LINE`` is released when the older response enters the host output registers or when the host takes it. The RTL releases it at the output registers, so with ``host_rsp_ready`` low its requests can leave before the older header is transferred.
+     - minor
+     - None yet. The interface must state the release point.
+     - not covered
+     - open
+   * - P-3
+     - The clock gates' enables see the gate's clock about 200 ps before the registers do, since each gate sits above its registers' subtree. After the first clock tree they started at -218 ps.
+     - medium
+     - Setup repair after the tree closed them on placement estimates. The enables come late from the lookup decision, so an earlier, coarser enable per gate may be needed once routed timing is measured.
+     - clock tree stage
+     - -3.8 ps after the tree on placement estimates (F5)
