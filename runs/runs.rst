@@ -130,6 +130,10 @@ Other runs:
      - cdc08e2
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, on 15 cores
      - ``ci: 5 passed, 0 failed`` in 20 min 39 s
+   * - C2
+     - c3baab9
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside a global routing run on 12 threads
+     - ``ci: 7 passed, 0 failed`` in 21 min 59 s
    * - E1
      - cdc08e2
      - ``signoff run signoff/dsb.toml --early build/flow/dplace.odb`` on the database of F2

@@ -62,6 +62,6 @@ Open:
 | `make signoff` | every stage to GDS, `signoff run signoff/dsb.toml` and the own checks (hours, outside CI); only SIGNOFF PASS counts |
 | `make model` | both Murphi models and their rejected variants (about 11 minutes, outside CI) |
 
-`make ci` took 20 min 39 s on a fresh clone (run C1). `build/` is a scratch folder. `NUM_CORES` (default 8) pins the OpenROAD thread count.
+`make ci` took 21 min 59 s on a fresh clone while a routing run shared the machine (run C2). `build/` is a scratch folder. `NUM_CORES` (default 8) pins the OpenROAD thread count.
 
 Tools that the project needs: the machine's `signoff` command, which is the project's sign-off; Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, ImageMagick for the picture, and rumur (Debian package) for `make model`.
