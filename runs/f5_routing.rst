@@ -68,5 +68,8 @@ The router's last table of attempt 3:
    Total          5440574       2823109           51.89%             4 /  3 / 113
 
 On the global routes setup is at -333.1 ps (TNS -145.7 ns) and hold at -14.3 ps, and -194.6 ps over 2,313 endpoints after slew and capacitance repair, worst in the buffer-write data registers (``u_buf_write.g_buffer[1].g_data[2].data_bits[8]``).
-Hold repair brought hold to +1.2 ps.
 The placement estimate had shown -3.8 ps after the tree, so the routed wires of the wide write-data selects cost about 190 ps.
+
+Attempt 5 ended the stage in 1,611 s and 4.0 GB with the same overflow table.
+Hold repair inserted 297 buffers and brought hold to +1.2 ps, and the stage left 134,107 cells, 68.2% of the core.
+With the tree's wires on global routes the clock arrives at the registers between 357 and 464 ps at SS (mean 408 ps without a gate, 384 ps behind one) and at the macros between 307 and 369 ps, so the routed tree has about 100 ps of skew where the placement estimate had 56.

@@ -122,6 +122,10 @@ Other runs:
      - cf0d128
      - ``make check-reset check-reset-fault``
      - four-state simulation passes, and fails as it must when ``rst_n`` is never asserted
+   * - K1
+     - b745a56
+     - ``scripts/check_scan.sh`` on a netlist written from the global-routing database of F5, with its clock and hold buffers
+     - 44 chains, 19,386 of 19,386 scan flops, longest 449, every chain shifts as traced (577 cycles, 0 failures), 5 min
    * - M1
      - 3cc42a4
      - ``make model``
