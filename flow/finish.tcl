@@ -6,9 +6,7 @@ set reports $build/reports
 set block [ord::get_db_block]
 
 # Fillers close every gap once the block is routed. The decaps of the kit are all an even number of sites
-# wide, so they could not fill the odd gaps ahead of routing (DPL-0002). The one-site filler is on the
-# platform's dont-use list with every *xp* cell, and is taken back for this.
-unset_dont_use [get_lib_cells */FILLERxp5*]
+# wide, so they could not fill the odd gaps ahead of routing (DPL-0002).
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 check_placement -verbose
 
