@@ -108,7 +108,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.key $(BUILD)/dplace.odb
 	$(call RUN,cts) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
 	$(call unmatched,cts)
 
-# global_route fails the stage where overflow is left. The router's last congestion table goes to the reports.
+# the router's last congestion table, with any overflow left, in the reports
 $(BUILD)/groute.odb: $(BUILD)/groute.key $(BUILD)/cts.odb
 	$(call RUN,groute) $(OPENROAD) flow/groute.tcl 2>&1 | tee $(BUILD)/logs/groute.log
 	awk '/Final congestion report/ {table = ""} /Final congestion report/, /Total/ {table = table $$0 "\n"} \

@@ -36,7 +36,9 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 # Setup repair on the routed estimates ran for over eight minutes without finishing its first pass (-194.6 ps,
 # 2,313 endpoints, worst in the buffer-write data registers), so this pass repairs hold only and leaves setup
 # to the routed database.
+# hold buffers of the kit, as in the tree stage
 estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 5
 global_connect
 global_route -start_incremental

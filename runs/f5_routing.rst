@@ -73,3 +73,6 @@ The placement estimate had shown -3.8 ps after the tree, so the routed wires of 
 Attempt 5 ended the stage in 1,611 s and 4.0 GB with the same overflow table.
 Hold repair inserted 297 buffers and brought hold to +1.2 ps, and the stage left 134,107 cells, 68.2% of the core.
 With the tree's wires on global routes the clock arrives at the registers between 357 and 464 ps at SS (mean 408 ps without a gate, 384 ps behind one) and at the macros between 307 and 369 ps, so the routed tree has about 100 ps of skew where the placement estimate had 56.
+
+After F5 the tree and global-routing stages allow the kit's hold buffers (HB), which the platform's dont-use list of every *xp* cell had barred.
+On the placement of F2 (run D1) hold repair after the tree then needed 5,998 of them where it had taken 13,179 BUFx2 at the same slack, so the next pass starts with about 7,000 fewer cells.
