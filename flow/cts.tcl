@@ -202,9 +202,8 @@ write_clock_latency cts_tree
 write_slack cts_tree
 
 # Setup first, then hold at the fast corner with a few ps to spare. The platform bars every *xp* cell, the
-# kit's hold buffers (HB) among them. Taken back for hold repair on the netlist of run F2, they cut its
-# buffers from 13,179 to 5,998 at the same slack, and setup repair after global routing then ended in about
-# 25 minutes, where it had not ended its first pass in 110.
+# kit's hold buffers (HB) among them. Taken back for hold repair on the placement of run F2, they cut its
+# buffers from 13,179 to 5,998 at the same slack (run D1).
 repair_timing -setup
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 5
