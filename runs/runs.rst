@@ -127,7 +127,7 @@ Other runs:
      - ``scripts/check_scan.sh`` on a netlist written from the global-routing database of F5, with its clock and hold buffers
      - 44 chains, 19,386 of 19,386 scan flops, longest 449, every chain shifts as traced (577 cycles, 0 failures), 5 min
    * - D1
-     - b192802 and the kit's hold buffers
+     - b3b8485
      - ``flow/cts.tcl`` and ``flow/groute.tcl`` on the detailed placement of F2, 4 threads, with the HB hold buffers allowed
      - after the tree 5,998 HB buffers where BUFx2 took 13,179, at the same hold slack (-4.3 ps); global routing without overflow, hold +5.1 ps, setup -201.5 ps, in 828 s
    * - M1
