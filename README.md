@@ -5,7 +5,7 @@ It takes back-invalidate and read snoops from the host directory, checks each ag
 The clusters' own writebacks share the upstream channels and are forwarded to the host or merged into a racing snoop's response.
 The block is hand-written SystemVerilog, implemented flat on ASAP7 with 18 `fakeregfile_64x64` macros by the project's own Yosys and OpenROAD scripts.
 
-The design is not signed off and the RTL is not frozen. The flow is built to GDS, but its one pass beyond placement (run F5) stopped after global routing, so no routed database, GDS or whole sign-off run exists yet.
+The design is not signed off and the RTL is not frozen. The flow has a make stage for every step to GDS, but its one pass beyond placement (run F5) stopped during detailed routing, so no routed database, GDS or whole sign-off run exists yet.
 
 ![Global placement of run F7](runs/place_f7.png)
 
@@ -39,7 +39,7 @@ Runs are named as in the run table in `runs/`. Timing is at SS with 5% OCV and 3
 
 Open items are listed with their figures in `signoff/pending`. The block is flat, so flat timing across a hierarchy does not apply.
 
-The die area comes from the scan netlist at global placement: 15,741 um2 of cells, port buffers and taps and 4,213 um2 of macros fill 56% of a 35,632 um2 core, rounded to 3,185 sites by 766 rows (171.99 x 206.82 um) with a 1.08 um margin, which gives 174.15 x 208.98 um (run F7).
+The die area comes from the scan netlist at global placement: 15,741 um2 of cells, port buffers and taps and 4,213 um2 of macros fill 56% of a 35,632 um2 core, rounded to 3,185 sites by 766 rows (171.99 x 206.82 um) with a 1.08 um margin, which gives a die of 174.15 x 208.98 um, 36,394 um2 (run F7).
 
 ## Status
 
