@@ -74,5 +74,13 @@ Attempt 5 ended the stage in 1,611 s and 4.0 GB with the same overflow table.
 Hold repair inserted 297 buffers and brought hold to +1.2 ps, and the stage left 134,107 cells, 68.2% of the core.
 With the tree's wires on global routes the clock arrives at the registers between 357 and 464 ps at SS (mean 408 ps without a gate, 384 ps behind one) and at the macros between 307 and 369 ps, so the routed tree has about 100 ps of skew where the placement estimate had 56.
 
+Detailed routing
+----------------
+
+``flow/droute.tcl`` started from attempt 5's database on 12 threads, beside other runs.
+Its first pass reported 65,427 violations at 50%, 126,118 at 60% and 183,106 at 80%, after 36 minutes, and its memory had grown to 40 GB (42 GB resident).
+It was stopped there so that a CI run on the same 48 GB machine would not run out of memory, so no routed database exists.
+A detailed route of this size needs a machine of its own, and fewer violations to start with: the next pass should first bring setup near zero and remove the overflow at global routing.
+
 After F5 the tree and global-routing stages allow the kit's hold buffers (HB), which the platform's dont-use list of every *xp* cell had barred.
 On the placement of F2 (run D1) hold repair after the tree then needed 5,998 of them where it had taken 13,179 BUFx2 at the same slack, so the next pass starts with about 7,000 fewer cells.

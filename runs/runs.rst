@@ -3,7 +3,7 @@ Runs
 
 Every figure in the documents names one of these runs.
 Timing is at the SS corner with the 5% derates and 30 ps setup uncertainty, with ideal clocks up to detailed placement and the propagated tree after it.
-Run F5 is the only one past placement, and it stopped after global routing, so DRC is not yet measured.
+Run F5 is the only one past placement. Its detailed routing was stopped during its first pass, so DRC is not yet measured.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +70,7 @@ Run F5 is the only one past placement, and it stopped after global routing, so D
      - 16,990 cells, 4,213 macros
    * - F5
      - b745a56
-     - global routing
+     - global routing; detailed routing stopped at 80% of its first pass
      - -194.6 (after slew repair, no setup repair)
      - -158.5
      - +1.2 after repair at FF
