@@ -142,6 +142,10 @@ Other runs:
      - c3baab9
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside a global routing run on 12 threads
      - ``ci: 7 passed, 0 failed`` in 21 min 59 s
+   * - C3
+     - b1aa930
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside a detailed routing run for its first 15 minutes
+     - ``ci: 7 passed, 0 failed`` in 26 min 16 s
    * - E1
      - cdc08e2
      - ``signoff run signoff/dsb.toml --early build/flow/dplace.odb`` on the database of F2
