@@ -149,6 +149,16 @@ if {[dict size $trees]} {
   read_sdc $::env(IMPL_SDC)
   unset_timing_derate
 
+  # extracted wires of the routed block; any other database is timed on placement estimates
+  if {[info exists ::env(IMPL_SPEF)] && $::env(IMPL_SPEF) ne ""} {
+    read_spef $::env(IMPL_SPEF)
+    puts "INFO parasitics from $::env(IMPL_SPEF)"
+  } else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    puts "INFO parasitics estimated from placement, so latency is lower than on routed wires"
+  }
+
   set arrival {}
   set clock_pins [all_registers -clock_pins]
   foreach name [lsort -unique [lmap inst [$block getInsts] {

@@ -43,10 +43,11 @@ check-reset-fault:
 # utilization, Vt mix, clock skew and insertion delay of a database
 IMPL_DB ?= $(BUILD)/final.odb
 IMPL_STAGE ?= final
+IMPL_SPEF ?= $(if $(filter final,$(IMPL_STAGE)),$(BUILD)/final.spef)
 IMPL_LIMITS = SLVT_LIMIT=$(SLVT_LIMIT) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) LATENCY_LIMIT_PS=$(LATENCY_LIMIT_PS)
 
 check-implementation: $(IMPL_DB) $(BUILD)/lib/done
-	IMPL_DB=$(IMPL_DB) IMPL_STAGE=$(IMPL_STAGE) LIB_DIR=$(BUILD)/lib/slow IMPL_SDC=constraints/dsb_func.sdc $(IMPL_LIMITS) \
+	IMPL_DB=$(IMPL_DB) IMPL_STAGE=$(IMPL_STAGE) IMPL_SPEF=$(IMPL_SPEF) LIB_DIR=$(BUILD)/lib/slow IMPL_SDC=constraints/dsb_func.sdc $(IMPL_LIMITS) \
 	  $(OPENROAD) scripts/check_implementation.tcl
 
 # The check must fail on a copy of the database in which 40% of the cells are SLVT.
