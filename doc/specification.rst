@@ -547,8 +547,9 @@ Outline
 
 The outline is a rectangle 1.2 tall to 1 wide, sized so that standard cells, taps and macros fill 56% of the core at global placement with the scan netlist.
 The 18 macros take 18 x 8.36 x 28.0 = 4,213 um2.
-With about 9,500 um2 of cells the core needs (9,500 + 4,213) / 0.56 = 24,500 um2, or about 143 um wide and 172 um tall.
-This is an estimate, and the outline is fixed at RTL freeze from the synthesized scan netlist.
+The first estimate of about 9,500 um2 of cells gave a core of about 143 x 172 um.
+The scan netlist of the frozen RTL takes 15,741 um2 of cells, port buffers and taps at global placement, so the core needs (15,741 + 4,213) / 0.56 = 35,632 um2.
+Rounded to 3,185 sites by 766 rows, the core is 171.99 x 206.82 um (56.1%), and with a 1.08 um margin on each side the die is 174.15 x 208.98 um, 36,394 um2.
 Clock tree, hold and repair buffers come on top of the 56%.
 
 Regions
@@ -666,6 +667,12 @@ Targets
      - 3% per rail, with 1.2 mW per macro
    * - scan
      - full scan with clock gating, at most 500 flops a chain (450 planned), 44 chains
+
+RTL freeze
+----------
+
+The RTL is frozen at commit aa5471c, and the outline above is fixed with it.
+After freeze, a change to the RTL needs a reason from a report, a review row or a failing test, and the late change below is made as an ECO.
 
 Late change
 -----------
