@@ -14,11 +14,20 @@ top_name = "dsb"
 allow_empty = re.compile(r"fakeregfile_64x64$")
 
 # The .lyt names its technology LEF relative to the DEF's folder. Where that LEF is not found, the vias that
-# it defines are dropped with a warning only, so it is given here with an absolute path.
+# it defines are dropped with a warning only, so it is given here with an absolute path. Without the cells'
+# LEFs the reader knows no cell's size and places every flipped row (FS) one row height too low.
 tech = db.Technology()
 tech.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = tech.load_layout_options
-options.lefdef_config.lef_files = [tech_lef]
+options.lefdef_config.lef_files = [tech_lef] + [
+    os.path.join(platform, "lef", name)
+    for name in (
+        "asap7sc7p5t_28_R_1x_220121a.lef",
+        "asap7sc7p5t_28_L_1x_220121a.lef",
+        "asap7sc7p5t_28_SL_1x_220121a.lef",
+        "fakeregfile_64x64.lef",
+    )
+]
 
 layout = db.Layout()
 layout.read(def_path, options)
