@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/timing.tcl
+set ::clock_tree_built 1
 read_stage route
 set build $::env(BUILD_DIR)
 set reports $build/reports

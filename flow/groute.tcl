@@ -1,6 +1,11 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/timing.tcl
+
+# The SDC propagates the clocks only when this is set before it is read. Without it, run F5 timed and
+# repaired this stage on ideal clocks.
+set ::clock_tree_built 1
 read_stage cts
+set_wire_rc -clock -layer M5
 set reports $::env(BUILD_DIR)/reports
 
 # Capacity kept back on every routing layer, from the congestion map of the first tree. At the platform's 0.25
@@ -33,9 +38,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion_design.rpt
 
-# Setup repair on the routed estimates ran for over eight minutes without finishing its first pass (-194.6 ps,
-# 2,313 endpoints, worst in the buffer-write data registers), so this pass repairs hold only and leaves setup
-# to the routed database.
+# Setup repair on the routed estimates ran for over eight minutes without finishing its first pass in run F5,
+# so this stage repairs hold only, and setup is left to a repair on the routed database.
 # hold buffers of the kit, as in the tree stage
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells */HB*]
