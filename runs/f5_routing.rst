@@ -84,3 +84,42 @@ A detailed route of this size needs a machine of its own, and fewer violations t
 
 After F5 the tree and global-routing stages allow the kit's hold buffers (HB), which the platform's dont-use list of every *xp* cell had barred.
 On the placement of F2 (run D1) hold repair after the tree then needed 5,998 of them where it had taken 13,179 BUFx2 at the same slack, so the next pass starts with about 7,000 fewer cells.
+
+Clocks at global routing
+------------------------
+
+The global-routing figures above were taken on ideal clocks.
+``flow/groute.tcl`` read the tree stage's database in a new session without setting ``::clock_tree_built``, so the SDC never propagated the clocks, and the stage's slew repair, hold repair and reports all worked on ideal clocks.
+Reloading the global-routing database of F5 with ideal clocks gives exactly the stage's figure (run A1):
+
+.. code-block:: text
+
+   wns -194.6064 tns -158406.88
+
+With the clocks propagated, the same database reads -285.1 ps on global-route estimates and -86.3 ps on placement estimates.
+The ten worst paths all start at cluster 3's capture register in the south-west corner and end at the buffer-write data registers, through 18 to 23 cells.
+The largest losses are in a few long nets that the router detours to two or three times their half-perimeter length in the dense area, mostly on M2 and M3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net of the worst path
+     - Half-perimeter (um)
+     - Global route (um)
+     - Wire delay, placement / global route (ps)
+   * - after cluster 3's capture register
+     - 127.2
+     - 285.6
+     - 38.5 / 138.5
+   * - into the data register
+     - 99.5
+     - 196.7
+     - 23.7 / 76.2
+   * - write select, 46 pins
+     - 69.3
+     - 217.7
+     - 16.8 / 67.7
+
+The write-data registers are also clocked 72 to 102 ps before the launching registers, which costs that much on every one of these paths.
+None of these paths goes to the macros' pins, where the worst write path keeps +445 ps on global routes.
+The global-routing stage now sets the flag before it reads the SDC, and so does the final stage. Hold on propagated clocks at global routing was not measured on F5.

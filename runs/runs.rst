@@ -130,6 +130,10 @@ Other runs:
      - b3b8485
      - ``flow/cts.tcl`` and ``flow/groute.tcl`` on the detailed placement of F2, 4 threads, with the HB hold buffers allowed
      - after the tree 5,998 HB buffers where BUFx2 took 13,179, at the same hold slack (-4.3 ps); global routing without overflow, hold +5.1 ps, setup -201.5 ps, in 828 s
+   * - A1
+     - b745a56
+     - the global-routing database of F5 reloaded at 2 threads, timed on ideal and on propagated clocks, with global-route and placement estimates
+     - ideal clocks give F5's -194.6 ps to the digit; propagated, -285.1 ps on global routes and -86.3 ps on placement estimates, worst from cluster 3's capture register to the buffer-write data registers
    * - M1
      - 3cc42a4
      - ``make model``
