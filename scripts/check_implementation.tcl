@@ -126,6 +126,10 @@ set trees {}
 foreach clock {clk pclk} {
   set net [[$block findBTerm $clock] getNet]
   lassign [clock_network $net] buffers gates sinks
+  if {$stage eq "place"} {
+    puts "INFO $clock net before the tree: $gates clock gates, [llength $sinks] sinks"
+    continue
+  }
   result [expr {$buffers > 0}] "$clock tree: $buffers buffers, $gates clock gates, [llength $sinks] sinks"
   if {$buffers > 0} {
     dict set trees $clock $sinks
