@@ -134,6 +134,10 @@ Other runs:
      - b745a56
      - the global-routing database of F5 reloaded at 2 threads, timed on ideal and on propagated clocks, with global-route and placement estimates
      - ideal clocks give F5's -194.6 ps to the digit; propagated, -285.1 ps on global routes and -86.3 ps on placement estimates, worst from cluster 3's capture register to the buffer-write data registers
+   * - X1
+     - 9b5ca01
+     - ``flow/finish.tcl``, ``flow/gds.py`` and the layout, decks, timing, logic and gatesim groups of ``signoff run`` on the global-routing database of F5, as if it were routed
+     - the GDS had every flipped row one row height low; fixed in 71cc130, after which the cells matched
    * - M1
      - 3cc42a4
      - ``make model``
