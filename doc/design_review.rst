@@ -150,9 +150,9 @@ The result column is filled in only from those runs, named as in the run table o
    * - P-2
      - The interface does not say whether a snoop in ``WAIT_LINE`` is released when the older response enters the host output registers or when the host takes it. The RTL releases it at the output registers, so with ``host_rsp_ready`` low its requests can leave before the older header is transferred.
      - minor
-     - None yet. The interface must state the release point.
-     - not covered
-     - open
+     - The interface now says that sent means the freeing of the older tracker, at the edge at which its header enters the host output registers behind at most three earlier headers. The waiting snoop's requests appear no earlier than three cycles after that edge, so with ``host_rsp_ready`` low they can leave before the host takes the older header.
+     - the bench's same-line release check (``check_release``), in every run
+     - passes (run B5)
    * - P-3
      - The clock gates' enables see the gate's clock about 200 ps before the registers do, since each gate sits above its registers' subtree. After the first clock tree they started at -218 ps.
      - medium

@@ -189,11 +189,90 @@ module dsb_tb;
     for (int c = 0; c < CLUSTERS; c++)
       sb.request(c, cl_req_valid[c], cl_req_data[c]);
     sb.end_requests();
+    check_release();
     for (int c = 0; c < CLUSTERS; c++)
       clusters[c].step(!rst_n, cl_req_valid[c], cl_req_data[c], cl_up_ready[c]);
     sb.rsp_channel(host_rsp_valid, host_rsp_ready, host_rsp_hdr);
     sb.dat_channel(host_dat_valid, host_dat_ready, host_dat_data, host_dat_last);
     host.step(!rst_n, host_snp_credit);
+  endfunction
+
+  // same-line release
+  // a waiting snoop is released when the older header enters the host output registers, and its requests follow
+  // three cycles after that edge or later. the ports give that edge exactly when the header is offered with no
+  // earlier header waiting, and otherwise bound it, because at most three earlier headers wait there.
+  longint rsp_taken[$];
+  longint headers_taken = 0;
+  bit rsp_offered = 0;
+  longint line_entered[line_t];
+  logic [11:0] line_entered_tag[line_t];
+
+  function automatic void check_release();
+    if (sb.in_reset) begin
+      rsp_taken.delete();
+      headers_taken = 0;
+      rsp_offered = 0;
+      line_entered.delete();
+      line_entered_tag.delete();
+      return;
+    end
+    if (host_rsp_valid && !rsp_offered) begin
+      rsp_offered = 1;
+      header_offered(host_rsp_hdr);
+    end
+
+    // requests in one cycle belong to one snoop
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (cl_req_valid[c]) begin
+        line_t line = cl_req_data[c][53:8];
+        if (line_entered.exists(line) && now < line_entered[line] + 4)
+          fail($sformatf("requests for line %h (tracker %0d) left in cycle %0d, but the older response of tag %h entered the host output registers at the end of cycle %0d or later, so they may leave from cycle %0d",
+                         line, cl_req_data[c][7:2], now, line_entered_tag[line], line_entered[line], line_entered[line] + 4));
+        break;
+      end
+    end
+
+    if (host_rsp_valid && host_rsp_ready) begin
+      rsp_offered = 0;
+      headers_taken++;
+      rsp_taken.push_back(now);
+      if (rsp_taken.size() > 4)
+        void'(rsp_taken.pop_front());
+    end
+  endfunction
+
+  // earliest cycle at whose end the header can have entered the output registers
+  function automatic void header_offered(logic [127:0] header);
+    longint entered;
+    line_t line = header[59:14];
+    logic [11:0] tag = header[13:2];
+    Snoop older;
+    LineState state;
+    bit behind = 0;
+    if (header[1:0] == HOST_HWB || !sb.open_tags.exists(int'(tag)))
+      return;
+    if (headers_taken == 0 || now > rsp_taken[$] + 1)
+      entered = now - 2;
+    else if (headers_taken >= 4)
+      entered = rsp_taken[0];
+    else
+      return;
+    if (!line_entered.exists(line) || entered > line_entered[line]) begin
+      line_entered[line] = entered;
+      line_entered_tag[line] = tag;
+    end
+
+    // younger snoops of the line whose requests have already left
+    older = sb.open_tags[int'(tag)];
+    state = sb.line_state(line);
+    foreach (state.snoops[i]) begin
+      Snoop s = state.snoops[i];
+      if (s == older)
+        behind = 1;
+      else if (behind && s.requested >= 0 && s.requested < now && s.requested < entered + 4)
+        fail($sformatf("requests for %s left in cycle %0d, but the older %s entered the host output registers at the end of cycle %0d or later, so they may leave from cycle %0d",
+                       s.name(), s.requested, older.name(), entered, entered + 4));
+    end
   endfunction
 
   // APB port rules
