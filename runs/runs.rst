@@ -114,6 +114,10 @@ Other runs:
      - c89b9ce
      - the same, with the bench's checks of the broadcast head and idle replies
      - bench 16 of 16, lines 99.51%, branches 99.03%, mutants 29 of 30 and 19 of 20, goals pass
+   * - B5
+     - b779f01
+     - ``signoff run signoff/dsb.toml --only bench``, with the bench's same-line release check
+     - bench 16 of 16; the check fails on each of three RTL copies that release a waiting snoop early (10, 9 and 9 of 12 runs fail)
    * - S1
      - aa5471c
      - ``signoff run signoff/dsb.toml --only size`` on the netlist of F6
