@@ -38,16 +38,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion_design.rpt
 
-# Setup repair on the routed estimates ran for over eight minutes without finishing its first pass in run F5,
-# so this stage repairs hold only, and setup is left to a repair on the routed database.
-# hold buffers of the kit, as in the tree stage
-estimate_parasitics -global_routing
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 5
-global_connect
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion_timing.rpt
+# No timing repair here. On global-route parasitics every inserted buffer reroutes its nets at once: setup
+# repair had not finished its first pass after eight minutes (run F5), nor hold repair after 30 minutes on
+# 1,970 endpoints at -54.8 ps (run G1). Both are left to a repair on the extracted routed database.
 
 # ASAP7's technology LEF has no antenna rules, so this is expected to find nothing
 if {[check_antennas -report_file $reports/groute_antennas.txt] > 0} {
