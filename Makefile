@@ -111,7 +111,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.key $(BUILD)/dplace.odb
 # the router's last congestion table, with any overflow left, in the reports
 $(BUILD)/groute.odb: $(BUILD)/groute.key $(BUILD)/cts.odb
 	$(call RUN,groute) $(OPENROAD) flow/groute.tcl 2>&1 | tee $(BUILD)/logs/groute.log
-	awk '/Final congestion report/ {table = ""} /Final congestion report/, /Total/ {table = table $$0 "\n"} \
+	awk '/Final congestion report/ {table = ""} /Final congestion report/, /^Total/ {table = table $$0 "\n"} \
 	  END {printf "%s", table}' $(BUILD)/logs/groute.log > $(BUILD)/reports/groute_overflow.txt
 	cat $(BUILD)/reports/groute_overflow.txt
 

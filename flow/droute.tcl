@@ -2,9 +2,9 @@ source $::env(FLOW_DIR)/setup.tcl
 read_stage groute
 set reports $::env(BUILD_DIR)/reports
 
-# Signal routing stays on M2 to M7, as in global routing; M8 and M9 carry only the supply.
+# The router takes its layers, M2 to M7, from set_routing_layers in the floorplan stage.
 # The rounds are capped, so that a block with global overflow still ends with a database to measure and mend.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
 
 # A routed database with violations is still written, since a late change starts from it. The count stands
 # in the log and in reports/route_drc.txt, and sign-off's routing check fails on it.
