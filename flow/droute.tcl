@@ -3,8 +3,10 @@ read_stage groute
 set reports $::env(BUILD_DIR)/reports
 
 # The router takes its layers, M2 to M7, from set_routing_layers in the floorplan stage.
-# The rounds are capped, so that a block with global overflow still ends with a database to measure and mend.
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
+# Its first round took 35 minutes and 44 GB on 14 threads and left 236,443 violations (run G1), and each later
+# round costs nearly as much while violations cover the die. This pass stops after the first round, so that
+# sign-off runs on a routed database, and a later run of the router continues from its wires.
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 1 -verbose 1
 
 # A routed database with violations is still written, since a late change starts from it. The count stands
 # in the log and in reports/route_drc.txt, and sign-off's routing check fails on it.
