@@ -158,6 +158,14 @@ Other runs:
      - b1aa930
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside a detailed routing run for its first 15 minutes
      - ``ci: 7 passed, 0 failed`` in 26 min 16 s
+   * - C4
+     - 6d479a4
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the tree stage of G1
+     - ``ci: 7 passed, 0 failed`` in 18 min 47 s
+   * - C5
+     - 1d6ad2c
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, at the lowest priority beside G1's detailed routing on 14 threads
+     - ``ci: 7 passed, 0 failed`` in 49 min 11 s; bench 16 of 16, mutants pass with survivors 6 and 107 as before
    * - E1
      - cdc08e2
      - ``signoff run signoff/dsb.toml --early build/flow/dplace.odb`` on the database of F2
