@@ -157,5 +157,5 @@ The result column is filled in only from those runs, named as in the run table o
      - The clock gates' enables see the gate's clock about 200 ps before the registers do, since each gate sits above its registers' subtree. After the first clock tree they started at -218 ps.
      - medium
      - Setup repair after the tree closed them on placement estimates. The enables come late from the lookup decision, so an earlier, coarser enable per gate may be needed once routed timing is measured.
-     - clock tree stage
-     - -3.8 ps after the tree on placement estimates (F5)
+     - clock tree stage, and the whole sign-off run on the routed block
+     - -3.8 ps after the tree on placement estimates (F5), -7.1 ps with the tree stage's setup repair starting at -235.0 ps on the gates of ``u_tracker`` (G1); open, since G1 has no repair after the tree and its routed setup misses by more elsewhere (SG1)

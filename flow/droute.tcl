@@ -4,7 +4,7 @@ set reports $::env(BUILD_DIR)/reports
 
 # The router takes its layers, M2 to M7, from set_routing_layers in the floorplan stage.
 # Its first round took 35 minutes and 44 GB on 14 threads and left 236,443 violations (run G1), and each later
-# round costs nearly as much while violations cover the die. This pass stops after the first round, so that
+# round costs nearly as much while violations cover the die. This pass stops after rounds 0 and 1, so that
 # sign-off runs on a routed database, and a later run of the router continues from its wires.
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 1 -verbose 1
 

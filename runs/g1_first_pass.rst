@@ -151,3 +151,42 @@ On the extracted wires, with propagated clocks, the worst paths are those of run
      - -51.1
      - 127,686
      - 5,331 routing, 572 final
+
+Sign-off
+--------
+
+``signoff run signoff/dsb.toml --record -j 14`` ran whole on G1 (run SG1), with every group in both modes at SS, TT and FF.
+After 50 minutes, when work had to land, the groups sdc, constrained, exceptions, routing, ir, clocks, goals, faults, levels and record had not reported, and the run was stopped with them. So ``runs/signoff.csv`` was not written. Those groups are listed as not judged in ``signoff/pending``, but for sdc, constrained and exceptions, which CI judges on the placed database (they pass in C5) and would fail there on a row that nothing fails under.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - pass
+     - lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, antenna (no rules in the kit), power, parasitics, corners
+   * - fail
+     - slack, electrical, routing, drc, lvs
+
+The failures are those of an unrepaired, unfinished layout:
+
+- setup -225.9 ps at SS in ``func`` over 2,868 endpoints (TNS -206 ns), met at TT and FF and in ``shift``, with the worst path from ``g_cluster[3].u_cluster_in.control_first`` to ``u_buf_write.g_buffer[0].g_data[2].data_bits[62]``;
+- hold -51.1 ps at FF in both modes over 1,228 endpoints, worst on scan shift paths (``u_tracker.g_entry[37].entry_line[32]`` QN to ``u_tracker.g_entry[13].entry_line[16]`` SI), since hold was last repaired on placement estimates;
+- 1,584 pins over the 320 ps slew limit at SS (worst 566 ps), and 30 ``scan_out`` ports driven straight from a chain's last flop;
+- 16 DRC rules broken in the 76 windows that the deck checked (M4.S.2 2,673, M5.S.2 1,180, M4.AUX.3 1,013, M4.S.1 886) and 1,190 shorts found by LVS, VDD to VSS among them, all from the routing left unfinished.
+
+The project's own checks ran on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-scan``, ``check-scan-fault``
+     - pass: 44 chains, 19,394 of 19,394 scan flops, longest 450, 578 shift cycles with no failure; the planted broken chain fails
+   * - ``make check-implementation``, ``check-implementation-fault``
+     - pass: SLVT 6.1% of 122,096 cells; utilization 64.1% with the inserted buffers; clk registers at 344.5 to 507.0 ps on the extracted wires (skew 162.4 ps), macros at 271.8 to 360.7 ps, pclk registers at 91.7 to 97.1 ps; the planted 40% SLVT fails
+   * - ``check_floorplan.tcl`` on G1's placement
+     - pass: utilization 56.1% at global placement, outline 1.200 tall to wide, macros, pins, layers and 44 chains as planned
+   * - ``make check-reset``, ``check-reset-fault`` (RTL, in CI run C5)
+     - pass, and fails without a core reset

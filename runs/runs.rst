@@ -3,7 +3,7 @@ Runs
 
 Every figure in the documents names one of these runs.
 Timing is at the SS corner with the 5% derates and 30 ps setup uncertainty, with ideal clocks up to detailed placement and the propagated tree after it.
-Run F5 is the only one past placement. Its detailed routing was stopped during its first pass, so DRC is not yet measured.
+Run G1 is the first to reach a GDS. Its detailed routing was stopped after two rounds, and its DRC count is the router's.
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +88,16 @@ Run F5 is the only one past placement. Its detailed routing was stopped during i
      - not run
      - 117,780
      - 17,055 cells, 4,213 macros
+   * - G1
+     - a37c66f
+     - GDS, after two rounds of detailed routing; whole sign-off run SG1
+     - -225.9 (extracted, no repair after the tree)
+     - -206.0
+     - -51.1 at FF
+     - 83
+     - 194,658
+     - 127,686
+     - 18,598 cells, 4,213 macros
 
 Other runs:
 
@@ -142,6 +152,10 @@ Other runs:
      - 9b5ca01
      - ``flow/finish.tcl``, ``flow/gds.py`` and the layout, decks, timing, logic and gatesim groups of ``signoff run`` on the global-routing database of F5, as if it were routed
      - the GDS had every flipped row one row height low; fixed in 71cc130, after which the cells matched
+   * - SG1
+     - a37c66f
+     - ``signoff run signoff/dsb.toml --record -j 14`` on the GDS and database of G1, whole, in both modes at SS, TT and FF
+     - SIGNOFF FAIL; slack, electrical, routing, drc and lvs fail on the unrepaired, unfinished layout, as the record of G1 lists
    * - M1
      - 3cc42a4
      - ``make model``
