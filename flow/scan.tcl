@@ -203,6 +203,24 @@ proc connect_scan_out {bterm net} {
   }
   set old [$sink getNet]
   $sink disconnect
+
+  # Ports that shared one tie net were left without a buffer by buffer_ports (30 of 44 in run SG1), so the
+  # chain's last flop drove the pin. Such a port gets its buffer here, beside the pin.
+  if {$sink eq $bterm} {
+    set block [$bterm getBlock]
+    set index [string map {[ "" ] ""} [string range [$bterm getName] 8 end]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$index]
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax], ([$pin xMin] + [$pin xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax], ([$pin yMin] + [$pin yMax]) / 2))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block scan_out_port_$index]
+    $bterm connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    set sink [$buffer findITerm A]
+  }
   $sink connect $net
 
   # The shared tie net can still carry this port's name, and a netlist written later would then drive the port

@@ -1,6 +1,9 @@
 include = "signoff/dsb.limits.toml"
 design = "design.json"
 
+# A flat block of about 128,000 cells: the constraint audits took over 27 minutes each in run SG1.
+patience = 3
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
