@@ -110,6 +110,8 @@ package dsb_models_pkg;
     bit junk = 0;
     bit present_in_reset = 1;
     bit must_flow = 0;
+    int stall_limit = -1;
+    int stalled_for = 0;
 
     function new(int id, Ref sb);
       this.id = id;
@@ -161,8 +163,14 @@ package dsb_models_pkg;
 
       if (up_valid && !up_ready) begin
         stalls++;
+        stalled_for++;
         if (must_flow)
           fail($sformatf("cl%0d_up_ready low while only this cluster sends replies", id));
+        if (stall_limit >= 0 && stalled_for > stall_limit)
+          fail($sformatf("cl%0d_up_ready low for %0d cycles in a row, while its input buffer can be full for %0d at most",
+                         id, stalled_for, stall_limit));
+      end else begin
+        stalled_for = 0;
       end
       if (up_valid && up_ready)
         transfer_taken();

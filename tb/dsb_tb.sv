@@ -784,6 +784,42 @@ module dsb_tb;
     settle();
   endtask
 
+  // Cluster 1 and one other cluster hold dirty data of one snoop and start their replies in the same cycle, so their
+  // first beats ask for one buffer write slot. Only that one beat of the other cluster can take the slot, so the
+  // input buffer of the cluster that waits is full at one edge at most, and its ready must not stay low for two
+  // cycles in a row. The start is shifted by up to three cycles, so that either cluster waits in some contests.
+  task automatic write_slot_contest();
+    int held = 0;
+    for (int other = 0; other < CLUSTERS; other++) begin
+      if (other == 1)
+        continue;
+      for (int offset = 0; offset < 4; offset++) begin
+        line_t line = random_line();
+        int stalls_before = clusters[1].stalls;
+        clusters[1].store(line, random_mask(60));
+        clusters[other].store(line, random_mask(60));
+        clusters[1].hold_output = 1;
+        clusters[other].hold_output = 1;
+        host.push(any_op(), line);
+        wait_until_queued(1, 1);
+        wait_until_queued(other, 1);
+        cycles(offset + 2);
+        clusters[1].stall_limit = 1;
+        clusters[other].stall_limit = 1;
+        clusters[1].hold_output = 0;
+        clusters[other].hold_output = 0;
+        settle();
+        clusters[1].stall_limit = -1;
+        clusters[other].stall_limit = -1;
+        if (clusters[1].stalls != stalls_before)
+          held++;
+      end
+    end
+    trace($sformatf("cluster 1 waited for the write slot in %0d contests", held));
+    if (held == 0)
+      fail("bench: cluster 1 won the write slot in every contest, so its wait was never checked");
+  endtask
+
   // random readiness at every port
   task automatic test_backpressure();
     start();
@@ -812,6 +848,7 @@ module dsb_tb;
       admission_wait_one_entry(c);
       writeback_contention(c);
     end
+    write_slot_contest();
     drain();
     check_registers();
   endtask
@@ -1612,6 +1649,44 @@ module dsb_tb;
     reg_write(REG_CL_ENABLE, 32'hff);
   endtask
 
+  // One cluster keeps its credits until the broadcast queue holds the given number of snoops, and returns them while
+  // new snoops still arrive one a cycle. The queue then sends and takes a snoop in the same cycles at that depth.
+  task automatic credits_back_in_stream(int depth);
+    int holder = depth % CLUSTERS;
+    int stream = TRACKER_DEPTH - depth < 16 ? TRACKER_DEPTH - depth : 16;
+    longint sent_before;
+    line_t lines[$];
+    int waited = 0;
+    wait_credits();
+    clusters[holder].hold_credits = 1;
+    for (int k = 0; k < CLUSTER_CREDITS + depth + stream; k++) begin
+      lines.push_back(random_line());
+      if (k < CLUSTER_CREDITS + depth)
+        host.push(any_op(), lines[k]);
+    end
+    while (host.pending_op.size() != 0 || sb.unrequested.size() != depth) begin
+      cycles(1);
+      if (++waited > 500) begin
+        fail($sformatf("%0d snoops wait for requests, expected %0d", sb.unrequested.size(), depth));
+        break;
+      end
+    end
+    cycles(4);
+
+    sent_before = host.sent;
+    for (int k = CLUSTER_CREDITS + depth; k < lines.size(); k++)
+      host.push(any_op(), lines[k]);
+    while (host.sent < sent_before + 3)
+      cycles(1);
+    clusters[holder].hold_credits = 0;
+    settle();
+    foreach (lines[k]) begin
+      Snoop s = newest_snoop(lines[k]);
+      if (s == null || s.requested < 0)
+        fail($sformatf("snoop %0d, sent with %0d snoops queued for credits, got no requests", k, depth));
+    end
+  endtask
+
   // The first trackers wait for replies that cluster 7 holds, and clusters 3 and 5 take their requests but keep
   // their credits until both have none. The snoop at the head of the broadcast queue leaves cluster 3 out, and
   // every snoop queued behind it expects cluster 3. Once cluster 5 returns its credits the head has a credit at
@@ -1731,6 +1806,8 @@ module dsb_tb;
       release_into_queue(depth);
     for (int busy = 0; busy <= TRACKER_DEPTH - CLUSTER_CREDITS - 1; busy++)
       head_with_credits(busy);
+    for (int depth = 1; depth <= TRACKER_DEPTH - CLUSTER_CREDITS; depth++)
+      credits_back_in_stream(depth);
     drain();
     check_registers();
   endtask
