@@ -128,6 +128,10 @@ Other runs:
      - b779f01
      - ``signoff run signoff/dsb.toml --only bench``, with the bench's same-line release check
      - bench 16 of 16; the check fails on each of three RTL copies that release a waiting snoop early (10, 9 and 9 of 12 runs fail)
+   * - B6
+     - 3beb2a7
+     - ``signoff run signoff/dsb.toml --only lock,design,bench``, then ``--only mutants`` and ``--only coverage``, each with ``-j 2``
+     - bench 16 of 16, coverage passes, mutants 29 of 30 and 20 of 20; survivor 107 caught, survivor 6 left, as the record of B1 says
    * - S1
      - aa5471c
      - ``signoff run signoff/dsb.toml --only size`` on the netlist of F6
