@@ -158,4 +158,4 @@ The result column is filled in only from those runs, named as in the run table o
      - medium
      - Setup repair after the tree closed them on placement estimates. The enables come late from the lookup decision, so an earlier, coarser enable per gate may be needed once routed timing is measured.
      - clock tree stage, and the whole sign-off run on the routed block
-     - -3.8 ps after the tree on placement estimates (F5), -7.1 ps with the tree stage's setup repair starting at -235.0 ps on the gates of ``u_tracker`` (G1); open, since G1 has no repair after the tree and its routed setup misses by more elsewhere (SG1)
+     - -3.8 ps after the tree on placement estimates (F5), -7.1 ps with the tree stage's setup repair starting at -235.0 ps on the gates of ``u_tracker`` (G1), -7.6 ps in G2; open, since neither run has a repair after the tree and their routed setup misses by more elsewhere (SG1, SG2)

@@ -3,7 +3,7 @@ Runs
 
 Every figure in the documents names one of these runs.
 Timing is at the SS corner with the 5% derates and 30 ps setup uncertainty, with ideal clocks up to detailed placement and the propagated tree after it.
-Run G1 is the first to reach a GDS. Its detailed routing was stopped after two rounds, and its DRC count is the router's.
+Runs G1 and G2 reach a GDS. Their detailed routing was stopped after two rounds, and their DRC count is the router's.
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +98,16 @@ Run G1 is the first to reach a GDS. Its detailed routing was stopped after two r
      - 194,658
      - 127,686
      - 18,598 cells, 4,213 macros
+   * - G2
+     - c21e693
+     - GDS, after two rounds of detailed routing; whole sign-off run SG2
+     - -353.4 (extracted, no repair after the tree)
+     - -126.6
+     - -50.8 at FF
+     - 67
+     - 190,592
+     - 127,708
+     - 18,602 cells, 4,213 macros
 
 Other runs:
 
@@ -160,6 +170,14 @@ Other runs:
      - a37c66f
      - ``signoff run signoff/dsb.toml --record -j 14`` on the GDS and database of G1, whole, in both modes at SS, TT and FF
      - SIGNOFF FAIL; slack, electrical, routing, drc and lvs fail on the unrepaired, unfinished layout, as the record of G1 lists
+   * - SG2
+     - 683aee0
+     - ``signoff run signoff/dsb.toml --record -j 14`` on the GDS and database of G2, whole, in both modes at SS, TT and FF
+     - SIGNOFF FAIL after 1 h 58 min: routing, ir, drc, lvs, slack, clocks and electrical open on the pending list; goals and record failed only on their stale pending rows; 20 groups pass; wrote ``runs/signoff.csv``
+   * - P1
+     - the landing commit of SG2's records
+     - ``signoff run signoff/dsb.toml --only lock,design,bench,goals,record -j 8``, with the pending list renewed from SG2
+     - SIGNOFF PARTIAL; goals 4 of 4 and record 5 of 5 pass, the bench figures within 2% of ``runs/signoff.csv``
    * - M1
      - 3cc42a4
      - ``make model``
@@ -184,6 +202,10 @@ Other runs:
      - 1d6ad2c
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, at the lowest priority beside G1's detailed routing on 14 threads
      - ``ci: 7 passed, 0 failed`` in 49 min 11 s; bench 16 of 16, mutants pass with survivors 6 and 107 as before
+   * - C6
+     - c21e693
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the clock-tree stage of G2
+     - ``ci: 7 passed, 0 failed`` in 19 min 54 s; mutants pass with survivors 6 and 107
    * - E1
      - cdc08e2
      - ``signoff run signoff/dsb.toml --early build/flow/dplace.odb`` on the database of F2
