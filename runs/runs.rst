@@ -175,7 +175,7 @@ Other runs:
      - ``signoff run signoff/dsb.toml --record -j 14`` on the GDS and database of G2, whole, in both modes at SS, TT and FF
      - SIGNOFF FAIL after 1 h 58 min: routing, ir, drc, lvs, slack, clocks and electrical open on the pending list; goals and record failed only on their stale pending rows; 20 groups pass; wrote ``runs/signoff.csv``
    * - P1
-     - the landing commit of SG2's records
+     - 47726eb
      - ``signoff run signoff/dsb.toml --only lock,design,bench,goals,record -j 8``, with the pending list renewed from SG2
      - SIGNOFF PARTIAL; goals 4 of 4 and record 5 of 5 pass, the bench figures within 2% of ``runs/signoff.csv``
    * - M1
