@@ -206,6 +206,10 @@ Other runs:
      - c21e693
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the clock-tree stage of G2
      - ``ci: 7 passed, 0 failed`` in 19 min 54 s; mutants pass with survivors 6 and 107
+   * - C7
+     - d523ab2
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, on an otherwise idle machine
+     - ``ci: 7 passed, 0 failed`` in 18 min 39 s; bench 16 of 16, mutants pass with survivor 6 alone
    * - E1
      - cdc08e2
      - ``signoff run signoff/dsb.toml --early build/flow/dplace.odb`` on the database of F2
