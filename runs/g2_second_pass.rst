@@ -2,12 +2,7 @@ G2: second pass to GDS and the whole sign-off run SG2
 ====================================================
 
 The frozen RTL (aa5471c) taken again through every stage on a new machine, with one change to the flow: every scan output now gets a port buffer after stitching (commit c21e693).
-Run SG1 had found scan outputs driven straight from a chain's last flop:
-
-.. code-block:: text
-
-   fail port_buffers: 30 ports driven with no buffer: scan_out[...]
-
+Run SG1's electrical check had found 30 scan outputs driven straight from a chain's last flop, with no port buffer (its pending row gave the figure).
 The stitcher looked for a port buffer on each scan output's net and found none, because ``buffer_ports`` had left the tied outputs unbuffered. It now places a ``BUFx2_ASAP7_75t_R`` beside the pin where none exists, and all 44 scan outputs got one.
 Synthesis to the clock tree ran on 12 threads and global routing on to the GDS on 14, as in G1, with CI run C6 and a bench session on two cores beside them.
 
@@ -78,7 +73,7 @@ Placement and the tree came out within a few cells of G1, the 44 port buffers as
 Detailed routing ran rounds 0 and 1 again: 234,351 violations after the first and 190,592 after the second (G1: 236,443 and 194,658), at a peak of 47.6 GB.
 The GDS took 37 s with no error.
 
-On the extracted wires the worst setup path runs, as in G1, from a cluster's input buffer into the buffer-write data registers, but its worst stage is now one wire:
+On the extracted wires the worst setup path runs, as in G1, from a cluster's input buffer into the buffer-write data registers, and its worst stage is one wire:
 
 .. code-block:: text
 
@@ -149,7 +144,7 @@ The run ended SIGNOFF FAIL only on ``goals`` and ``record``, whose pending rows 
 What changed against SG1:
 
 - ``electrical``: the port-buffer item passes, with a buffer at every scan output. Slew is worse at its worst pin (968 ps against 566 ps), on the one net described above, and better in count (1,460 pins at SS against 1,584).
-- ``slack``: setup is 127 ps worse at its worst path and better in total (TNS -127.4 ns against -206 ns, 2,366 endpoints against 2,868). Hold is unchanged.
+- ``slack``: setup is 127 ps worse at its worst path and better in total (TNS -127.4 ns against -206 ns, 2,366 endpoints against 2,868). Hold is nearly unchanged (-50.8 ps against -51.1 ps, 1,233 endpoints against 1,228).
 - ``ir``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``routing``, ``goals`` and ``record`` reported for the first time.
   The static drop is 3.60% on VDD and 3.59% on VSS against 3%, worst at the writeback buffer's macros 4 and 5, with each rail fed from its nine M9 pin shapes.
   The clock check finds 37 port registers more than 50 ps from the mean arrival (worst 52.9 ps) and clock slew over 60 ps at TT on 215 register clock pins (worst 124.7 ps).
