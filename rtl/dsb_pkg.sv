@@ -1,7 +1,7 @@
 package dsb_pkg;
 
   // parameter defaults
-  localparam int TRACKER_DEPTH_DEFAULT = 48;
+  localparam int TRACKER_DEPTH_DEFAULT = 32;
   localparam int CLUSTER_CREDITS_DEFAULT = 8;
   localparam int WB_DEPTH_DEFAULT = 64;
   localparam int SCAN_CHAINS_DEFAULT = 44;

@@ -3,12 +3,12 @@
 package dsb_tb_pkg;
 
   // sizes of the design under test
-  localparam int TRACKER_DEPTH = 48;
+  localparam int TRACKER_DEPTH = 32;
   localparam int CLUSTER_CREDITS = 8;
   localparam int WB_DEPTH = 64;
   localparam int CLUSTERS = 8;
   localparam int SCAN_CHAINS = 44;
-  localparam logic [31:0] ID_VALUE = 32'hD5B0_0830;
+  localparam logic [31:0] ID_VALUE = {16'hD5B0, 8'(CLUSTER_CREDITS), 8'(TRACKER_DEPTH)};
 
   typedef logic [45:0] line_t;
 
