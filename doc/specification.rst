@@ -7,7 +7,7 @@ The clusters' own writebacks use the same upstream channels as the snoop replies
 The die carries four bridges, one for each address-interleaved quadrant.
 
 The block is built flat in ASAP7 for a 1.0 GHz core clock.
-It holds about 50,000 standard cells and 18 ``fakeregfile_64x64`` macros (64 words of 64 bits, one read port, one write port, bit write mask).
+It was planned at about 50,000 standard cells and synthesizes to about 93,000 (see Size), with 18 ``fakeregfile_64x64`` macros (64 words of 64 bits, one read port, one write port, bit write mask).
 What is seen at the ports and registers, including the message formats and the outcomes of colliding requests, is specified in *Interface of the downstream snoop bridge*.
 This document describes how the block produces that behaviour and how it is built.
 
@@ -180,8 +180,8 @@ Without contention the loop is:
      - 13 + R
 
 At one snoop a cycle a depth D serves clusters that answer within R = D - 13 cycles.
-``TRACKER_DEPTH`` is 48 until the first synthesis fixes it, within 32 to 64.
-At 48 the clusters may take up to 35 cycles, at 32 up to 19, and at 64 up to 51.
+``TRACKER_DEPTH`` is 32, the depth in the accepted range of 32 to 64 whose synthesized count lies nearest the planned 50,000 cells (see Size).
+The clusters may therefore take up to 19 cycles to answer at the full rate.
 Same-line waits, missing request credits and host backpressure lengthen the hold time and take from that allowance.
 
 The limiting loop
@@ -193,7 +193,7 @@ In one cycle it forms the hit masks, decides, and writes the tracker and writeba
 Against tables one cycle old, a snoop and a writeback to one line could each miss the other and pass.
 
 The line compares are taken out of the loop.
-At a depth of 48 with 64 writeback entries they are 224 compares of 46 bits (2 x 112), and 256 at a depth of 64.
+At a depth of 32 with 64 writeback entries they are 192 compares of 46 bits (2 x 96).
 They run one cycle ahead, on the snoop in the capture register and the writeback in the admit register, against the tables as they stand in that cycle, and their results are registered.
 Only two entries can be written at the edge in between: the tracker of the snoop then in the lookup and the writeback entry allocated by the writeback then in the lookup.
 Four registered compares of the new events against those two replace the results for exactly those entries, and one more compares the new snoop with the new writeback.
@@ -484,60 +484,63 @@ Clock gates open on ``scan_en``.
 No chain ends on a synchronizer's first stage.
 
 ``SCAN_CHAINS`` is 44.
-At most 450 flops go on a chain, which leaves room under the limit of 500 for the late change and for a count above the estimate.
-The size estimate below gives about 17,600 core flops at a depth of 48 and 19,200 at 64, and 43 chains hold 19,350.
+At most 450 flops go on a chain, which leaves room under the limit of 500 for the late change.
 The ``pclk`` domain, about 100 flops, takes the 44th chain.
-At a depth of 48 the core chains run at about 410 flops.
+The synthesized netlist holds 17,479 flops (see Size), so the 43 core chains run at about 405 flops, and the late change adds about two to each.
 The ports stand in the RTL with ``scan_out`` tied low until the chains are stitched.
 
 Size
 ----
 
-The table is the estimate before the first synthesis.
-It includes the ingress skid buffers and the tracker fields that an earlier count left out (about 2,900 flops).
+The synthesized netlist (run S2) is counted below at the frozen depth of 32, with the count at a depth of 48 from the same script for comparison.
 
 .. list-table::
    :header-rows: 1
 
-   * - Group
-     - Flops
-     - Other cells
-   * - trackers, 48 entries of about 100 bits
-     - 4,800
-     -
-   * - writeback table, 64 entries of about 60 bits
-     - 3,800
-     -
-   * - compares (225 of 46 bits) and decision
-     -
-     - 15,000
-   * - cluster ingress, 8 times a skid buffer of 2 x 209 bits, a mask accumulator and decode
-     - 4,000
-     - 3,000
-   * - write arbitration and write registers of 16 data and 2 mask macros
-     - 2,000
-     - 7,000
-   * - broadcast, response scheduler, host registers and skid buffers
-     - 2,300
-     - 3,000
-   * - APB, registers, counters and crossing
-     - 800
-     - 1,500
+   * - Cells
+     - Depth 32
+     - Depth 48
+   * - flops
+     - 17,479
+     - 19,394
+   * - buffers
+     - 9,378
+     - 10,542
+   * - inverters
+     - 7,853
+     - 8,580
+   * - clock gates
+     - 106
+     - 122
+   * - tie cells
+     - 1
+     - 1
+   * - other logic
+     - 58,407
+     - 67,258
+   * - macros
+     - 18
+     - 18
    * - total
-     - 17,700
-     - 29,500
+     - 93,242
+     - 105,915
+   * - area with the macros' 4,213 um2
+     - 17,115 um2
+     - 18,847 um2
 
 A tracker entry holds state (3 bits), opcode (2), tag (12), line address (46), two reply masks (16), beat and merge counters (8), two links (14), ``mask_clear`` and a data flag.
 A writeback entry holds state, line address (46), source cluster (3), beat count, one link (8, with a bit for the kind of entry it names) and ``mask_clear``.
-About 130 clock gates come on top.
 
-That is about 47,300 cells against the planned 50,000.
-Each tracker entry costs about 300 cells (its flops, two 46-bit compares and its share of the decision), so an error of 3,000 cells moves the depth by about ten entries.
-The first synthesis counts the cells, and ``TRACKER_DEPTH`` is then fixed within 32 to 64.
+The estimate before the first synthesis was about 47,300 cells at a depth of 48 (17,700 flops and 29,500 other cells), against the planned 50,000.
+The flops came out about 10% above it, and the rest of the difference is in the other cells, for three reasons:
+
+- Synthesis maps every flop to the kit's cell whose scan twin is ``SDFHx1``, and both have only an inverted output, which costs about 8,000 inverters.
+- The line compares and the write selects map to many small cells.
+- ABC adds buffers for fanout (9,378 at a depth of 32). They are removed at floorplan and rebuilt at placement, where the wires are known.
+
+Between the two depths a tracker entry costs about 790 cells (12,673 for 16 entries), against 300 in the estimate.
+A depth of 32 is therefore the one nearest 50,000 cells in the accepted range of 32 to 64.
 The count is neither padded nor reached by cutting any function.
-
-At placement, with ``SDFHx1`` at 0.36 um2, the flops take about 6,400 um2.
-The other cells at an average of about 0.1 um2 take about 3,000 um2, and the taps about 100 um2, so the cells come to about 9,500 um2.
 
 Floorplan
 ---------
@@ -547,9 +550,9 @@ Outline
 
 The outline is a rectangle 1.2 tall to 1 wide, sized so that standard cells, taps and macros fill 56% of the core at global placement with the scan netlist.
 The 18 macros take 18 x 8.36 x 28.0 = 4,213 um2.
-The first estimate of about 9,500 um2 of cells gave a core of about 143 x 172 um.
-The scan netlist of the frozen RTL takes 15,741 um2 of cells, port buffers and taps at global placement, so the core needs (15,741 + 4,213) / 0.56 = 35,632 um2.
-Rounded to 3,185 sites by 766 rows, the core is 171.99 x 206.82 um (56.1%), and with a 1.08 um margin on each side the die is 174.15 x 208.98 um, 36,394 um2.
+At global placement the scan netlist of the frozen RTL holds 13,958 um2 of standard cells, port buffers and taps (run F8), so the core needs (13,958 + 4,213) / 0.56 = 32,448 um2.
+It is 3,035 sites by 730 rows (site 0.054 um, row 0.27 um), or 163.89 x 197.10 um, which the cells and macros fill to 56.3%.
+With a 1.08 um margin on each side the die is 166.05 x 199.26 um, exactly 1.2 to 1, and its 33,087 um2 are within the die-area target.
 Clock tree, hold and repair buffers come on top of the 56%.
 
 Regions
@@ -576,10 +579,10 @@ Regions
 Each macro row holds eight data macros and the mask macro.
 The data macros stand in mirrored pairs (MY and R0) that face a shared pin channel, pair b holding macros 2b and 2b+1, with the mask macro and one more channel in the middle.
 The write register of beat b sits in the channel of pair b, and read data leaves the channels northward to the north band.
-A row is 9 x 8.36 = 75.2 um of macros and five channels. At about 8 um a channel (estimate) it is 115 um wide, which leaves strips of about 14 um on each side of a 143 um core.
-The two rows take 56 um of the 172 um height.
-The centre logic below them (about 5,000 um2 of cells) needs about 78 um of the 115 um width at 56%, and the north and south bands about 10 um and 6 um.
-That leaves about 20 um for the gap between the rows and for the write arbitration.
+A row is 9 x 8.36 = 75.2 um of macros and five channels of 10.8 um, 129.2 um in all, and it is centred in the 163.9 um core with strips of about 17 um on each side.
+The north band is 12 um deep and the rows are 6 um apart, so the band, the rows and the gap take 74 um of the 197.1 um height.
+That leaves about 123 um below the rows for the centre logic, the write arbitration and the south band.
+The north band holds about 1,300 flops of host registers and skid buffers. At 16 um it was a fifth full in run G2, while the logic below the macro rows reached 55 to 62%.
 
 Pins
 ~~~~
@@ -608,21 +611,22 @@ Pins
      - 174
      - M5
 
-Each side edge of about 172 um offers about 3,580 M4 tracks and 2,690 M6 tracks for its 1,136 pins.
-The north edge offers about 2,980 M5 tracks for 487.
+Each side edge spreads its 1,136 pins over the 197.1 um of the core, which offers about 4,100 M4 tracks and 3,080 M6 tracks.
+The north edge spreads its 487 pins over the 163.9 um of the core, about 3,410 M5 tracks.
 Signals route on M1 to M7 (nets on M2 to M7), and M8 and M9 carry power only.
 
 Power grid
 ~~~~~~~~~~
 
 The grid has M1 and M2 followpin rails, M5 and M6 straps, and an M8 and M9 mesh whose M9 straps are the block's supply pins.
+The mesh has a 10 um pitch, and narrow M7 straps under the M9 straps join M6 to M8 at the same pitch.
 M5 straps cross each macro and tie its M4 supply stripes to the grid.
 The static drop must stay within 3% on each rail with each macro drawing 1.2 mW (21.6 mW for the 18), together with the logic's power on the sustained workload.
 
 Late-change headroom
 ~~~~~~~~~~~~~~~~~~~~
 
-The late change adds one flop for each buffered line (112 at a depth of 48), with its set and clear logic and the poison multiplexer, about 100 um2 with scan (estimate).
+The late change adds one flop for each buffered line (96, for 32 snoop-data lines and 64 writeback lines), with its set and clear logic and the poison multiplexer, about 100 um2 with scan (estimate).
 A partial placement blockage beside the snoop-data row keeps that room free in the frozen design, and the ECO script removes it.
 
 Targets
@@ -659,6 +663,8 @@ Targets
      - one snoop a cycle and 32 GB/s of line data at once
    * - outline
      - rectangle 1.2 tall to 1 wide, 56% utilization at global placement with the scan netlist, fixed at RTL freeze
+   * - die area
+     - at most 36,394 um2, the die of the first RTL freeze
    * - layers
      - signals M1 to M7, power M8 and M9
    * - threshold voltages
@@ -671,7 +677,8 @@ Targets
 RTL freeze
 ----------
 
-The RTL is frozen at commit aa5471c, and the outline above is fixed with it.
+The RTL was first frozen at commit aa5471c with a depth of 48, and is frozen again at commit 94674d5, which sets ``TRACKER_DEPTH`` to 32.
+The outline above is fixed with it.
 After freeze, a change to the RTL needs a reason from a report, a review row or a failing test, and the late change below is made as an ECO.
 
 Late change
