@@ -16,7 +16,7 @@ Parameters
      - Value
      - Meaning
    * - ``TRACKER_DEPTH``
-     - 48
+     - 32
      - snoop trackers, and the host's snoop credits after a core reset
    * - ``CLUSTER_CREDITS``
      - 8
@@ -224,7 +224,7 @@ Cluster request, ``cl<c>_req_data``:
    * - 1:0
      - opcode, copied from the snoop
    * - 7:2
-     - tracker index
+     - tracker index, below ``TRACKER_DEPTH``, so bit 7 is always 0 at a depth of 32
    * - 53:8
      - line address
 
@@ -263,6 +263,7 @@ It counts exactly as a separate ``RSP`` from the same cluster would, taken in th
 A cluster needs this to answer one snoop a cycle while it also returns dirty data, because its channel carries one transfer a cycle.
 Replies are taken in channel order, so a cluster must not place a reply on a transfer that goes ahead of a writeback of the same line that it has to precede, as the cluster's own ordering rules require.
 
+A reply or second reply whose tracker index is 32 or above names no tracker and is dropped (see Protocol errors).
 The data-error bit (66) is ignored by the frozen design.
 
 Host response header, ``host_rsp_hdr``:
@@ -434,7 +435,7 @@ Each error sets its bit in ``ERR_STATUS``. ``ERR_COUNT`` counts the cycles in wh
      - dropped; no credit is returned
    * - 2
      - ``REPLY_IDLE``
-     - a reply to a tracker that is free, that does not expect this cluster, or whose bit for this cluster was cleared by a disable
+     - a reply to a tracker that is free, that does not expect this cluster, or whose bit for this cluster was cleared by a disable, or to an index of ``TRACKER_DEPTH`` or above
      - dropped, data beats included
    * - 3
      - ``REPLY_DUP``
@@ -470,8 +471,8 @@ A counter read returns its value when the core serves the access.
    * - 0x000
      - ``ID``
      - RO
-     - 0xD5B0_0830
-     - 31:16 0xD5B0, 15:8 ``CLUSTER_CREDITS``, 7:0 ``TRACKER_DEPTH`` (the reset value is given for a depth of 48)
+     - 0xD5B0_0820
+     - 31:16 0xD5B0, 15:8 ``CLUSTER_CREDITS``, 7:0 ``TRACKER_DEPTH``
    * - 0x004
      - ``CL_ENABLE``
      - RW
