@@ -101,6 +101,14 @@ reason = "reserved bits of the cluster request message, driven low as the interf
 
 [[allow]]
 what = "constant_output"
+names = [
+  "cl0_req_data[7]", "cl1_req_data[7]", "cl2_req_data[7]", "cl3_req_data[7]",
+  "cl4_req_data[7]", "cl5_req_data[7]", "cl6_req_data[7]", "cl7_req_data[7]",
+]
+reason = "top bit of the 6-bit tracker index of the cluster request, always low since the index stays below the tracker depth of 32, as the interface states"
+
+[[allow]]
+what = "constant_output"
 names = ["host_rsp_hdr[124]", "host_rsp_hdr[125]", "host_rsp_hdr[126]", "host_rsp_hdr[127]"]
 reason = "reserved bits of the host response header, driven low as the interface states"
 
