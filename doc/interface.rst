@@ -375,6 +375,11 @@ In the table, a tracker is ready once it meets the conditions above for sending 
 Whether a writeback is merged, coalesced or sent alone depends on the cycle at which a tracker becomes ready, which the bench should not predict.
 Whatever the choice, every byte that a cluster writes reaches the host exactly once, in a snoop response or an ``HWB``, or is overwritten in the bridge by a later write to the same byte of the same line. Host headers for one line leave in the order in which the events that created their entries were accepted.
 
+A cluster that has sent its reply to a request for line X, in a transfer of its own or as a second reply, must not send another writeback of X until the host has taken the response header of that snoop.
+A writeback of X that goes ahead of the reply on the cluster's channel is allowed.
+A coherent cluster keeps to this, because it can write X again only once the host grants it the line, and the host grants no line while a snoop of it is outstanding.
+The bridge does not detect a writeback that breaks the rule and handles it like any other. A steady stream of such writebacks therefore keeps merging into the oldest not-ready tracker of X and can hold its response for as long as the stream lasts.
+
 Where two sources write one byte of one line, the later write wins.
 A cluster's messages are taken in channel order, so a cluster's reply data overwrite that cluster's own earlier writeback.
 Between different clusters writing the same byte of one line the order is free, and either value may be returned.

@@ -5,6 +5,8 @@ Two Murphi models check the bridge's same-line rules ahead of the RTL.
 The message model (``model/dsb_messages.m``) follows whole messages between the host directory, the bridge's trackers and writeback entries, and two cluster caches.
 The pipeline model (``model/dsb_pipeline.m``) follows the lookup pipeline cycle by cycle, with every table that the lookup reads and writes, and with only the stalls that the architecture plan states.
 Both are checked with rumur, an explicit-state model checker, at the smallest size at which requests to one line collide.
+Their sizes are constants of the models and do not follow the design's parameters.
+In both, a cluster writes back only what the host has granted, and the host grants nothing on a line while a snoop of it is outstanding, so the clusters keep to the interface's bound on writebacks after a reply (Requests that meet on one line).
 
 The rules the models check are those of the interface specification (Requests that meet on one line, Cluster enables, Resets) and of the architecture plan (The limiting loop, Pipeline and latency, Memories).
 
@@ -68,7 +70,7 @@ Data is a single bit per copy, set on the copy that holds the latest written val
      - any
    * - trackers (host credits)
      - 2
-     - 48
+     - 32
    * - writeback entries
      - 2
      - 64
@@ -137,7 +139,7 @@ From that point the data checks are off for the line, because a response overtak
      - Design
    * - trackers (host credits)
      - 3
-     - 48
+     - 32
    * - writeback entries
      - 2
      - 64

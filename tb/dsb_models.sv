@@ -84,6 +84,7 @@ package dsb_models_pkg;
     longint credit_due[$];
     longint last_credit_due = 0;
     Message out[$];
+    Message answers[$];
     int beat = 0;
     bit up_valid = 0;
     logic [79:0] up_hdr = '0;
@@ -128,8 +129,19 @@ package dsb_models_pkg;
       dirty[line] |= mask;
     endfunction
 
+    // A reply that is queued or whose snoop the host has not answered yet. A writeback queued behind it would
+    // break the interface's bound, so the line's dirty bytes stay in the cache meanwhile.
+    function bit answering(line_t line);
+      foreach (answers[i]) begin
+        Message m = answers[i];
+        if (m.line == line && (m.state == QUEUED || (m.snoop != null && !m.snoop.answered)))
+          return 1;
+      end
+      return 0;
+    endfunction
+
     function void write_back(line_t line);
-      if (!dirty.exists(line) || dirty[line] == 0)
+      if (!dirty.exists(line) || dirty[line] == 0 || answering(line))
         return;
       out.push_back(sb.new_message(UP_WB, id, line, 0, dirty[line]));
       dirty[line] = '0;
@@ -144,6 +156,7 @@ package dsb_models_pkg;
     function Message inject_reply(int tracker, int kind, logic [63:0] mask, line_t line);
       Message m = sb.new_message(kind, id, line, tracker, mask);
       out.push_back(m);
+      answers.push_back(m);
       return m;
     endfunction
 
@@ -174,6 +187,11 @@ package dsb_models_pkg;
       end
       if (up_valid && up_ready)
         transfer_taken();
+
+      // replies whose snoop is answered, or that were dropped, no longer hold a writeback
+      for (int i = answers.size() - 1; i >= 0; i--)
+        if (answers[i].state != QUEUED && (answers[i].snoop == null || answers[i].snoop.answered))
+          answers.delete(i);
 
       // a request taken out of the queue holds its place until its credit has been returned
       if (req_valid) begin
@@ -210,12 +228,15 @@ package dsb_models_pkg;
     function void take_request(logic [71:0] request);
       line_t line = request[53:8];
       int tracker = int'(request[7:2]);
+      Message m;
       if (dirty.exists(line) && dirty[line] != 0) begin
-        out.push_back(sb.new_message(UP_RSPD, id, line, tracker, dirty[line]));
+        m = sb.new_message(UP_RSPD, id, line, tracker, dirty[line]);
         dirty[line] = '0;
       end else begin
-        out.push_back(sb.new_message(UP_RSP, id, line, tracker, '0));
+        m = sb.new_message(UP_RSP, id, line, tracker, '0);
       end
+      out.push_back(m);
+      answers.push_back(m);
     endfunction
 
     function void transfer_taken();
@@ -279,6 +300,7 @@ package dsb_models_pkg;
         Message kept[$];
         requests.delete();
         credit_due.delete();
+        answers.delete();
         last_credit_due = 0;
         foreach (out[i])
           if (out[i].kind == UP_WB)

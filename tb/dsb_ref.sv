@@ -568,6 +568,13 @@ package dsb_ref_pkg;
 
     function void start_writeback(int c, Message m);
       LineState state = line_state(m.line);
+
+      // writeback bound: none after the cluster's reply until the host has taken that snoop's response
+      foreach (state.snoops[i])
+        if (state.snoops[i].replied[c])
+          fail($sformatf("cluster %0d sent writeback %0d of line %h after its reply to %s, whose response the host has not taken",
+                         c, m.id, m.line, state.snoops[i].name()));
+
       m.order = next_order[c]++;
       m.first_taken = now;
       m.last_taken = -1;

@@ -567,6 +567,18 @@ module dsb_tb;
     end
   endtask
 
+  // a cluster may write a line back only while it owes no answer to a snoop of that line
+  task automatic wait_not_answering(int c, line_t line);
+    int waited = 0;
+    while (clusters[c].answering(line)) begin
+      cycles(1);
+      if (++waited > 2000) begin
+        fail($sformatf("cluster %0d still answers a snoop of line %h", c, line));
+        return;
+      end
+    end
+  endtask
+
   task automatic wait_until_queued(int c, int count);
     int waited = 0;
     while (clusters[c].out.size() < count) begin
@@ -879,7 +891,10 @@ module dsb_tb;
     end
   endtask
 
+  // The writer is left out of the snoop, since a cluster that has replied must not write the line back before the
+  // response. Its writeback reaches the tracker on either side of the edge at which cluster 7's reply makes it ready.
   task automatic race_writeback_tracker();
+    reg_write(REG_CL_ENABLE, 32'hfc);
     for (int offset = -3; offset <= 10; offset++) begin
       line_t line = random_line();
       Snoop s;
@@ -899,6 +914,7 @@ module dsb_tb;
       end
       settle();
     end
+    reg_write(REG_CL_ENABLE, 32'hff);
   endtask
 
   task automatic race_writeback_entry();
@@ -967,9 +983,11 @@ module dsb_tb;
       void'(clusters[6].inject_writeback(line, random_mask(40)));
       settle();
 
+      // cluster 6 takes the request only after its writeback, which therefore goes ahead of its reply
       line = random_line();
       clusters[1].store(line, random_mask(40));
       clusters[1].hold_output = 1;
+      clusters[6].hold_requests = 1;
       host.push(any_op(), line);
       wait_requested(line, s);
       wait_until_queued(1, 1);
@@ -977,6 +995,7 @@ module dsb_tb;
       clusters[1].hold_output = 0;
       cycles(offset);
       void'(clusters[6].inject_writeback(line, random_mask(40)));
+      clusters[6].hold_requests = 0;
       settle();
     end
   endtask
@@ -990,8 +1009,10 @@ module dsb_tb;
     cycles(30);
   endtask
 
+  // Only a cluster that the snoop leaves out can write its line back while the response waits (cluster 0 here).
   task automatic race_ready_tracker_and_entry();
     line_t line = random_line();
+    reg_write(REG_CL_ENABLE, 32'hfe);
     fill_host_output();
     host.push(any_op(), line);
     cycles(30);
@@ -1000,6 +1021,7 @@ module dsb_tb;
     host.push(any_op(), line);
     cycles(40);
     settle();
+    reg_write(REG_CL_ENABLE, 32'hff);
   endtask
 
   // the writeback entry links to a ready tracker, which then leaves and is given to another snoop while the
@@ -1008,6 +1030,7 @@ module dsb_tb;
     line_t line = random_line();
     Message m;
     int waited = 0;
+    reg_write(REG_CL_ENABLE, 32'hfe);
     fill_host_output();
     host.push(any_op(), line);
     cycles(30);
@@ -1034,6 +1057,7 @@ module dsb_tb;
     foreach (clusters[c])
       clusters[c].hold_requests = 0;
     settle();
+    reg_write(REG_CL_ENABLE, 32'hff);
   endtask
 
   // A snoop arrives while a writeback of its line is still receiving beats, and its own replies complete first.
@@ -1428,6 +1452,7 @@ module dsb_tb;
     sb.allow_errors = 1;
     void'(clusters[6].inject_malformed());
     clusters[3].evict_percent = 0;
+    wait_not_answering(3, pool[0]);
     clusters[3].hold_at_beat = 2;
     void'(clusters[3].inject_writeback(pool[0], random_mask(50)));
     random_traffic(60, 80);
