@@ -608,7 +608,7 @@ package dsb_ref_pkg;
           if (unrequested[i].accepted >= now - 4)
             unrequested[i].may_mask |= enable & (8'h01 << c);
       end
-      s = trackers[tracker];
+      s = tracker < TRACKER_DEPTH ? trackers[tracker] : null;
       if (!expects(s, c)) begin
         error(ERR_REPLY_IDLE, $sformatf("cluster %0d replied to idle tracker %0d", c, tracker));
         m.state = DROPPED;

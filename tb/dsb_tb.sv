@@ -2005,6 +2005,21 @@ module dsb_tb;
     void'(clusters[1].inject_reply(30, UP_RSPD, random_mask(50), line));
     cycles(40);
 
+    // replies and a second reply to indices above the last tracker
+    if (TRACKER_DEPTH < 64) begin
+      void'(clusters[1].inject_reply(63, UP_RSP, '0, '0));
+      cycles(40);
+      void'(clusters[2].inject_reply(TRACKER_DEPTH, UP_RSPD, random_mask(50), random_line()));
+      cycles(40);
+      clusters[3].hold_output = 1;
+      m = clusters[3].inject_writeback(random_line(), random_mask(50));
+      void'(clusters[3].inject_reply(TRACKER_DEPTH + 5, UP_RSP, '0, '0));
+      m.carry_at = 0;
+      cycles(5);
+      clusters[3].hold_output = 0;
+      cycles(40);
+    end
+
     // a reply from a cluster that the tracker does not expect
     reg_write(REG_CL_ENABLE, 32'h0f);
     for (int c = 0; c < 4; c++)
