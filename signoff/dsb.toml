@@ -194,3 +194,8 @@ driver = "BUFx2_ASAP7_75t_R"
 [power]
 workload = "test=workload"
 mode = "func"
+
+# faults planted to show that the bench's own checks fail
+[[fault]]
+patch = "tests/faults/writeback_after_reply.patch"
+fails = "bench:run/test=random,seed=1"
