@@ -86,7 +86,7 @@ The result column is filled in only from those runs, named as in the run table o
      - minor
      - The size table, the chain count and the outline estimate were corrected.
      - first synthesis counts
-     - 19,394 flops and 105,915 cells (F6), twice the planned cells, open
+     - 19,394 flops and 105,915 cells at a depth of 48 (F6), 17,479 flops and 93,242 cells at the frozen depth of 32 (S2), against 50,000 planned; open
    * - DR-12
      - A core sized from the cell area after repair comes out near 52% utilization at global placement instead of 56%.
      - minor
@@ -144,9 +144,9 @@ The result column is filled in only from those runs, named as in the run table o
    * - P-1
      - A steady stream of writebacks from one cluster to one line keeps merging into that line's oldest tracker that is not ready, so its response can be held for as long as the stream lasts. A stress bench with writebacks to one line in 60% of cycles showed it.
      - medium
-     - None yet. A coherent cluster does not keep writing a line that it is being snooped for, but the interface sets no bound. One fix is to stop merging into a tracker once all its replies are in, which changes a row of the interface's same-line table.
-     - not covered
-     - open
+     - The interface bounds the stream. A cluster that has replied to a snoop of a line must not write the line back until the host has taken that snoop's response, which a coherent cluster keeps to anyway. The bridge does not detect a breach, and the interface states that the response can then be held for as long as the stream lasts.
+     - the bench's writeback-bound check, in every run, with fault ``writeback_after_reply``
+     - every run passes with the bench's cluster models keeping to the bound, and the fault is caught in ``test=random,seed=1`` (B8); closed
    * - P-2
      - The interface does not say whether a snoop in ``WAIT_LINE`` is released when the older response enters the host output registers or when the host takes it. The RTL releases it at the output registers, so with ``host_rsp_ready`` low its requests can leave before the older header is transferred.
      - minor

@@ -142,6 +142,10 @@ Other runs:
      - 3beb2a7
      - ``signoff run signoff/dsb.toml --only lock,design,bench``, then ``--only mutants`` and ``--only coverage``, each with ``-j 2``
      - bench 16 of 16, coverage passes, mutants 29 of 30 and 20 of 20; survivor 107 caught, survivor 6 left, as the record of B1 says
+   * - B8
+     - 47859cd
+     - ``signoff run signoff/dsb.toml --only faults``, then ``--only lock,design,bench``, each with ``-j 2``
+     - fault ``writeback_after_reply`` caught by ``test=random,seed=1``, and 8 of 12 runs fail with it, every printed failure on the writeback bound; bench 16 of 16, ``merged_gbps`` 32.0
    * - S1
      - aa5471c
      - ``signoff run signoff/dsb.toml --only size`` on the netlist of F6
