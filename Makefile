@@ -23,7 +23,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 RUN = /usr/bin/time -f '%e s, %M kB' -o $(BUILD)/logs/$(1).time
 
 .PHONY: synth floorplan place dplace reports check-floorplan check-floorplan-fault model ci clean FORCE
-.PHONY: cts groute route final gds layout signoff
+.PHONY: cts groute route route-repair final gds layout signoff
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
@@ -32,6 +32,7 @@ dplace: $(BUILD)/dplace.odb
 cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
+route-repair: $(BUILD)/route_repair.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -53,11 +54,13 @@ KEY_dplace := $(call key,$(DPLACE_INPUTS))
 CTS_INPUTS := $(DPLACE_INPUTS) flow/timing.tcl flow/cts.tcl
 GROUTE_INPUTS := $(CTS_INPUTS) flow/groute.tcl
 ROUTE_INPUTS := $(GROUTE_INPUTS) flow/droute.tcl
-FINAL_INPUTS := $(ROUTE_INPUTS) flow/finish.tcl
+ROUTE_REPAIR_INPUTS := $(ROUTE_INPUTS) flow/route_repair.tcl
+FINAL_INPUTS := $(ROUTE_REPAIR_INPUTS) flow/finish.tcl
 GDS_INPUTS := $(FINAL_INPUTS) flow/gds.py
 KEY_cts := $(call key,$(CTS_INPUTS))
 KEY_groute := $(call key,$(GROUTE_INPUTS))
 KEY_route := $(call key,$(ROUTE_INPUTS))
+KEY_route_repair := $(call key,$(ROUTE_REPAIR_INPUTS))
 KEY_final := $(call key,$(FINAL_INPUTS))
 KEY_gds := $(call key,$(GDS_INPUTS))
 
@@ -115,12 +118,19 @@ $(BUILD)/groute.odb: $(BUILD)/groute.key $(BUILD)/cts.odb
 	  END {printf "%s", table}' $(BUILD)/logs/groute.log > $(BUILD)/reports/groute_overflow.txt
 	cat $(BUILD)/reports/groute_overflow.txt
 
-# The routed database is kept with any violations left, and their count is printed.
+# Detailed routing starts only from a global route without overflow. The routed database is kept with any
+# violations left, and their count is printed.
 $(BUILD)/route.odb: $(BUILD)/route.key $(BUILD)/groute.odb
+	awk '/^Total/ {print; if ($$NF != 0) exit 1}' $(BUILD)/reports/groute_overflow.txt
 	$(call RUN,route) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(BUILD)/logs/route.log
 	cat $(BUILD)/reports/route_drc.txt
 
-$(BUILD)/final.odb: $(BUILD)/final.key $(BUILD)/route.odb
+# timing, slew and capacitance repair on the extracted routed database, with incremental routing
+$(BUILD)/route_repair.odb: $(BUILD)/route_repair.key $(BUILD)/route.odb
+	$(call RUN,route_repair) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/logs/route_repair.log
+	cat $(BUILD)/reports/route_repair_drc.txt
+
+$(BUILD)/final.odb: $(BUILD)/final.key $(BUILD)/route_repair.odb
 	$(call RUN,final) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/final.log
 	$(call unmatched,final)
 
@@ -128,8 +138,8 @@ $(BUILD)/final.gds: $(BUILD)/gds.key $(BUILD)/final.odb
 	$(call RUN,gds) $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(BUILD)/logs/gds.log
 
 # picture of the routed block
-layout: $(BUILD)/route.odb
-	IMAGE_DB=$(BUILD)/route.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/layout_full.png QT_QPA_PLATFORM=offscreen \
+layout: $(BUILD)/final.odb
+	IMAGE_DB=$(BUILD)/final.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/layout_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui flow/image.tcl > $(BUILD)/logs/layout_image.log 2>&1
 	convert $(BUILD)/layout_full.png -resize 600x -colors 64 PNG8:$(BUILD)/layout.png
 

@@ -4,8 +4,10 @@ read_stage dplace
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
 
-# The platform estimates clock wires at 51 ohm/um. The tree runs on M5 and above, at about 19.
+# The platform estimates clock wires at 51 ohm/um. The tree runs on M5 and above, at about 19. Signal wires
+# are estimated as in the repair stage, from the extraction of run G2.
 set_wire_rc -clock -layer M5
+set_wire_rc -signal -resistance 4.52e-2 -capacitance 2.25e-1
 
 # Case analysis holds scan_en in both modes, so repair_design left its 19,000 loads on one buffer. It is
 # repaired here with the case lifted, and legalized before the tree is built.
@@ -15,6 +17,68 @@ repair_design
 detailed_placement
 read_constraints
 set_wire_rc -clock -layer M5
+set_wire_rc -signal -resistance 4.52e-2 -capacitance 2.25e-1
+
+# Clock gates are cloned so that each drives at most 24 registers that lie together, placed at their centre.
+# A gate above 60 to 130 registers sat about 200 ps up the tree from them, which its enable paid for in the
+# gating check (review row P-3), and its branch was balanced only coarsely against the free registers.
+proc split_by_location {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+set clones 0
+foreach gate [$block getInsts] {
+  set master [$gate getMaster]
+  if {![string match ICG* [$master getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set groups [split_by_location $sinks 24]
+  set count 0
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    if {$count == 0} {
+      set clone $gate
+    } else {
+      set clone [odb::dbInst_create $block $master "[$gate getName]_clone$count"]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_clone$count"]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr count
+  }
+}
+puts "cts: $clones clock gate clones"
+global_connect
+detailed_placement
 
 # The tree builder gives the macros a tree of their own that clocks them about 150 ps ahead of the registers.
 # Their clock pins come off the net here and go onto the register tree once it is built.
@@ -121,6 +185,7 @@ foreach macro $macros {
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
+set_wire_rc -signal -resistance 4.52e-2 -capacitance 2.25e-1
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min

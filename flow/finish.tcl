@@ -1,13 +1,14 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/timing.tcl
 set ::clock_tree_built 1
-read_stage route
+read_stage route_repair
 set build $::env(BUILD_DIR)
 set reports $build/reports
 set block [ord::get_db_block]
 
-# Fillers close every gap once the block is routed. The decaps of the kit are all an even number of sites
-# wide, so they could not fill the odd gaps ahead of routing (DPL-0002).
+# Fillers close every gap once the block is routed, with the legalizer's padding lifted. The decaps of the kit
+# are all an even number of sites wide, so they could not fill the odd gaps ahead of routing (DPL-0002).
+set_placement_padding -global -left 0 -right 0
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 check_placement -verbose
 

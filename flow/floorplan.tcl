@@ -18,12 +18,12 @@ report_checks -path_delay max -fields {fanout} > $build/reports/synth_path.txt
 # buffers that ABC put in for fanout; placement and repair buffer again where the wires are known
 remove_buffers
 
-# Outline. At global placement the scan netlist holds 15,741 um2 of standard cells, port buffers and taps
-# (run F6), and the macros 4,213 um2. At 56% that is a core of 35,632 um2, 172.3 um wide and 206.8 um tall at
-# 1.2 to 1. The core is rounded to 3,185 sites by 766 rows (171.99 x 206.82 um), which keeps the die with its
-# 1.08 um margin at exactly 1.2 to 1 (174.15 x 208.98 um, 36,394 um2) and the utilization at 56.1%.
-set core_width 171.99
-set core_height 206.82
+# Outline. At global placement the scan netlist at a tracker depth of 32 holds 13,958 um2 of standard cells,
+# port buffers and taps (run F8), and the macros 4,213 um2. At 56% that is a core of 32,448 um2. The core is
+# 3,035 sites by 730 rows (163.89 x 197.10 um, 56.3%), the nearest size at which the die with its 1.08 um
+# margin is exactly 1.2 to 1 (166.05 x 199.26 um, 33,087 um2).
+set core_width 163.89
+set core_height 197.10
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
@@ -65,8 +65,9 @@ foreach slot {0 1 2 3 mask 4 5 6 7} {
 }
 
 # Row heights on the 0.048 um M4 track pitch, so that the macro pins sit on tracks. The north band above the
-# snoop-data row holds the host registers and skid buffers, about 1,300 flops, which take a fifth of its rows.
-set north_band 16.0
+# snoop-data row holds the host registers and skid buffers, about 1,300 flops. At 16 um it was a fifth full
+# (run G2) while the logic below the macro rows sat at 55 to 62%, so it is cut to 12 um.
+set north_band 12.0
 set row_gap 6.0
 set upper_y [expr {round(($core_top - $north_band - $macro_height) / 0.048) * 0.048}]
 set lower_y [expr {round(($upper_y - $row_gap - $macro_height) / 0.048) * 0.048}]

@@ -8,39 +8,27 @@ read_stage cts
 set_wire_rc -clock -layer M5
 set reports $::env(BUILD_DIR)/reports
 
-# Capacity kept back on every routing layer, from the congestion map of the first tree. At the platform's 0.25
-# the router had not cleared its overflow after eleven extra rounds; two rounds left 7,982, mostly on M2, M4
-# and M6 in the dense logic left of the centre (x 30 to 50 um, y 70 to 130 um). With 0.2 on M2 and 0.15 on
-# M3 it had not cleared it after ten. At 0.10 it converges in seven, with M2 at 57% and M3 at 62%.
-set_global_routing_layer_adjustment M2-M7 0.10
+# Capacity kept back on every routing layer: the platform's 0.25. Run G2 lowered it to 0.10 to clear the
+# global overflow, and the overflow came back as 190,592 detailed-routing violations on M2 to M4. The
+# congestion is taken out upstream instead, by routability-driven placement with padding and fewer inserted
+# cells, and detailed routing starts only from a global route without overflow at this setting.
+set_global_routing_layer_adjustment M2-M7 0.25
 
-# The router could not keep double width and spacing on the tree within the tracks left: it dropped the rule
-# one net a round, ten rounds each, down to the fourth level. The rule is taken off every net here, so the
-# trunk is routed at the default width.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
-
-# On the full netlist with the hold buffers of the tree the router still had overflow after sixteen extra rounds.
-# The rounds are cut to ten and the overflow that is left goes to the congestion report and on to detailed
-# routing, which then shows where the block is short of tracks.
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/groute_congestion.rpt \
-  -verbose
+# The trunk keeps its double width and spacing, from the tree stage.
+global_route -congestion_iterations 30 -critical_nets_percentage 10 -allow_congestion \
+  -congestion_report_file $reports/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 write_slack groute_initial
 
-# slew, capacitance and fanout on the routed wires, then the moved cells' nets again
-repair_design
+# Slew, capacitance, setup and hold on the routed wires, with the router updated once for the whole repair
+# rather than at every inserted buffer.
 global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion_design.rpt
-
-# No timing repair here. On global-route parasitics every inserted buffer reroutes its nets at once: setup
-# repair had not finished its first pass after eight minutes (run F5), nor hold repair after 30 minutes on
-# 1,970 endpoints at -54.8 ps (run G1). Both are left to a repair on the extracted routed database.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion_repair.rpt
+global_connect
 
 # ASAP7's technology LEF has no antenna rules, so this is expected to find nothing
 if {[check_antennas -report_file $reports/groute_antennas.txt] > 0} {

@@ -12,14 +12,16 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
+# The drop was 3.6% at the writeback row's macros with this mesh at a 20 um pitch (run G2). M8 and M9 carry no
+# signals, so the mesh is at 10 um.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # M6 and M8 both run across, so narrow M7 straps under the M9 straps join them
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 20.0 -offset 5.528
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 10.0 -offset 5.528
 
 # pdngen's default via arrays above M6 break the deck's cut spacing
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}

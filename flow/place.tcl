@@ -6,7 +6,9 @@ read_stage pdn
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net scan_en -buffer_name scan_en_buffer -net_name scan_en_buffered
 
-global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+# Routability-driven, since the logic below the macro rows reached 55 to 62% and detailed routing did not
+# converge there (run G2). The padding is kept by every later legalization, from read_stage.
+global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
 
 # chains by location, and buffers at their inputs
 stitch_scan_chains 44 450

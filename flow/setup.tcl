@@ -23,6 +23,7 @@ proc read_constraints {} {
 proc read_stage {name} {
   read_db $::env(BUILD_DIR)/$name.odb
   read_constraints
+  set_placement_padding -global -left 1 -right 1
 }
 
 # area, utilization and setup slack of a stage's database, in reports/<stage>.txt

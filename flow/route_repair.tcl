@@ -1,0 +1,94 @@
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/timing.tcl
+set ::clock_tree_built 1
+read_stage route
+set build $::env(BUILD_DIR)
+set reports $build/reports
+set block [ord::get_db_block]
+
+# extracted parasitics of the routed wires, for both corners
+proc extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# master, location and nets of every instance, to find what a repair touched
+proc snapshot {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getId]}]
+    }
+    dict set state [$inst getId] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $state
+}
+
+proc touched_nets {before} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set id [$inst getId]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+      [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getId]}}]]
+    if {[dict exists $before $id] && [dict get $before $id] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getId] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# Each round extracts, repairs slew, capacitance, setup and hold, legalizes, and routes again only the nets
+# whose cells were added, resized or moved. The rounds stop when setup and hold no longer gain.
+remove_fillers
+set rounds 3
+set last ""
+for {set round 1} {$round <= $rounds} {incr round} {
+  extract $build/route_repair.spef
+  write_slack route_repair_${round}_before
+  set slack [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd max]]
+  if {$last ne "" && [lindex $slack 0] <= [lindex $last 0] + 1e-12 && [lindex $slack 1] <= [lindex $last 1] + 1e-12} {
+    puts "route_repair: round $round gains nothing, stopping"
+    break
+  }
+  set last $slack
+
+  set before [snapshot]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  set nets [touched_nets $before]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  global_connect
+  puts "route_repair: round $round reroutes [llength $nets] nets"
+  if {[llength $nets] == 0} {
+    break
+  }
+  detailed_route -output_drc $reports/route_repair_drc.rpt -verbose 1
+}
+
+set violations [drt::detailed_route_num_drvs]
+set file [open $reports/route_repair_drc.txt w]
+puts $file "detailed route after repair: $violations violations"
+close $file
+check_antennas -report_file $reports/route_repair_antennas.txt
+
+write_db $build/route_repair.odb
