@@ -356,7 +356,7 @@ In the table, a tracker is ready once it meets the conditions above for sending 
    * - Case
      - Outcome
    * - snoop S2 for a line that has a tracker S1 whose response has not been sent
-     - S2's requests are sent only after S1's response header has been sent, and S2 is answered after S1. Sent means here that S1's tracker has been freed, at the edge at which S1's header enters the host output registers behind at most three earlier headers, whether or not the host has taken it. S2's requests appear on ``cl<c>_req_valid`` no earlier than three cycles after that edge, which is two cycles after S1's header is first offered on ``host_rsp_valid`` if no earlier header is still waiting at that edge, so while ``host_rsp_ready`` is low they can leave before S1's header is offered or taken. Later snoops to other lines are not delayed by S2.
+     - S2's requests are sent only after S1's response header has been sent, and S2 is answered after S1. Sent means here that S1's tracker has been freed, at the edge at which S1's header enters the host output registers behind at most three earlier headers, whether or not the host has taken it. S2's requests appear on ``cl<c>_req_valid`` no earlier than three cycles after that edge, which is two cycles after S1's header is first offered on ``host_rsp_valid`` if no earlier header is still waiting at that edge, so while ``host_rsp_ready`` is low they can leave before S1's header is offered or taken. They appear exactly three cycles after that edge when every cluster in S2's mask holds a request credit and no other snoop is waiting for its requests. Later snoops to other lines are not delayed by S2.
    * - snoop S for a line with a writeback entry W that has not been sent
      - S's requests are sent at once, and S's response is sent after W's ``HWB`` header.
    * - snoop S for a line with both a tracker S1 and a writeback entry W pending

@@ -654,6 +654,29 @@ module dsb_tb;
     check_registers();
   endtask
 
+  // A snoop waits behind the older snoop of its line, whose reply cluster 6 holds. Every cluster holds request
+  // credits and no other snoop is due, so the waiting snoop's requests must leave three cycles after the older
+  // header enters the host output registers, and not later.
+  task automatic release_latency();
+    line_t line = random_line();
+    Snoop first;
+    Snoop second;
+    longint entered;
+    clusters[6].hold_output = 1;
+    host.push(any_op(), line);
+    wait_requested(line, first);
+    host.push(any_op(), line);
+    wait_accepted(line, 2, second);
+    cycles(20);
+    clusters[6].hold_output = 0;
+    wait_answered(first);
+    entered = line_entered[line];
+    settle();
+    if (second != null && second.requested != entered + 4)
+      fail($sformatf("requests for %s left in cycle %0d, not in cycle %0d, three cycles after the older response entered the host output registers",
+                     second.name(), second.requested, entered + 4));
+  endtask
+
   // uncontended latencies, each snoop alone
   task automatic test_latency();
     int worst_request = 0;
@@ -708,6 +731,7 @@ module dsb_tb;
       fail($sformatf("%0d request and %0d data latencies measured", sb.request_latency.size(), sb.data_latency.size()));
     $display("FIGURE snoop_to_request_cycles %0d", worst_request);
     $display("FIGURE reply_to_data_cycles %0d", worst_data);
+    release_latency();
     check_registers();
   endtask
 
@@ -1022,6 +1046,51 @@ module dsb_tb;
     cycles(40);
     settle();
     reg_write(REG_CL_ENABLE, 32'hff);
+  endtask
+
+  // Writebacks fill the first entries of the table while the host output registers are full, so that none leaves,
+  // and a writeback of the line takes the next entry and holds its last beats. The others then leave, and writebacks
+  // of other lines fill the output registers again. The held writeback then completes and waits, ready, so a second
+  // writeback of the line gets the lowest entry, behind it. A snoop of the line must answer after both. Repeated
+  // at every depth.
+  task automatic writeback_behind_ready_entry(int depth);
+    line_t line = random_line();
+    Message first;
+    Message second;
+    Snoop s;
+    fill_host_output();
+    for (int k = 0; k < depth; k++)
+      void'(clusters[1 + k % (CLUSTERS - 1)].inject_writeback(random_line(), random_mask(50)));
+    cycles(depth + 20);
+    clusters[0].hold_at_beat = 2;
+    first = clusters[0].inject_writeback(line, random_mask(50));
+    cycles(10);
+    host.rsp_ready_percent = 100;
+    host.dat_ready_percent = 100;
+    while (sb.open_writebacks != 1)
+      cycles(1);
+
+    host.rsp_ready_percent = 0;
+    host.dat_ready_percent = 0;
+    for (int c = 1; c < CLUSTERS; c++)
+      void'(clusters[c].inject_writeback(random_line(), random_mask(50)));
+    cycles(20);
+    clusters[0].hold_at_beat = -1;
+    cycles(10);
+    second = clusters[1].inject_writeback(line, random_mask(50));
+    cycles(sb.margin);
+    clusters[2 + depth % (CLUSTERS - 2)].store(line, random_mask(50));
+    host.push(any_op(), line);
+    wait_requested(line, s);
+    cycles(10);
+    host.rsp_ready_percent = 100;
+    host.dat_ready_percent = 100;
+    while (!all_idle() || sb.open_writebacks != 0)
+      cycles(1);
+    if (first.seq == second.seq)
+      fail($sformatf("bench: %s was coalesced into %s", second.name(), first.name()));
+    else if (s != null && s.seq < second.seq)
+      fail($sformatf("%s was answered ahead of %s, which was admitted before it", s.name(), second.name()));
   endtask
 
   // the writeback entry links to a ready tracker, which then leaves and is given to another snoop while the
@@ -1397,6 +1466,8 @@ module dsb_tb;
     race_evict_before_reply();
     race_consecutive_ends();
     race_ready_tracker_and_entry();
+    for (int depth = 1; depth <= WB_DEPTH - 4; depth++)
+      writeback_behind_ready_entry(depth);
     race_tracker_reuse();
     race_snoop_behind_open_writeback();
     race_same_bytes();
@@ -1674,6 +1745,42 @@ module dsb_tb;
     reg_write(REG_CL_ENABLE, 32'hff);
   endtask
 
+  // One cluster has answered every request but returned no credit. The snoops that then take the trackers below
+  // the given index leave it out, and the oldest of them is on the line of the snoop that takes the index and waits.
+  // The older response releases that snoop into an empty broadcast queue, and its requests must wait for the credit.
+  task automatic release_waits_for_credit(int index);
+    line_t line = random_line();
+    int holder = index % CLUSTERS;
+    int replier = (index + 3) % CLUSTERS;
+    Snoop waiting;
+    clusters[holder].hold_credits = 1;
+    for (int k = 0; k < CLUSTER_CREDITS; k++)
+      host.push(any_op(), random_line());
+    while (!host.idle() || sb.open_tags.size() != 0)
+      cycles(1);
+    reg_write(REG_CL_ENABLE, 32'hff & ~(32'h1 << holder));
+
+    clusters[replier].hold_output = 1;
+    host.push(any_op(), line);
+    for (int k = 1; k < index; k++)
+      host.push(any_op(), random_line());
+    while (!host.idle() || sb.unrequested.size() != 0)
+      cycles(1);
+    reg_write(REG_CL_ENABLE, 32'hff);
+    host.push(any_op(), line);
+    wait_accepted(line, 2, waiting);
+    clusters[replier].hold_output = 0;
+    while (sb.open_tags.size() > 1)
+      cycles(1);
+    cycles(20);
+    if (waiting != null && waiting.requested >= 0)
+      fail($sformatf("requests for %s left while cluster %0d held no request credit", waiting.name(), holder));
+    clusters[holder].hold_credits = 0;
+    settle();
+    if (waiting != null && waiting.tracker != index)
+      fail($sformatf("bench: the waiting snoop took tracker %0d, not %0d", waiting.tracker, index));
+  endtask
+
   // One cluster keeps its credits until the broadcast queue holds the given number of snoops, and returns them while
   // new snoops still arrive one a cycle. The queue then sends and takes a snoop in the same cycles at that depth.
   task automatic credits_back_in_stream(int depth);
@@ -1829,6 +1936,8 @@ module dsb_tb;
     starve_each_cluster();
     for (int depth = 0; depth <= TRACKER_DEPTH - 2; depth++)
       release_into_queue(depth);
+    for (int index = 1; index < TRACKER_DEPTH; index++)
+      release_waits_for_credit(index);
     for (int busy = 0; busy <= TRACKER_DEPTH - CLUSTER_CREDITS - 1; busy++)
       head_with_credits(busy);
     for (int depth = 1; depth <= TRACKER_DEPTH - CLUSTER_CREDITS; depth++)
