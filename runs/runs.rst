@@ -146,6 +146,10 @@ Other runs:
      - 47859cd
      - ``signoff run signoff/dsb.toml --only faults``, then ``--only lock,design,bench``, each with ``-j 2``
      - fault ``writeback_after_reply`` caught by ``test=random,seed=1``, and 8 of 12 runs fail with it, every printed failure on the writeback bound; bench 16 of 16, ``merged_gbps`` 32.0
+   * - B10
+     - 5c81b74
+     - ``signoff run signoff/dsb.toml --only lock,design,bench,coverage,mutants -j 2``
+     - bench 16 of 16, lines 99.512%, branches 98.701%, mutants 29 of 30 and 20 of 20; survivors 27, 103 and 107 of run B9 caught, survivor 6 left, as the record of B1 says
    * - S1
      - aa5471c
      - ``signoff run signoff/dsb.toml --only size`` on the netlist of F6
