@@ -240,6 +240,12 @@ foreach {macro buffer net arrival local} $moves {
   puts [format "cts: %s clocked from %s at %.1f ps, its registers at %.1f (fast corner)" [$macro getName] \
     [$net getName] $arrival $local]
 }
+
+# chains again, now that each flop's leaf of the tree is known
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/scan_reorder.tcl
+reorder_scan_chains 44 450
+global_connect
 estimate_parasitics -placement
 
 # double width and spacing on every net of the tree that drives only buffers
@@ -269,7 +275,9 @@ write_slack cts_tree
 # Setup first, then hold at the fast corner with a few ps to spare. The platform bars every *xp* cell, the
 # kit's hold buffers (HB) among them. Taken back for hold repair on the placement of run F2, they cut its
 # buffers from 13,179 to 5,998 at the same slack (run D1).
-repair_timing -setup
+# Setup repair of every endpoint from -437 ps over 3,248 endpoints had not finished its first pass after
+# 45 minutes (run H1), so it works on the worst paths only.
+repair_timing -setup -repair_tns 0
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 5
 global_connect

@@ -20,11 +20,14 @@ global_route -congestion_iterations 30 -critical_nets_percentage 10 -allow_conge
 estimate_parasitics -global_routing
 write_slack groute_initial
 
+# usage of every routing tile, for the congestion picture
+gui::dump_heatmap Routing $reports/groute_heatmap.csv
+
 # Slew, capacitance, setup and hold on the routed wires, with the router updated once for the whole repair
 # rather than at every inserted buffer.
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 0
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion_repair.rpt

@@ -67,7 +67,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set before [snapshot]
   global_route -start_incremental
   repair_design
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -repair_tns 0
   repair_timing -hold -hold_margin 5
   detailed_placement
   set nets [touched_nets $before]
