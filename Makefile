@@ -23,7 +23,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 RUN = /usr/bin/time -f '%e s, %M kB' -o $(BUILD)/logs/$(1).time
 
 .PHONY: synth floorplan place dplace reports check-floorplan check-floorplan-fault model ci clean FORCE
-.PHONY: cts groute route route-repair final gds layout signoff
+.PHONY: cts groute route route-repair final gds layout signoff eco-rtl eco-synth
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
@@ -71,16 +71,16 @@ $(BUILD)/%.key: FORCE
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	@echo '$(KEY_$*)' | cmp -s - $@ || echo '$(KEY_$*)' > $@
 
-# run-time copies of the kit's Liberty, unpacked for ABC and OpenSTA
-$(BUILD)/lib/done:
-	mkdir -p $(BUILD)/lib/slow $(BUILD)/lib/fast
+# run-time copies of the kit's Liberty, unpacked for ABC and OpenSTA, one set in each build folder
+%/lib/done:
+	mkdir -p $*/lib/slow $*/lib/fast
 	for vt in RVT LVT SLVT; do \
 	  for group in AO INVBUF OA SIMPLE SEQ; do \
 	    for corner in slow:SS fast:FF; do \
 	      source=$$(ls $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$${group}_$${vt}_$${corner#*:}_nldm_2*.lib* | grep -v 250407); \
 	      case $$source in \
-	        *.gz) zcat $$source > $(BUILD)/lib/$${corner%:*}/$$(basename $$source .gz) ;; \
-	        *) cp $$source $(BUILD)/lib/$${corner%:*}/ ;; \
+	        *.gz) zcat $$source > $*/lib/$${corner%:*}/$$(basename $$source .gz) ;; \
+	        *) cp $$source $*/lib/$${corner%:*}/ ;; \
 	      esac; \
 	    done; \
 	  done; \
@@ -146,6 +146,34 @@ layout: $(BUILD)/final.odb
 # every stage to GDS, the sign-off command and the project's own checks; hours, outside CI
 signoff:
 	scripts/signoff.sh
+
+# Late change: the patches in eco/ are applied to copies of the frozen RTL and bench under build/eco, which
+# build/eco/design.json names, and the patched RTL is synthesized there. The frozen files stay as they are.
+ECO := build/eco
+ECO_RTL_FILES := $(addprefix $(ECO)/,$(RTL_FILES))
+ECO_RTL_INPUTS := design.json $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv) eco/rtl.patch eco/tb.patch scripts/eco_design.py
+ECO_SYNTH_INPUTS := $(RTL_FILES) eco/rtl.patch flow/synth.tcl
+KEY_eco_rtl := $(call key,$(ECO_RTL_INPUTS))
+KEY_eco_synth := $(call key,$(ECO_SYNTH_INPUTS))
+
+eco-rtl: $(ECO)/design.json
+eco-synth: $(ECO)/synth.v
+
+$(ECO)/%.key: FORCE
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	@echo '$(KEY_eco_$*)' | cmp -s - $@ || echo '$(KEY_eco_$*)' > $@
+
+# a patch that no longer matches the frozen files exactly stops here
+$(ECO)/design.json: $(ECO)/rtl.key
+	rm -rf $(ECO)/rtl $(ECO)/tb
+	cp -r rtl tb $(ECO)/
+	patch -p1 -s -d $(ECO) --fuzz=0 --no-backup-if-mismatch < eco/rtl.patch
+	patch -p1 -s -d $(ECO) --fuzz=0 --no-backup-if-mismatch < eco/tb.patch
+	python3 scripts/eco_design.py design.json $(ECO) > $@
+
+$(ECO)/synth.v: $(ECO)/synth.key $(ECO)/lib/done | $(ECO)/design.json
+	BUILD_DIR=$(ECO) RTL_FILES="$(ECO_RTL_FILES)" /usr/bin/time -f '%e s, %M kB' -o $(ECO)/logs/synth.time \
+	  yosys -c flow/synth.tcl -l $(ECO)/logs/synth.log > /dev/null
 
 # placement picture, timing by path group and the floorplan check
 reports: $(BUILD)/dplace.odb check-floorplan
