@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# function checks, the flow through global placement, its floorplan and scan check, and the early sign-off run
+# function checks, the flow through global placement, its floorplan and scan check, and the early sign-off run,
+# and for the late change its bench and the early sign-off run on its synthesized netlist
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -20,6 +21,19 @@ record() {
 signoff run signoff/dsb.toml --only lock,design,bench,coverage,mutants --out build/signoff-function \
   > build/ci/function.log 2>&1 &
 function_pid=$!
+
+# late change: the patched copies under build/eco, then its bench and its synthesis beside the flow
+make eco-rtl > build/ci/eco_rtl.log 2>&1
+record "late change patches apply to the frozen files" $?
+tail -n 3 build/ci/eco_rtl.log
+
+signoff run signoff/dsb_eco.toml --only lock,design,bench --out build/signoff-eco-function \
+  > build/ci/eco_function.log 2>&1 &
+eco_function_pid=$!
+
+{ make eco-synth && signoff run signoff/dsb_eco.toml --early build/eco/synth.v --out build/signoff-eco-early; } \
+  > build/ci/eco_early.log 2>&1 &
+eco_early_pid=$!
 
 make place NUM_CORES=8 > build/ci/place.log 2>&1
 record "flow through global placement" $?
@@ -48,6 +62,14 @@ grep -E "^(PASS|FAIL|SIGNOFF)|^ +fail" build/ci/early.log
 wait $function_pid
 record "signoff lock, design, bench, coverage, mutants" $?
 grep -E "^(PASS|FAIL|SIGNOFF|figures)|^ +(fail|note: survivor)" build/ci/function.log
+
+wait $eco_function_pid
+record "late change: signoff lock, design, bench" $?
+grep -E "^(PASS|FAIL|SIGNOFF|figures)|^ +fail" build/ci/eco_function.log
+
+wait $eco_early_pid
+record "late change: synthesis and early sign-off on its netlist" $?
+grep -E "^(PASS|FAIL|SIGNOFF)|^ +fail" build/ci/eco_early.log
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
