@@ -1,46 +1,6 @@
 --- a/tb/dsb_models.sv
 +++ b/tb/dsb_models.sv
-@@ -102,6 +102,7 @@
-     int store_percent = 0;
-     int evict_percent = 0;
-     int store_density = 50;
-+    int error_percent = 0;
-     int out_limit = 1 << 30;
-     bit hold_requests = 0;
-     bit hold_credits = 0;
-@@ -128,10 +129,17 @@
-       dirty[line] |= mask;
-     endfunction
- 
-+    // each beat of a message carries the data-error bit by chance
-+    function Message with_errors(Message m);
-+      for (int b = 0; b < m.beats(); b++)
-+        m.error[b] = chance(error_percent);
-+      return m;
-+    endfunction
-+
-     function void write_back(line_t line);
-       if (!dirty.exists(line) || dirty[line] == 0)
-         return;
--      out.push_back(sb.new_message(UP_WB, id, line, 0, dirty[line]));
-+      out.push_back(with_errors(sb.new_message(UP_WB, id, line, 0, dirty[line])));
-       dirty[line] = '0;
-     endfunction
- 
-@@ -211,10 +219,10 @@
-       line_t line = request[53:8];
-       int tracker = int'(request[7:2]);
-       if (dirty.exists(line) && dirty[line] != 0) begin
--        out.push_back(sb.new_message(UP_RSPD, id, line, tracker, dirty[line]));
-+        out.push_back(with_errors(sb.new_message(UP_RSPD, id, line, tracker, dirty[line])));
-         dirty[line] = '0;
-       end else begin
--        out.push_back(sb.new_message(UP_RSP, id, line, tracker, '0));
-+        out.push_back(with_errors(sb.new_message(UP_RSP, id, line, tracker, '0)));
-       end
-     endfunction
- 
-@@ -249,11 +257,11 @@
+@@ -270,11 +270,11 @@
          up_hdr[47:2] = {random_word(), random_word()};
        up_hdr[49:48] = 2'(m.wrong_beat == beat ? beat + 1 : beat);
        up_hdr[65:50] = m.mask[16*beat +: 16];
@@ -80,7 +40,16 @@
      int next_order = 0;
      int next_color = 0;
    endclass
-@@ -128,6 +131,10 @@
+@@ -106,6 +109,8 @@
+     // events this close together may be ordered either way by the pipeline alignment of the two inputs.
+     int guard = 3;
+     bit allow_errors = 0;
++    // each beat of a new message carries the data-error bit at this rate
++    int error_percent = 0;
+ 
+     bit in_reset = 1;
+     int reset_age = 0;
+@@ -128,6 +133,10 @@
      int rsp_count = 0;
      int hwb_count = 0;
  
@@ -91,7 +60,16 @@
      // host side
      int host_credits = 0;
      Snoop open_tags[int];
-@@ -308,15 +315,16 @@
+@@ -220,6 +229,8 @@
+         for (int i = 0; i < 64; i++)
+           m.data[8*i +: 8] = mask[i] ? (color ^ byte_key(i)) : 8'(random_word());
+       end
++      for (int b = 0; b < m.beats(); b++)
++        m.error[b] = chance(error_percent);
+       return m;
+     endfunction
+ 
+@@ -308,15 +319,16 @@
            if (state.writebacks[i].state == PARTIAL)
              state.writebacks[i].state = QUEUED;
            else if (state.writebacks[i].state == TAKEN)
@@ -110,7 +88,7 @@
        end
        for (int c = 0; c < CLUSTERS; c++) begin
          ingress[c].left = 0;
-@@ -352,6 +360,12 @@
+@@ -352,6 +364,12 @@
        open_writebacks = 0;
      endfunction
  
@@ -123,7 +101,7 @@
      // outputs that stay low while the core is in reset, checked once the port reset has passed its
      // three-stage synchronizer and the output register
      function void reset_outputs(bit active);
-@@ -679,10 +693,13 @@
+@@ -686,10 +704,13 @@
        e.op = header[1:0];
        e.line = header[59:14];
        e.mask = header[123:60];
@@ -139,7 +117,7 @@
        if (e.op == HOST_HWB) begin
          if (header[13:2] != 0)
            fail("HWB header carries a tag");
-@@ -837,6 +854,7 @@
+@@ -844,6 +865,7 @@
        Message all[$];
        Message late[$];
        logic [63:0] union_mask = '0;
@@ -147,7 +125,7 @@
        bit is_snoop = e.snoop != null;
        string what;
        longint last_input;
-@@ -931,6 +949,46 @@
+@@ -938,6 +960,46 @@
          end
        end
  
@@ -194,7 +172,7 @@
        if (union_mask != e.mask) begin
          string writers = "";
          foreach (all[k])
-@@ -1007,6 +1065,7 @@
+@@ -1014,6 +1076,7 @@
            left[k].state = DELIVERED;
            left[k].seq = e.seq;
            remove_writeback(state, left[k]);
@@ -202,7 +180,7 @@
          end
      endfunction
  
-@@ -1015,6 +1074,8 @@
+@@ -1022,6 +1085,8 @@
      function bit placement_allowed(Entry e, Message w);
        if (e.presented <= w.last_taken || e.seq > w.latest_seq || e.op == HOST_SRSP)
          return 0;
@@ -211,7 +189,7 @@
        if (order_of(e.snoop) > order_of(w.must_snoop))
          return 0;
        if (e.snoop == null && e.oldest_open <= w.first_taken - guard)
-@@ -1045,6 +1106,7 @@
+@@ -1052,6 +1117,7 @@
            w.state = DELIVERED;
            w.seq = e.seq;
            remove_writeback(state, w);
@@ -221,19 +199,18 @@
          end
 --- a/tb/dsb_tb.sv
 +++ b/tb/dsb_tb.sv
-@@ -517,6 +517,11 @@
+@@ -517,6 +517,10 @@
      set_clusters(0, 100, 0, 100, 0, 0, 50);
    endfunction
  
 +  function automatic void set_errors(int percent);
-+    foreach (clusters[c])
-+      clusters[c].error_percent = percent;
++    sb.error_percent = percent;
 +  endfunction
 +
    // sends snoops to the pool, and now and then holds a host ready low for a while.
    task automatic random_traffic(int length, int snoop_percent, int stall_percent = 0);
      int stall = 0;
-@@ -820,11 +825,47 @@
+@@ -832,11 +836,47 @@
        fail("bench: cluster 1 won the write slot in every contest, so its wait was never checked");
    endtask
  
@@ -281,7 +258,7 @@
      host.rsp_ready_percent = 45;
      host.dat_ready_percent = 35;
      host.gap_percent = 20;
-@@ -844,6 +885,8 @@
+@@ -856,6 +896,8 @@
  
      quiet_clusters();
      coalesce_into_every_entry();
@@ -290,7 +267,7 @@
      for (int c = 0; c < CLUSTERS; c++) begin
        admission_wait_one_entry(c);
        writeback_contention(c);
-@@ -1364,6 +1407,181 @@
+@@ -1388,6 +1430,184 @@
      settle(3000);
    endtask
  
@@ -313,12 +290,14 @@
 +    end
 +  endtask
 +
-+  // a writeback with the bit on one beat is merged into a snoop that still waits for a reply without data
++  // A writeback with the bit on one beat is merged into a snoop that still waits for a reply without data. The
++  // writer is left out of the snoop, since a cluster that has replied must not write the line back before the response.
 +  task automatic poison_merged_writeback();
 +    for (int beat = 0; beat < 4; beat++) begin
 +      line_t line = random_line();
 +      Snoop s;
 +      Message m;
++      reg_write(REG_CL_ENABLE, 32'hff & ~(32'h1 << beat));
 +      clusters[7].hold_output = 1;
 +      host.push(any_op(), line);
 +      wait_requested(line, s);
@@ -328,6 +307,7 @@
 +      cycles(30);
 +      clusters[7].hold_output = 0;
 +      settle();
++      reg_write(REG_CL_ENABLE, 32'hff);
 +      if (s != null && m.seq != s.seq)
 +        fail($sformatf("bench: %s was not merged into %s", m.name(), s.name()));
 +    end
@@ -472,7 +452,7 @@
    task automatic test_races();
      start();
      quiet_clusters();
-@@ -1388,6 +1606,7 @@
+@@ -1412,6 +1632,7 @@
      case_no_fencing();
      case_reuse_when_freeing();
      case_second_reply_ahead();
@@ -480,7 +460,7 @@
      drain();
      check_registers();
    endtask
-@@ -1400,10 +1619,11 @@
+@@ -1424,10 +1645,11 @@
      start();
      make_pool(8);
      set_clusters(20, 80, 4, 50, 6, 4, 50);
@@ -493,7 +473,7 @@
      host.rsp_ready_percent = 0;
      random_traffic(40, 90);
      for (int k = 0; k < 4; k++)
-@@ -1411,12 +1631,18 @@
+@@ -1435,12 +1657,18 @@
      @(negedge clk);
      rst_n = 1'b0;
      cycles(10);
@@ -512,7 +492,7 @@
  
      // Reset while a writeback is half sent, with a fenced cluster, an enable cleared and an error counted,
      // so that every register has to return to its reset value.
-@@ -1476,6 +1702,7 @@
+@@ -1501,6 +1729,7 @@
      start();
      make_pool(8);
      set_clusters(10, 90, 2, 50, 5, 3, 50);
@@ -520,7 +500,7 @@
      clusters[6].store_percent = 0;
      clusters[6].evict_percent = 0;
      reg_write(REG_CL_ENABLE, 32'h0000_00bf);
-@@ -1484,14 +1711,18 @@
+@@ -1509,14 +1738,18 @@
      fork
        random_traffic(4000, 60);
        begin
@@ -540,7 +520,7 @@
  
          // presetn during a write: it may or may not be performed
          sb.enable_write_open(8'hff);
-@@ -1738,6 +1969,65 @@
+@@ -1763,6 +1996,65 @@
      settle();
    endtask
  
@@ -606,7 +586,7 @@
    // cluster enables and fencing
    task automatic test_enables();
      logic [31:0] value;
-@@ -1808,6 +2098,8 @@
+@@ -1833,6 +2125,8 @@
        head_with_credits(busy);
      for (int depth = 1; depth <= TRACKER_DEPTH - CLUSTER_CREDITS; depth++)
        credits_back_in_stream(depth);
@@ -615,7 +595,7 @@
      drain();
      check_registers();
    endtask
-@@ -2066,6 +2358,7 @@
+@@ -2106,6 +2400,7 @@
        clusters[c].junk = 1;
      for (int phase = 0; phase < 4; phase++) begin
        set_clusters(below(40), 50 + below(51), below(9), below(101), 2 + below(9), 1 + below(6), 10 + below(81));
@@ -623,7 +603,7 @@
        host.rsp_ready_percent = chance(40) ? 100 : 40 + below(61);
        host.dat_ready_percent = chance(40) ? 100 : 40 + below(61);
        host.gap_percent = below(50);
-@@ -2145,7 +2438,7 @@
+@@ -2185,7 +2480,7 @@
        "workload": begin cycle_limit = 40000; test_workload(); end
        "miss_stream": begin cycle_limit = 20000; test_miss_stream(); end
        "latency": begin cycle_limit = 20000; test_latency(); end
