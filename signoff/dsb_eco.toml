@@ -101,6 +101,14 @@ reason = "reserved bits of the cluster request message, driven low as the interf
 
 [[allow]]
 what = "constant_output"
+names = [
+  "cl0_req_data[7]", "cl1_req_data[7]", "cl2_req_data[7]", "cl3_req_data[7]",
+  "cl4_req_data[7]", "cl5_req_data[7]", "cl6_req_data[7]", "cl7_req_data[7]",
+]
+reason = "top bit of the 6-bit tracker index of the cluster request, always low since the index stays below the tracker depth of 32, as the interface states"
+
+[[allow]]
+what = "constant_output"
 names = ["host_rsp_hdr[125]", "host_rsp_hdr[126]", "host_rsp_hdr[127]"]
 reason = "reserved bits of the host response header, driven low as the interface states"
 
@@ -186,6 +194,13 @@ driver = "BUFx2_ASAP7_75t_R"
 [power]
 workload = "test=workload"
 mode = "func"
+
+# faults planted to show that the bench's own checks fail
+# the fault is planted in the frozen bench, and the patched copies are made again from it
+[[fault]]
+patch = "tests/faults/writeback_after_reply.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=random,seed=1"
 
 # The ECO starts from the frozen design's final database. [frozen] holds the macros only as part of every start
 # cell's place, so placement is kept whole and the new cells go into the headroom beside the snoop-data macros.
