@@ -210,47 +210,7 @@
    // sends snoops to the pool, and now and then holds a host ready low for a while.
    task automatic random_traffic(int length, int snoop_percent, int stall_percent = 0);
      int stall = 0;
-@@ -832,11 +836,47 @@
-       fail("bench: cluster 1 won the write slot in every contest, so its wait was never checked");
-   endtask
- 
-+  // Writebacks fill the table to the given depth while the host takes nothing, and a writeback of one line takes the
-+  // next entry. The host then takes a few headers, which frees entries below it, and a second writeback of the line
-+  // gets one of them, linked behind the first. A snoop of the line must wait for the second, the youngest. The
-+  // reference model does not hold a writeback to that order while the table may be full, so it is checked here.
-+  task automatic linked_below_every_entry(int depth);
-+    line_t line = random_line();
-+    Message older;
-+    Message younger;
-+    Snoop s;
-+    host.rsp_ready_percent = 0;
-+    host.dat_ready_percent = 0;
-+    for (int k = 0; k < depth; k++)
-+      void'(clusters[k % CLUSTERS].inject_writeback(random_line(), random_mask(50)));
-+    cycles(depth / 2 + 20);
-+    older = clusters[1].inject_writeback(line, random_mask(50));
-+    cycles(20);
-+    host.rsp_ready_percent = 100;
-+    host.dat_ready_percent = 100;
-+    cycles(6);
-+    host.rsp_ready_percent = 0;
-+    host.dat_ready_percent = 0;
-+    cycles(10);
-+    younger = clusters[2].inject_writeback(line, random_mask(50));
-+    cycles(sb.margin + 10);
-+    host.push(any_op(), line);
-+    wait_accepted(line, 1, s);
-+    cycles(20);
-+    host.rsp_ready_percent = 100;
-+    host.dat_ready_percent = 100;
-+    settle();
-+    if (s != null && (older.seq > younger.seq || younger.seq > s.seq))
-+      fail($sformatf("%s left in host message %0d, %s in %0d and the response of %s in %0d", older.name(), older.seq,
-+                     younger.name(), younger.seq, s.name(), s.seq));
-+  endtask
-+
-   // random readiness at every port
-   task automatic test_backpressure();
+@@ -861,6 +865,7 @@
      start();
      make_pool(10);
      set_clusters(35, 60, 12, 50, 4, 3, 50);
@@ -258,16 +218,7 @@
      host.rsp_ready_percent = 45;
      host.dat_ready_percent = 35;
      host.gap_percent = 20;
-@@ -856,6 +896,8 @@
- 
-     quiet_clusters();
-     coalesce_into_every_entry();
-+    for (int depth = 0; depth < WB_DEPTH - 4; depth++)
-+      linked_below_every_entry(depth);
-     for (int c = 0; c < CLUSTERS; c++) begin
-       admission_wait_one_entry(c);
-       writeback_contention(c);
-@@ -1388,6 +1430,184 @@
+@@ -1457,6 +1462,184 @@
      settle(3000);
    endtask
  
@@ -452,7 +403,7 @@
    task automatic test_races();
      start();
      quiet_clusters();
-@@ -1412,6 +1632,7 @@
+@@ -1483,6 +1666,7 @@
      case_no_fencing();
      case_reuse_when_freeing();
      case_second_reply_ahead();
@@ -460,7 +411,7 @@
      drain();
      check_registers();
    endtask
-@@ -1424,10 +1645,11 @@
+@@ -1495,10 +1679,11 @@
      start();
      make_pool(8);
      set_clusters(20, 80, 4, 50, 6, 4, 50);
@@ -473,7 +424,7 @@
      host.rsp_ready_percent = 0;
      random_traffic(40, 90);
      for (int k = 0; k < 4; k++)
-@@ -1435,12 +1657,18 @@
+@@ -1506,12 +1691,18 @@
      @(negedge clk);
      rst_n = 1'b0;
      cycles(10);
@@ -492,7 +443,7 @@
  
      // Reset while a writeback is half sent, with a fenced cluster, an enable cleared and an error counted,
      // so that every register has to return to its reset value.
-@@ -1501,6 +1729,7 @@
+@@ -1572,6 +1763,7 @@
      start();
      make_pool(8);
      set_clusters(10, 90, 2, 50, 5, 3, 50);
@@ -500,7 +451,7 @@
      clusters[6].store_percent = 0;
      clusters[6].evict_percent = 0;
      reg_write(REG_CL_ENABLE, 32'h0000_00bf);
-@@ -1509,14 +1738,18 @@
+@@ -1580,14 +1772,18 @@
      fork
        random_traffic(4000, 60);
        begin
@@ -520,82 +471,7 @@
  
          // presetn during a write: it may or may not be performed
          sb.enable_write_open(8'hff);
-@@ -1763,6 +1996,65 @@
-     settle();
-   endtask
- 
-+  // A snoop released from its line's wait into an empty broadcast queue still needs a request credit at every
-+  // cluster of its mask. Cluster 3 keeps the credits of its last eight requests and is enabled again only for the
-+  // released snoop, which the snoops allocated before it put at the given tracker index. The snoops between the
-+  // pair wait on one line behind a writeback that cluster 0 holds half sent, so none of them joins the queue.
-+  task automatic release_without_credit(int index);
-+    line_t line = random_line();
-+    line_t filler_line = random_line();
-+    Snoop first;
-+    Snoop second;
-+    clusters[3].hold_credits = 1;
-+    for (int k = 0; k < CLUSTER_CREDITS; k++)
-+      host.push(any_op(), random_line());
-+    while (!host.idle() || sb.open_tags.size() != 0 || sb.outstanding[3] != 0)
-+      cycles(1);
-+    reg_write(REG_CL_ENABLE, 32'hf6);
-+
-+    // index 0 is held by a snoop that waits for cluster 6 until the older snoop of the pair has its index
-+    if (index == 0) begin
-+      clusters[6].hold_output = 1;
-+      host.push(any_op(), random_line());
-+      while (sb.unrequested.size() != 0 || !host.idle())
-+        cycles(1);
-+      cycles(20);
-+    end else if (index >= 2) begin
-+      clusters[0].hold_at_beat = 2;
-+      void'(clusters[0].inject_writeback(filler_line, random_mask(50)));
-+      cycles(10);
-+    end
-+    clusters[7].hold_output = 1;
-+    host.push(any_op(), line);
-+    wait_requested(line, first);
-+    if (index == 0) begin
-+      clusters[6].hold_output = 0;
-+      while (sb.open_tags.size() != 1)
-+        cycles(1);
-+      cycles(4);
-+    end
-+    for (int k = 0; k < index - 1; k++)
-+      host.push(any_op(), filler_line);
-+    while (!host.idle())
-+      cycles(1);
-+
-+    reg_write(REG_CL_ENABLE, 32'hfe);
-+    host.push(any_op(), line);
-+    wait_accepted(line, 2, second);
-+    clusters[7].hold_output = 0;
-+    wait_answered(first);
-+    cycles(40);
-+    if (second != null && second.requested >= 0)
-+      fail($sformatf("%s was released and sent while cluster 3 had no request credit", second.name()));
-+    clusters[3].hold_credits = 0;
-+    cycles(20);
-+    clusters[0].hold_at_beat = -1;
-+    settle();
-+    reg_write(REG_CL_ENABLE, 32'hff);
-+    if (second != null && second.tracker != index)
-+      fail($sformatf("bench: the released snoop took tracker %0d, not %0d", second.tracker, index));
-+  endtask
-+
-   // cluster enables and fencing
-   task automatic test_enables();
-     logic [31:0] value;
-@@ -1833,6 +2125,8 @@
-       head_with_credits(busy);
-     for (int depth = 1; depth <= TRACKER_DEPTH - CLUSTER_CREDITS; depth++)
-       credits_back_in_stream(depth);
-+    for (int index = 0; index < TRACKER_DEPTH; index++)
-+      release_without_credit(index);
-     drain();
-     check_registers();
-   endtask
-@@ -2106,6 +2400,7 @@
+@@ -2215,6 +2411,7 @@
        clusters[c].junk = 1;
      for (int phase = 0; phase < 4; phase++) begin
        set_clusters(below(40), 50 + below(51), below(9), below(101), 2 + below(9), 1 + below(6), 10 + below(81));
@@ -603,12 +479,3 @@
        host.rsp_ready_percent = chance(40) ? 100 : 40 + below(61);
        host.dat_ready_percent = chance(40) ? 100 : 40 + below(61);
        host.gap_percent = below(50);
-@@ -2185,7 +2480,7 @@
-       "workload": begin cycle_limit = 40000; test_workload(); end
-       "miss_stream": begin cycle_limit = 20000; test_miss_stream(); end
-       "latency": begin cycle_limit = 20000; test_latency(); end
--      "backpressure": begin cycle_limit = 40000; test_backpressure(); end
-+      "backpressure": begin cycle_limit = 60000; test_backpressure(); end
-       "races": begin cycle_limit = 40000; test_races(); end
-       "reset_core": begin cycle_limit = 40000; test_reset_core(); end
-       "reset_apb": begin cycle_limit = 40000; test_reset_apb(); end
