@@ -14,14 +14,13 @@ set reports $::env(BUILD_DIR)/reports
 # cells, and detailed routing starts only from a global route without overflow at this setting.
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# The trunk keeps its double width and spacing, from the tree stage.
-global_route -congestion_iterations 30 -critical_nets_percentage 10 -allow_congestion \
+# The trunk keeps its double width and spacing, from the tree stage. The router drops the rule from one net
+# at a time when its rounds leave overflow and then starts them again, which took more than 40 minutes a net
+# with 30 rounds (run H1).
+global_route -congestion_iterations 10 -critical_nets_percentage 10 -allow_congestion \
   -congestion_report_file $reports/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 write_slack groute_initial
-
-# usage of every routing tile, for the congestion picture
-gui::dump_heatmap Routing $reports/groute_heatmap.csv
 
 # Slew, capacitance, setup and hold on the routed wires, with the router updated once for the whole repair
 # rather than at every inserted buffer.
