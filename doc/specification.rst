@@ -438,6 +438,9 @@ They run at these rates in the mode ``func``. The mode ``shift`` runs both at 10
 ``clk`` enters at the centre of the south edge and drives one tree with a non-default rule on its trunk.
 Clock gates (ASAP7 ``ICG`` behind ``dsb_clock_gate``, test enable on ``scan_en``) sit on each tracker entry, each writeback entry and the write registers.
 The synchronized core reset is ORed into each gate enable, so that gated entries are reset too.
+Before the tree is built, each gate is cloned so that every copy drives at most 24 registers that lie together, and each copy is placed at the centre of its registers.
+A copy then sits at the foot of the tree like a leaf buffer, and its enable sees the clock shortly before its registers do.
+The 106 gates of the netlist become 456 (run H1).
 
 The macros' clock pins (``rclk`` and ``wclk``, 36 in all) are taken off the macro tree that the tree builder would make and hung on the register tree, at a point that reaches them ahead of the write registers.
 That closes the macro input hold (50 ps, typical view, estimate) with few buffers, and the read path gains the same time.
@@ -486,8 +489,12 @@ No chain ends on a synchronizer's first stage.
 ``SCAN_CHAINS`` is 44.
 At most 450 flops go on a chain, which leaves room under the limit of 500 for the late change.
 The ``pclk`` domain, about 100 flops, takes the 44th chain.
-The synthesized netlist holds 17,479 flops (see Size), so the 43 core chains run at about 405 flops, and the late change adds about two to each.
+The synthesized netlist holds 17,479 flops (see Size), so the 43 core chains run at about 405 flops, and the late change adds about three to each.
 The ports stand in the RTL with ``scan_out`` tied low until the chains are stitched.
+
+Chains are first stitched by location after global placement.
+Once the clock tree is built, the core chains are stitched again so that neighbouring flops hang on the same leaf of the tree wherever they can, because a shift path between two branches sees their skew and needs hold buffers.
+In run H1, 91.5% of the links joined flops of one leaf, and hold repair after the tree inserted 3,468 buffers.
 
 Size
 ----
@@ -626,7 +633,9 @@ The static drop must stay within 3% on each rail with each macro drawing 1.2 mW 
 Late-change headroom
 ~~~~~~~~~~~~~~~~~~~~
 
-The late change adds one flop for each buffered line (96, for 32 snoop-data lines and 64 writeback lines), with its set and clear logic and the poison multiplexer, about 100 um2 with scan (estimate).
+The late change adds one flop for each buffered line (96, for 32 snoop-data lines and 64 writeback lines) with its set and clear logic, and 36 more that carry the bit from the cluster capture registers to the line and from the line to the host header (24 in the capture and skid registers, 8 message accumulators and 4 in the scheduler and host output skid).
+Its synthesis (run L1) has 132 flops and 1,767 cells more than the frozen netlist, 178 um2 before scan.
+The 32 snoop-data line bits are placed beside the snoop-data macros, and the other new flops beside the registers that they extend.
 A partial placement blockage beside the snoop-data row keeps that room free in the frozen design, and the ECO script removes it.
 
 Targets

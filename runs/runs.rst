@@ -108,6 +108,36 @@ Runs G1 and G2 reach a GDS. Their detailed routing was stopped after two rounds,
      - 190,592
      - 127,708
      - 18,602 cells, 4,213 macros
+   * - S2
+     - 94674d5
+     - synthesis at depths 48 and 32
+     - -
+     - -
+     - not run
+     - not run
+     - not run
+     - 105,915 at 48, 93,242 at 32
+     - 18,847 and 17,115, macros included
+   * - F8
+     - 94674d5
+     - global placement of the depth-32 netlist on the first freeze's outline
+     - -200.2 (before repair)
+     - -148.7
+     - not run
+     - not run
+     - not run
+     - 103,896
+     - 15,040 cells, 4,213 macros
+   * - H1
+     - db05991
+     - global routing, stopped with overflow at 0.25
+     - -164.7 (after the tree, placement estimates)
+     - -187.5
+     - -3.9 after repair
+     - 3,387 after three rounds without the trunk rule
+     - not run
+     - 111,056 after the tree
+     - 16,369 cells, 4,213 macros
 
 Other runs:
 
@@ -218,6 +248,18 @@ Other runs:
      - d523ab2
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, on an otherwise idle machine
      - ``ci: 7 passed, 0 failed`` in 18 min 39 s; bench 16 of 16, mutants pass with survivor 6 alone
+   * - B7
+     - 94674d5
+     - ``signoff run signoff/dsb.toml --only lock,design,bench`` at a depth of 32
+     - bench 16 of 16 after the bench's ID value followed the parameters; ``merged_gbps`` 32.0, one snoop a cycle, latencies 4 and 5
+   * - B9
+     - 93de274
+     - ``signoff run signoff/dsb.toml --only lock,design,bench,coverage,mutants -j 2``
+     - bench 16 of 16, lines 99.51%, branches 98.70%, mutants pass with survivors 6, 27, 103 and 107 of a new draw (see B10)
+   * - L1
+     - ae7045f
+     - ``signoff run signoff/dsb_eco.toml --only lock,design,bench,coverage,mutants -j 2`` on the patched RTL, and ``make eco-synth``
+     - bench 16 of 16, lines 99.52%, branches 98.71%, mutants 29 of 30 and 20 of 20 (survivor 6); 95,009 cells and 17,611 flops, 132 flops and 1,767 cells more than the frozen netlist
    * - E1
      - cdc08e2
      - ``signoff run signoff/dsb.toml --early build/flow/dplace.odb`` on the database of F2
