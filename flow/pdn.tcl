@@ -10,8 +10,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# The M5 and M6 straps stand at 10.8 um. At 5.4 um, 46% of run H1's global-routing overflow in the lookup
+# logic lay in the routing tiles on the M5 straps, whose M2 to M5 vias take M3 and M4 tracks, and over the
+# macros the M6 straps took horizontal tracks from the only horizontal layer left there. The rails then
+# carry their current up to 5.4 um to a strap, well under 1 mV of drop.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 # The drop was 3.6% at the writeback row's macros with this mesh at a 20 um pitch (run G2). M8 and M9 carry no
 # signals, so the mesh is at 10 um.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 5.0
