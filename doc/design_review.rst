@@ -92,7 +92,7 @@ The result column is filled in only from those runs, named as in the run table o
      - minor
      - The outline is sized from the area at global placement with the scan netlist.
      - floorplan check on the placed design
-     - 56.1% at global placement on the resized outline (F7)
+     - 56.1% at global placement on the resized outline (F7), and 56.2% on the outline derived again at a depth of 32 (H1)
    * - DR-13
      - An entry whose clock gate is closed during a synchronous reset keeps its power-up state.
      - minor
@@ -156,6 +156,6 @@ The result column is filled in only from those runs, named as in the run table o
    * - P-3
      - The clock gates' enables see the gate's clock about 200 ps before the registers do, since each gate sits above its registers' subtree. After the first clock tree they started at -218 ps.
      - medium
-     - Setup repair after the tree closed them on placement estimates. The enables come late from the lookup decision, so an earlier, coarser enable per gate may be needed once routed timing is measured.
+     - Each gate is cloned before the tree so that every copy drives at most 24 registers and stands at their centre, at the foot of the tree. The enable of the writeback entries' gates comes from the lowest-index search over free entries, which synthesis maps as a ripple of twelve OR5 cells; that search is to be rebuilt as a tree.
      - clock tree stage, and the whole sign-off run on the routed block
-     - -3.8 ps after the tree on placement estimates (F5), -7.1 ps with the tree stage's setup repair starting at -235.0 ps on the gates of ``u_tracker`` (G1), -7.6 ps in G2; open, since neither run has a repair after the tree and their routed setup misses by more elsewhere (SG1, SG2)
+     - -3.8 ps after the tree on placement estimates (F5), -7.1 ps (G1), -7.6 ps (G2), all without repair after the tree. With the clones and wire estimates raised to the extracted ratio, the gating checks start at -436.9 ps after the tree and end at -160.0 ps (H1, writeback entry 59 behind the OR5 ripple); open
