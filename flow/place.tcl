@@ -8,11 +8,9 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net scan_en -buffer_name scan_en_b
 
 # Routability-driven, since the logic below the macro rows reached 55 to 62% and detailed routing did not
 # converge there (run G2). The padding is kept by every later legalization, from read_stage.
-# The placer judges congestion by the global router, at the capacity that global routing keeps back. Its own
-# estimate read the worst tiles at 1.2 to 1.4 times their capacity and left them (run H1), while the router
-# found 3,387 tracks over, 84% of them in the lookup logic west of the centre and mostly horizontal.
-set_global_routing_layer_adjustment M2-M7 0.25
-global_placement -timing_driven -routability_driven -routability_use_grt -density 0.62 -pad_left 1 -pad_right 1
+# The placer's own congestion estimate is kept: judging it by the global router (-routability_use_grt) ended
+# in a floating-point exception in the legalizer during timing-driven buffering (run H2).
+global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
 
 # chains by location, and buffers at their inputs
 stitch_scan_chains 44 450
