@@ -256,7 +256,7 @@ Cluster upstream header, ``cl<c>_up_hdr``:
 ``RSPD`` and ``WB`` are four transfers, beats 0 to 3 in order, with last set on beat 3.
 The beats of one message are consecutive transfers of the channel, with no other message between them, and valid may be low between beats.
 Beat b carries bytes 16b to 16b+15 of the line, byte i of the beat in data bits 8i+7:8i, and only the bytes whose enables are set are written.
-The header fields other than the beat number, byte enables, last flag and second reply are the same on every beat of a message.
+The header fields other than the beat number, byte enables, data error, last flag and second reply are the same on every beat of a message.
 
 Any transfer, a beat of a data message included, may also carry a reply without data to another tracker in bits 74:68.
 It counts exactly as a separate ``RSP`` from the same cluster would, taken in the same cycle, after the transfer's own message.
@@ -265,6 +265,7 @@ Replies are taken in channel order, so a cluster must not place a reply on a tra
 
 A reply or second reply whose tracker index is 32 or above names no tracker and is dropped (see Protocol errors).
 The data-error bit (66) is ignored by the frozen design.
+With the late change, a reply with data or a writeback that has the bit on any of its beats poisons the line that it is written into, and the line stays poisoned until it is freed, whatever is written into it later.
 
 Host response header, ``host_rsp_hdr``:
 
@@ -282,7 +283,7 @@ Host response header, ``host_rsp_hdr``:
    * - 123:60
      - byte-valid mask of the line, bit i for byte i (zero for ``SRSP``)
    * - 124
-     - poison (low in the frozen design)
+     - poison: low in the frozen design; with the late change, high on an ``SRSPD`` or ``HWB`` whose line is poisoned, and low on every ``SRSP``
 
 Host response data, ``host_dat_data``: two beats for every ``SRSPD`` and ``HWB`` header, in header order. Beat 0 carries bytes 0 to 31 of the line and beat 1, with ``host_dat_last`` high, bytes 32 to 63; byte i of a beat is in bits 8i+7:8i.
 Bytes whose mask bit is clear have no defined value.
