@@ -256,6 +256,10 @@ Other runs:
      - 93de274
      - ``signoff run signoff/dsb.toml --only lock,design,bench,coverage,mutants -j 2``
      - bench 16 of 16, lines 99.51%, branches 98.70%, mutants pass with survivors 6, 27, 103 and 107 of a new draw (see B10)
+   * - C8
+     - e442aba
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the repair stage of H2 on 12 threads
+     - ``ci: 10 passed, 0 failed`` in 15 min 12 s; bench 16 of 16, mutants pass with survivor 6 alone, the late change's bench and early run pass
    * - L1
      - ae7045f
      - ``signoff run signoff/dsb_eco.toml --only lock,design,bench,coverage,mutants -j 2`` on the patched RTL, and ``make eco-synth``
