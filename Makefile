@@ -23,7 +23,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 RUN = /usr/bin/time -f '%e s, %M kB' -o $(BUILD)/logs/$(1).time
 
 .PHONY: synth floorplan place dplace reports check-floorplan check-floorplan-fault model ci clean FORCE
-.PHONY: cts groute route route-repair final gds layout signoff eco-rtl eco-synth
+.PHONY: cts groute route route-repair final gds layout signoff groute-probe eco-rtl eco-synth
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
@@ -183,6 +183,19 @@ reports: $(BUILD)/dplace.odb check-floorplan
 	REPORT_STAGE=place $(OPENROAD) flow/report.tcl 2>&1 | tee $(BUILD)/logs/report_place.log
 	REPORT_STAGE=dplace $(OPENROAD) flow/report.tcl 2>&1 | tee $(BUILD)/logs/report_dplace.log
 	for stage in synth floorplan pdn place repair dplace; do echo "$$stage $$(cat $(BUILD)/logs/$$stage.time)"; done
+
+# where global routing of the tree stage's database overflows, drawn over the placement with registers coloured
+# by unit
+groute-probe: $(BUILD)/cts.odb
+	$(OPENROAD) scripts/groute_probe.tcl 2>&1 | tee $(BUILD)/logs/groute_probe.log
+	IMAGE_DB=$(BUILD)/dplace.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/units_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui flow/unit_image.tcl > $(BUILD)/logs/unit_image.log 2>&1
+	python3 scripts/congestion_image.py $(BUILD)/reports/groute_probe.rpt $$(cat $(BUILD)/reports/groute_probe_die.txt) \
+	  $(BUILD)/overflow.png
+	convert $(BUILD)/units_full.png -resize 600x -modulate 60 $(BUILD)/units_dim.png
+	convert $(BUILD)/overflow.png -transparent "#181818" -resize "$$(identify -format '%wx%h!' $(BUILD)/units_dim.png)" \
+	  $(BUILD)/overflow_scaled.png
+	composite $(BUILD)/overflow_scaled.png $(BUILD)/units_dim.png PNG8:$(BUILD)/congestion.png
 
 check-floorplan: $(BUILD)/place.odb
 	CHECK_DB=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -138,6 +138,16 @@ Runs G1 and G2 reach a GDS. Their detailed routing was stopped after two rounds,
      - not run
      - 111,056 after the tree
      - 16,369 cells, 4,213 macros
+   * - H2
+     - e442aba
+     - global routing, stopped with overflow at 0.25
+     - -132.9 (after the tree, placement estimates)
+     - -194.9
+     - -4.5 after repair
+     - 2,060 after three rounds without the trunk rule
+     - not run
+     - 111,526 after the tree
+     - 16,442 cells, 4,213 macros
 
 Other runs:
 

@@ -6,12 +6,12 @@ The clusters' own writebacks share the upstream channels and are forwarded to th
 The block is hand-written SystemVerilog, implemented flat on ASAP7 with 18 `fakeregfile_64x64` macros by the project's own Yosys and OpenROAD scripts.
 
 The RTL is frozen at commit 94674d5 with `TRACKER_DEPTH` at 32, as *Specification of the downstream snoop bridge* states under RTL freeze. The design is not signed off, and neither is the late change.
-The depth-32 netlist has been placed on its own outline and taken through the clock tree (run H1), but global routing does not yet clear its overflow at the platform's capacity setting, so the flow stops before detailed routing.
+The depth-32 netlist has been placed on its own outline and taken through the clock tree (runs H1 and H2), but global routing does not yet clear its overflow at the platform's capacity setting, so the flow stops before detailed routing.
 The figures of layout, routing and sign-off below that carry the run names G2 and SG2 were measured on the depth-48 design of the first freeze, the last one routed.
 
-![Placement of run H1](runs/place_h1.png)
+![Placement of run H2](runs/place_h2.png)
 
-The depth-32 netlist after detailed placement in run H1 (die 166.05 x 199.26 um): snoop-data macros in the upper row, writeback macros below, registers coloured by unit (tracker green, writeback table yellow, cluster ingress cyan, write registers magenta, host output red).
+The depth-32 netlist after detailed placement in run H2 (die 166.05 x 199.26 um): snoop-data macros in the upper row, writeback macros below, registers coloured by unit (tracker green, writeback table yellow, cluster ingress cyan, write registers magenta, host output red).
 
 ## Targets and results
 
@@ -31,12 +31,12 @@ Figures of H1 come from its stage reports, on placement estimates with the signa
 | Cells | about 50,000 planned, 100,000 ceiling | 93,242 synthesized (17,479 flops); 111,056 after the tree | S2, 94674d5; H1, db05991 |
 | Utilization at global placement | 56% with the scan netlist | 56.2%; 59.5% with the placer's buffers, 63.7% after the tree | H1, db05991 |
 | Outline | rectangle 1.2 tall to 1 wide, die at most 36,394 um2 | 166.05 x 199.26 um, 33,087 um2 | H1, db05991 |
-| Core clock, placed | no negative slack at SS | -152.8 ps after repair, -164.7 ps after the tree; worst on a clock-gate enable behind the free-entry search | H1, db05991 |
+| Core clock, placed | no negative slack at SS | -96.1 ps after repair, -132.9 ps after the tree; in H1 the worst was a clock-gate enable behind the free-entry search | H2, e442aba |
 | Core clock, routed | no negative slack at SS and FF | not routed at a depth of 32; at 48, -353.4 ps at SS and -50.8 ps hold at FF with no repair after the tree | SG2, 683aee0 |
-| Hold after the tree | 10 ps uncertainty | -3.9 ps after repair, with 3,468 hold buffers (8,126 in F5) | H1, db05991 |
+| Hold after the tree | 10 ps uncertainty | -4.5 ps after repair, with 3,803 hold buffers (3,468 in H1, 8,126 in F5) | H2, e442aba |
 | Scan | chains of at most 500 flops | 44 chains of at most 405 flops, split by clock, stitched again after the tree with 91.5% of links inside one leaf of the tree; shift simulation not run at a depth of 32 | H1, db05991 |
 | Clock tree | one tree from `clk`, non-default rule on the trunk, 50 ps at the port registers | registers at 335.7 to 415.9 ps after the tree; 456 clock gates from 106; the router drops the trunk's rule under overflow | H1, db05991 |
-| Routing | signals M2-M7, M8-M9 power, no overflow | 3,387 tracks over at the platform's 0.25, 84% in the lookup logic west of the centre | H1, db05991 |
+| Routing | signals M2-M7, M8-M9 power, no overflow | 2,060 tracks over at the platform's 0.25 (3,387 in H1), 88% in the lookup logic west of the centre, 30% of that on the M5 straps | H2, e442aba |
 | DRC and LVS | clean | not run at a depth of 32; at 48, 16 rules broken and 1,164 shorts on unfinished routing | SG2, 683aee0 |
 | Static IR drop | 3% per rail | not run at a depth of 32; at 48, 3.60% on VDD and 3.59% on VSS | SG2, 683aee0 |
 | SLVT cells | at most 32% | not measured at a depth of 32; 6.5% at 48 | G2, c21e693 |
@@ -53,8 +53,8 @@ The die area comes from the scan netlist at global placement: 13,958 um2 of cell
 Done: the specification, the interface, the review table, both protocol models, the full RTL at 32 trackers, frozen, the self-checking bench with its reference model, constraints for `func` and `shift`, every flow stage from synthesis to GDS with the scan swap, stitching and restitching after the tree, a repair stage on the extracted routed database, and the own checks of floorplan, scan, reset and implementation with their planted faults. The late change has its RTL and bench patches, its sign-off configuration with a `[frozen]` table, and passes its bench, coverage and mutants (L1).
 
 Open:
-- Global routing of the depth-32 netlist leaves overflow at the platform's capacity setting (run H1), mostly horizontal in the lookup logic west of the centre and in the tiles on the power grid's M5 straps. The straps now stand at 10.8 um, and run H2 judges that at global routing. Detailed routing, DRC, LVS, IR drop and sign-off timing wait for a global route without overflow.
-- Setup after the tree is -164.7 ps on placement estimates, worst on the writeback entries' clock-gate enables, which come from a lowest-index search over free entries that synthesis maps as a ripple of twelve OR5 cells (H1). The search is to be rebuilt as a tree.
+- Global routing of the depth-32 netlist leaves overflow at the platform's capacity setting, mostly horizontal in the lookup logic west of the centre. With the M5 and M6 straps at 10.8 um it fell from 3,387 to 2,060 tracks (runs H1, H2), and 30% of what is left in that logic still lies in the tiles on the remaining M5 straps, whose via stacks from the rails take M3 and M4 tracks. Detailed routing, DRC, LVS, IR drop and sign-off timing wait for a global route without overflow.
+- Setup after the tree is -132.9 ps on placement estimates (H2). In H1 the worst paths were the writeback entries' clock-gate enables, which come from a lowest-index search over free entries that synthesis maps as a ripple of twelve OR5 cells. The search is to be rebuilt as a tree.
 - The clock tree spreads the registers' arrival over 80 ps at SS on placement estimates, against the 50 ps aimed for, and the router drops the trunk's non-default rule while overflow remains.
 - The late change has not been applied to a database, since the frozen design has no final one yet.
 - The cell count is 93,242 at the frozen depth, against the planned 50,000; the size check's ceiling is 100,000.
