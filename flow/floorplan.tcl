@@ -164,15 +164,6 @@ set eco [odb::dbBlockage_create $block \
   [ord::microns_to_dbu [expr {$mask_x + $macro_width + $channel}]] [ord::microns_to_dbu [expr {$eco_bottom + 6.0}]]]
 $eco setMaxDensity 40
 
-# The lookup logic west of the centre held 84 to 88% of the global-routing overflow (runs H1 and H2) at 50 to
-# 57% cell density, against 43 to 55% east of the centre, where there was almost none (run F8's placement).
-# Cells there fill at most 50%.
-set core_y [ord::dbu_to_microns [$core yMin]]
-set spread [odb::dbBlockage_create $block \
-  [ord::microns_to_dbu [expr {$core_x + 14.0}]] [ord::microns_to_dbu [expr {$core_y + 20.0}]] \
-  [ord::microns_to_dbu [expr {$core_x + 74.0}]] [ord::microns_to_dbu [expr {$core_y + 106.0}]]]
-$spread setMaxDensity 50
-
 # scan flops
 source $::env(FLOW_DIR)/scan.tcl
 replace_scan_flops
