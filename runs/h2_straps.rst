@@ -66,3 +66,24 @@ Global routing ran its 10 rounds with the trunk's rule kept and still had overfl
 ``congestion_h2.png`` draws the overflow over H2's placement (``place_h2.png``).
 The overflow is still in the western lobe of the writeback table where it meets the trackers, and 30% of it there still lies in the tiles on the M5 straps that are left, so the grid's via stacks from the rails remain the largest single cause.
 Global routing does not clear at the platform's setting, so detailed routing was not started.
+
+H3: the western lookup logic spread to 50%
+-------------------------------------------
+
+Run H3 (commit 3d21dff) added a partial placement blockage at 50% over the lookup logic west of the centre (60 x 86 um), where 84 to 88% of the overflow of H1 and H2 lay, to test whether the overflow came from the local cell density.
+It made the overflow worse:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              690551        439578           63.66%             3 /  0 / 709
+   M3             1017151        735593           72.32%             1 /  2 / 19
+   M4              775662        461244           59.46%             5 /  0 / 954
+   M5              798612        476852           59.71%             1 /  1 / 15
+   M6              569636        305780           53.68%             3 /  0 / 652
+   M7              539808        165880           30.73%             0 /  2 /  7
+   Total          4391420       2584927           58.86%            13 /  5 / 2356
+
+The wire demand rose from 55.5% to 58.9% of the resources, and of the 2,322 tracks over in the report, 1,187 lay over the central macros and 638 in a column along the blockage's eastern edge, 98% of them horizontal (``congestion_h3.png``).
+The overflow therefore comes from the wiring that the lookup logic needs across the block, which spreading only lengthens, and not from its local density.
+The blockage was taken out again (commit after 3d21dff), so the flow stands as in H2.

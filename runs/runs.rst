@@ -148,6 +148,16 @@ Runs G1 and G2 reach a GDS. Their detailed routing was stopped after two rounds,
      - not run
      - 111,526 after the tree
      - 16,442 cells, 4,213 macros
+   * - H3
+     - 3d21dff
+     - global routing probe, with the western lookup logic spread to 50%
+     - -192.8 (after the tree, placement estimates)
+     - -223.4
+     - -5.4 after repair
+     - 2,356 after three rounds without the trunk rule
+     - not run
+     - 111,583 after the tree
+     - 16,441 cells, 4,213 macros
 
 Other runs:
 
