@@ -86,4 +86,4 @@ It made the overflow worse:
 
 The wire demand rose from 55.5% to 58.9% of the resources, and of the 2,322 tracks over in the report, 1,187 lay over the central macros and 638 in a column along the blockage's eastern edge, 98% of them horizontal (``congestion_h3.png``).
 The overflow therefore comes from the wiring that the lookup logic needs across the block, which spreading only lengthens, and not from its local density.
-The blockage was taken out again (commit after 3d21dff), so the flow stands as in H2.
+The blockage was taken out again (commit 0dd80c8), so the flow stands as in H2.

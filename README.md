@@ -53,7 +53,7 @@ The die area comes from the scan netlist at global placement: 13,958 um2 of cell
 Done: the specification, the interface, the review table, both protocol models, the full RTL at 32 trackers, frozen, the self-checking bench with its reference model, constraints for `func` and `shift`, every flow stage from synthesis to GDS with the scan swap, stitching and restitching after the tree, a repair stage on the extracted routed database, and the own checks of floorplan, scan, reset and implementation with their planted faults. The late change has its RTL and bench patches, its sign-off configuration with a `[frozen]` table, and passes its bench, coverage and mutants (L1).
 
 Open:
-- Global routing of the depth-32 netlist leaves overflow at the platform's capacity setting, mostly horizontal in the lookup logic west of the centre. With the M5 and M6 straps at 10.8 um it fell from 3,387 to 2,060 tracks (runs H1, H2), and 30% of what is left in that logic still lies in the tiles on the remaining M5 straps, whose via stacks from the rails take M3 and M4 tracks. Detailed routing, DRC, LVS, IR drop and sign-off timing wait for a global route without overflow.
+- Global routing of the depth-32 netlist leaves overflow at the platform's capacity setting, mostly horizontal in the lookup logic west of the centre. Three attempts gave 3,387 tracks over (H1), 2,060 with the M5 and M6 straps at 10.8 um (H2, the flow as it stands) and 2,356 with that logic spread to 50% (H3). The overflow comes from the wiring that the lookup logic needs, 30% of it in the tiles on the remaining M5 straps, whose via stacks from the rails take M3 and M4 tracks; its structure or the grid's vias are the next step. Detailed routing, DRC, LVS, IR drop and sign-off timing wait for a global route without overflow.
 - Setup after the tree is -132.9 ps on placement estimates (H2). In H1 the worst paths were the writeback entries' clock-gate enables, which come from a lowest-index search over free entries that synthesis maps as a ripple of twelve OR5 cells. The search is to be rebuilt as a tree.
 - The clock tree spreads the registers' arrival over 80 ps at SS on placement estimates, against the 50 ps aimed for, and the router drops the trunk's non-default rule while overflow remains.
 - The late change has not been applied to a database, since the frozen design has no final one yet.
