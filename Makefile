@@ -175,6 +175,39 @@ $(ECO)/synth.v: $(ECO)/synth.key $(ECO)/lib/done | $(ECO)/design.json
 	BUILD_DIR=$(ECO) RTL_FILES="$(ECO_RTL_FILES)" /usr/bin/time -f '%e s, %M kB' -o $(ECO)/logs/synth.time \
 	  yosys -c flow/synth.tcl -l $(ECO)/logs/synth.log > /dev/null
 
+# The change on the frozen database (ECO_DB, by default the frozen flow's last stage): the patch from the new
+# netlist, placement of the new cells with every frozen cell kept, repair of the new paths and incremental
+# global routing, then detailed routing, fill and the GDS. A stage reruns when the content of its inputs, of
+# the frozen flow's inputs or the database's path changes.
+ECO_DB ?= $(BUILD)/final.odb
+ECO_GROUTE_INPUTS := $(FINAL_INPUTS) $(ECO_SYNTH_INPUTS) flow/eco.tcl scripts/eco_patch.py scripts/eco_netlist.py
+ECO_FINAL_INPUTS := $(ECO_GROUTE_INPUTS) flow/eco_finish.tcl
+ECO_GDS_INPUTS := $(ECO_FINAL_INPUTS) flow/gds.py
+eco_key = $(shell (cat $(sort $(1)); echo $(ECO_DB)) | sha256sum | cut -c1-32)
+KEY_eco_groute := $(call eco_key,$(ECO_GROUTE_INPUTS))
+KEY_eco_final := $(call eco_key,$(ECO_FINAL_INPUTS))
+KEY_eco_gds := $(call eco_key,$(ECO_GDS_INPUTS))
+ECO_RUN = BUILD_DIR=$(ECO) ECO_DB=$(ECO_DB) /usr/bin/time -f '%e s, %M kB' -o $(ECO)/logs/$(1).time
+eco_unmatched = ! grep -E 'STA-03(49|51|61|63|66)|Warning: There (is|are) [0-9]+ ' $(ECO)/logs/$(1).log
+
+.PHONY: eco eco-groute eco-final
+eco-groute: $(ECO)/groute.odb
+eco-final: $(ECO)/final.odb
+eco: $(ECO)/final.gds
+
+$(ECO)/groute.odb: $(ECO)/groute.key $(ECO)/synth.v $(ECO_DB)
+	$(call ECO_RUN,groute) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO)/logs/groute.log
+	$(call eco_unmatched,groute)
+	cat $(ECO)/reports/eco_changes.txt
+
+$(ECO)/final.odb: $(ECO)/final.key $(ECO)/groute.odb
+	$(call ECO_RUN,final) $(OPENROAD) flow/eco_finish.tcl 2>&1 | tee $(ECO)/logs/final.log
+	$(call eco_unmatched,final)
+	cat $(ECO)/reports/eco_route_drc.txt
+
+$(ECO)/final.gds: $(ECO)/gds.key $(ECO)/final.odb
+	$(call ECO_RUN,gds) $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(ECO)/logs/gds.log
+
 # placement picture, timing by path group and the floorplan check
 reports: $(BUILD)/dplace.odb check-floorplan
 	IMAGE_DB=$(BUILD)/dplace.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/place_full.png QT_QPA_PLATFORM=offscreen \

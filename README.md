@@ -56,7 +56,7 @@ Open:
 - Global routing of the depth-32 netlist leaves overflow at the platform's capacity setting, mostly horizontal in the lookup logic west of the centre. Three attempts gave 3,387 tracks over (H1), 2,060 with the M5 and M6 straps at 10.8 um (H2, the flow as it stands) and 2,356 with that logic spread to 50% (H3). The overflow comes from the wiring that the lookup logic needs, 30% of it in the tiles on the remaining M5 straps, whose via stacks from the rails take M3 and M4 tracks; its structure or the grid's vias are the next step. Detailed routing, DRC, LVS, IR drop and sign-off timing wait for a global route without overflow.
 - Setup after the tree is -132.9 ps on placement estimates (H2). In H1 the worst paths were the writeback entries' clock-gate enables, which come from a lowest-index search over free entries that synthesis maps as a ripple of twelve OR5 cells. The search is to be rebuilt as a tree.
 - The clock tree spreads the registers' arrival over 80 ps at SS on placement estimates, against the 50 ps aimed for, and the router drops the trunk's non-default rule while overflow remains.
-- The late change has not been applied to a database, since the frozen design has no final one yet.
+- The late change has not been applied to the frozen database, since the frozen design has no final one yet. Its stage was run up to incremental global routing on a tree-stage database of the same netlist (run L2): 2,777 cells added, none moved, 3,631 nets routed again, and the new poison paths of the writeback entries miss setup by 104.9 ps on global-route estimates. Detailed routing, fill and the GDS of that stage have not run.
 - The cell count is 93,242 at the frozen depth, against the planned 50,000; the size check's ceiling is 100,000.
 
 ## Building
@@ -71,6 +71,7 @@ Open:
 | `make signoff` | every stage to GDS, `signoff run signoff/dsb.toml` and the own checks (hours, outside CI); only SIGNOFF PASS counts |
 | `make model` | both Murphi models and their rejected variants (about 11 minutes, outside CI) |
 | `make eco-rtl`, `eco-synth` | the late change: the patches in `eco/` applied to copies of the frozen RTL and bench under `build/eco`, with the design file `build/eco/design.json` that `signoff/dsb_eco.toml` reads, and the synthesis of the patched RTL to `build/eco/synth.v` |
+| `make eco-groute`, `eco-final`, `eco` | the late change on the frozen database (`ECO_DB`, by default `build/flow/final.odb`): the patch made from the synthesized netlist with placement, repair and incremental global routing, then detailed routing and fill, and the GDS, in `build/eco`. `reports/eco_changes.txt` lists the cells added, removed and moved and the nets routed again. Run so far up to incremental global routing, on a tree-stage database in place of the frozen final one |
 
 `make ci` took 15 min 12 s on a fresh clone beside the repair stage of H2 (run C8). `build/` is a scratch folder. `NUM_CORES` (default 8) pins the OpenROAD thread count. Run G2 used 12 threads up to the clock tree and 14 from global routing on, and its detailed routing peaked at 47.6 GB, so it needs the machine to itself. The whole sign-off run SG2 took 1 h 58 min on 14 cores, most of it in the constraint audits of the two modes and then the routing check.
 
