@@ -284,6 +284,10 @@ Other runs:
      - ae7045f
      - ``signoff run signoff/dsb_eco.toml --only lock,design,bench,coverage,mutants -j 2`` on the patched RTL, and ``make eco-synth``
      - bench 16 of 16, lines 99.52%, branches 98.71%, mutants 29 of 30 and 20 of 20 (survivor 6); 95,009 cells and 17,611 flops, 132 flops and 1,767 cells more than the frozen netlist
+   * - L2
+     - 8853529
+     - ``make eco-groute`` with ``ECO_DB`` set to H1's tree-stage database, on 2 threads
+     - 2,777 cells added, none moved, 3,631 nets routed again; new poison paths -104.9 ps on global-route estimates; detailed routing not run
    * - E1
      - cdc08e2
      - ``signoff run signoff/dsb.toml --early build/flow/dplace.odb`` on the database of F2
