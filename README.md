@@ -16,7 +16,7 @@ The depth-32 netlist after detailed placement in run H2 (die 166.05 x 199.26 um)
 ## Targets and results
 
 Runs are named as in the run table in `runs/`. Timing is at SS with 5% OCV and 30 ps setup uncertainty.
-Figures of H1 come from its stage reports, on placement estimates with the signal wires raised to the ratio extracted in G2.
+Figures of H1, H2 and H3 come from their stage reports, on placement estimates with the signal wires raised to the ratio extracted in G2.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
