@@ -284,6 +284,10 @@ Other runs:
      - ae7045f
      - ``signoff run signoff/dsb_eco.toml --only lock,design,bench,coverage,mutants -j 2`` on the patched RTL, and ``make eco-synth``
      - bench 16 of 16, lines 99.52%, branches 98.71%, mutants 29 of 30 and 20 of 20 (survivor 6); 95,009 cells and 17,611 flops, 132 flops and 1,767 cells more than the frozen netlist
+   * - R2
+     - db05991
+     - ``flow/route_repair.tcl`` without its detailed routing, one round, on G2's routed database on 2 threads
+     - extracted setup -353.4 ps to -67.7 ps (2,022 cells resized, 183 slew buffers), hold -50.8 ps to +5.0 ps with 4,073 hold buffers; the changed nets were not routed again
    * - L2
      - 8853529
      - ``make eco-groute`` with ``ECO_DB`` set to H1's tree-stage database, on 2 threads
