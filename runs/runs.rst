@@ -290,8 +290,8 @@ Other runs:
      - extracted setup -353.4 ps to -67.7 ps (2,022 cells resized, 183 slew buffers), hold -50.8 ps to +5.0 ps with 4,073 hold buffers; the changed nets were not routed again
    * - L2
      - 8853529
-     - ``make eco-groute`` with ``ECO_DB`` set to H1's tree-stage database, on 2 threads
-     - 2,777 cells added, none moved, 3,631 nets routed again; new poison paths -104.9 ps on global-route estimates; detailed routing not run
+     - ``make eco-groute`` with ``ECO_DB`` set to H1's tree-stage database, on 8 threads
+     - 2,722 cells added, none moved, 3,785 nets routed again; setup -114.5 ps and hold -48.7 ps at the end on global-route estimates; detailed routing not run
    * - E1
      - cdc08e2
      - ``signoff run signoff/dsb.toml --early build/flow/dplace.odb`` on the database of F2

@@ -56,7 +56,7 @@ Open:
 - Global routing of the depth-32 netlist leaves overflow at the platform's capacity setting, mostly horizontal in the lookup logic west of the centre. Three attempts gave 3,387 tracks over (H1), 2,060 with the M5 and M6 straps at 10.8 um (H2, the flow as it stands) and 2,356 with that logic spread to 50% (H3). The overflow comes from the wiring that the lookup logic needs, 30% of it in the tiles on the remaining M5 straps, whose via stacks from the rails take M3 and M4 tracks; its structure or the grid's vias are the next step. Detailed routing, DRC, LVS, IR drop and sign-off timing wait for a global route without overflow.
 - Setup after the tree is -132.9 ps on placement estimates (H2). In H1 the worst paths were the writeback entries' clock-gate enables, which come from a lowest-index search over free entries that synthesis maps as a ripple of twelve OR5 cells. The search is to be rebuilt as a tree.
 - The clock tree spreads the registers' arrival over 80 ps at SS on placement estimates, against the 50 ps aimed for, and the router drops the trunk's non-default rule while overflow remains.
-- The late change has not been applied to the frozen database, since the frozen design has no final one yet. Its stage was run up to incremental global routing on a tree-stage database of the same netlist (run L2): 2,777 cells added, none moved, 3,631 nets routed again, and the new poison paths of the writeback entries miss setup by 104.9 ps on global-route estimates. Detailed routing, fill and the GDS of that stage have not run.
+- The late change has not been applied to the frozen database, since the frozen design has no final one yet. Its stage was run up to incremental global routing on a tree-stage database of the same netlist (run L2): 2,722 cells added, none moved, 3,785 nets routed again, and the new line bits' paths still miss setup after the stage's repair. Detailed routing, fill and the GDS of that stage have not run.
 - The cell count is 93,242 at the frozen depth, against the planned 50,000; the size check's ceiling is 100,000.
 
 ## Building
