@@ -280,6 +280,10 @@ Other runs:
      - e442aba
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the repair stage of H2 on 12 threads
      - ``ci: 10 passed, 0 failed`` in 15 min 12 s; bench 16 of 16, mutants pass with survivor 6 alone, the late change's bench and early run pass
+   * - C9
+     - 4e69ddc
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the late change's stage of L2
+     - ``ci: 10 passed, 0 failed`` in 15 min 17 s
    * - L1
      - ae7045f
      - ``signoff run signoff/dsb_eco.toml --only lock,design,bench,coverage,mutants -j 2`` on the patched RTL, and ``make eco-synth``
