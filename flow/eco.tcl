@@ -158,7 +158,7 @@ exec python3 scripts/eco_patch.py $build/lib/slow $dump $build/synth.v $build/ec
 
 # fillers out, incremental routing
 remove_fillers
-set_global_routing_layer_adjustment M2-M7 0.25
+source $::env(FLOW_DIR)/routing.tcl
 global_route -start_incremental
 
 # Renamed registers pass through a temporary name, since most take the name of another that is renamed too.

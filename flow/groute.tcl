@@ -8,11 +8,7 @@ read_stage cts
 set_wire_rc -clock -layer M5
 set reports $::env(BUILD_DIR)/reports
 
-# Capacity kept back on every routing layer: the platform's 0.25. Run G2 lowered it to 0.10 to clear the
-# global overflow, and the overflow came back as 190,592 detailed-routing violations on M2 to M4. The
-# congestion is taken out upstream instead, by routability-driven placement with padding and fewer inserted
-# cells, and detailed routing starts only from a global route without overflow at this setting.
-set_global_routing_layer_adjustment M2-M7 0.25
+source $::env(FLOW_DIR)/routing.tcl
 
 # The trunk keeps its double width and spacing, from the tree stage. The router drops the rule from one net
 # at a time when its rounds leave overflow and then starts them again, which took more than 40 minutes a net

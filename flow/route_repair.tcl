@@ -52,6 +52,7 @@ proc touched_nets {before} {
 # Each round extracts, repairs slew, capacitance, setup and hold, legalizes, and routes again only the nets
 # whose cells were added, resized or moved. The rounds stop when setup and hold no longer gain.
 remove_fillers
+source $::env(FLOW_DIR)/routing.tcl
 set rounds 3
 set last ""
 for {set round 1} {$round <= $rounds} {incr round} {

@@ -1,10 +1,10 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_stage cts
 
-# Where the tree stage's database overflows: global routing at the platform's capacity setting with three
+# Where the tree stage's database overflows: global routing at the flow's capacity setting with three
 # extra rounds, the congestion report written for scripts/congestion_image.py.
 set reports $::env(BUILD_DIR)/reports
-set_global_routing_layer_adjustment M2-M7 0.25
+source $::env(FLOW_DIR)/routing.tcl
 # The router starts its rounds again each time it drops a trunk net's rule, so the rule is taken off here.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
