@@ -25,8 +25,14 @@ repair_design
 repair_timing -setup -repair_tns 0
 repair_timing -hold -hold_margin 5
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion_repair.rpt
+global_route -end_incremental -allow_congestion
 global_connect
+
+# The incremental route keeps whatever overflow it meets and writes no congestion report, and the first
+# route's rounds left 3 tracks over (run H4). The guides for detailed routing therefore come from a fresh
+# route of the repaired netlist with more rounds, whose report decides whether detailed routing starts.
+global_route -congestion_iterations 30 -critical_nets_percentage 10 -allow_congestion \
+  -congestion_report_file $reports/groute_congestion_final.rpt -verbose
 
 # ASAP7's technology LEF has no antenna rules, so this is expected to find nothing
 if {[check_antennas -report_file $reports/groute_antennas.txt] > 0} {
