@@ -72,19 +72,27 @@ $(BUILD)/%.key: FORCE
 	@echo '$(KEY_$*)' | cmp -s - $@ || echo '$(KEY_$*)' > $@
 
 # run-time copies of the kit's Liberty, unpacked for ABC and OpenSTA, one set in each build folder
-%/lib/done:
-	mkdir -p $*/lib/slow $*/lib/fast
-	for vt in RVT LVT SLVT; do \
+unpack_liberty = for vt in RVT LVT SLVT; do \
 	  for group in AO INVBUF OA SIMPLE SEQ; do \
-	    for corner in slow:SS fast:FF; do \
-	      source=$$(ls $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$${group}_$${vt}_$${corner#*:}_nldm_2*.lib* | grep -v 250407); \
+	    for corner in $(2); do \
+	      source=$$(ls $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$${group}_$${vt}_$${corner\#*:}_nldm_2*.lib* | grep -v 250407); \
 	      case $$source in \
-	        *.gz) zcat $$source > $*/lib/$${corner%:*}/$$(basename $$source .gz) ;; \
-	        *) cp $$source $*/lib/$${corner%:*}/ ;; \
+	        *.gz) zcat $$source > $(1)/lib/$${corner%:*}/$$(basename $$source .gz) ;; \
+	        *) cp $$source $(1)/lib/$${corner%:*}/ ;; \
 	      esac; \
 	    done; \
 	  done; \
 	done
+
+%/lib/done:
+	mkdir -p $*/lib/slow $*/lib/fast
+	$(call unpack_liberty,$*,slow:SS fast:FF)
+	touch $@
+
+# the typical set, read only for the block's timing model at TT
+%/lib/typical/done:
+	mkdir -p $*/lib/typical
+	$(call unpack_liberty,$*,typical:TT)
 	touch $@
 
 $(BUILD)/synth.v: $(BUILD)/synth.key $(BUILD)/lib/done
