@@ -216,6 +216,69 @@ $(ECO)/final.odb: $(ECO)/final.key $(ECO)/groute.odb
 $(ECO)/final.gds: $(ECO)/gds.key $(ECO)/final.odb
 	$(call ECO_RUN,gds) $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(ECO)/logs/gds.log
 
+# Hand-off views of a routed block for a top that places it as a macro: the GDS, a LEF abstract, the netlists,
+# SPEF, the constraints of each mode and a Liberty model at SS, TT and FF. make views takes the frozen flow's
+# database and make eco-views the late change's, each remade first if its stage is out of date. A database
+# named by another path, an absolute one for example, is taken as it is. A view reruns when the content of
+# its scripts or constraints, or the database's path, changes, and when the database is newer.
+VIEWS_DB ?= $(BUILD)/final.odb
+VIEWS_GDS ?= $(BUILD)/final.gds
+ECO_VIEWS_DB ?= $(ECO)/final.odb
+ECO_VIEWS_GDS ?= $(ECO)/final.gds
+
+.PHONY: views eco-views view-files
+views:
+	$(MAKE) view-files VIEW_NAME=dsb VIEW_DB=$(VIEWS_DB) VIEW_GDS=$(VIEWS_GDS)
+
+eco-views:
+	$(MAKE) view-files VIEW_NAME=dsb_eco VIEW_DB=$(ECO_VIEWS_DB) VIEW_GDS=$(ECO_VIEWS_GDS)
+
+VIEW_NAME ?= dsb
+VIEW_DB ?= $(VIEWS_DB)
+VIEW_GDS ?= $(VIEWS_GDS)
+VIEW_OUT := build/views/$(VIEW_NAME)
+VIEW_LOG := build/views/logs/$(VIEW_NAME)
+view_key = $(shell (cat $(sort $(1)); echo $(VIEW_DB)) | sha256sum | cut -c1-32)
+KEY_view_gds := $(shell echo $(VIEW_GDS) | sha256sum | cut -c1-32)
+KEY_view_abstract := $(call view_key,flow/views.tcl)
+KEY_view_model := $(call view_key,flow/timing_model.tcl $(FLOW_SDC))
+KEY_view_sdc := $(call view_key,flow/views_sdc.tcl flow/setup.tcl $(wildcard constraints/*.sdc))
+VIEW_RUN = BUILD_DIR=$(BUILD) VIEW_DB=$(VIEW_DB) VIEW_DIR=$(VIEW_OUT) /usr/bin/time -f '%e s, %M kB' -o $(VIEW_LOG)/$(1).time
+view_unmatched = ! grep -E 'STA-03(49|51|61|63|66)|Warning: There (is|are) [0-9]+ ' $(VIEW_LOG)/$(1).log
+nonempty = for file in $(1); do test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; done
+
+$(VIEW_LOG)/%.key: FORCE
+	@mkdir -p $(VIEW_OUT) $(VIEW_LOG)
+	@echo '$(KEY_view_$*)' | cmp -s - $@ || echo '$(KEY_view_$*)' > $@
+
+$(VIEW_OUT)/dsb.gds: $(VIEW_LOG)/gds.key $(VIEW_GDS)
+	cp $(VIEW_GDS) $@
+	$(call nonempty,$@)
+
+VIEW_ABSTRACT := $(addprefix $(VIEW_OUT)/dsb,.lef .v _power.v _slow.spef _fast.spef)
+$(VIEW_ABSTRACT) &: $(VIEW_LOG)/abstract.key $(VIEW_DB)
+	$(call VIEW_RUN,abstract) $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEW_LOG)/abstract.log
+	$(call nonempty,$(VIEW_ABSTRACT))
+
+# one session a corner, with only that corner's Liberty
+$(VIEW_OUT)/dsb_%.lib: $(VIEW_LOG)/model.key $(VIEW_DB) $(VIEW_OUT)/dsb_slow.spef $(VIEW_OUT)/dsb_fast.spef \
+  $(BUILD)/lib/done $(BUILD)/lib/typical/done
+	VIEW_CORNER=$* $(call VIEW_RUN,model_$*) $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(VIEW_LOG)/model_$*.log
+	$(call view_unmatched,model_$*)
+	$(call nonempty,$@)
+
+$(VIEW_OUT)/dsb_%.sdc: constraints/dsb_%.sdc $(VIEW_LOG)/sdc.key $(VIEW_DB) $(VIEW_OUT)/dsb_slow.spef \
+  $(VIEW_OUT)/dsb_fast.spef $(BUILD)/lib/done
+	VIEW_MODE=$* $(call VIEW_RUN,sdc_$*) $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(VIEW_LOG)/sdc_$*.log
+	$(call view_unmatched,sdc_$*)
+	$(call nonempty,$@)
+
+VIEW_FILES := $(addprefix $(VIEW_OUT)/dsb,.gds .lef .v _power.v _slow.spef _fast.spef _func.sdc _shift.sdc \
+  _ss.lib _tt.lib _ff.lib)
+view-files: $(VIEW_FILES)
+	$(call nonempty,$^)
+	for log in $(VIEW_LOG)/*.time; do echo "$$(basename $$log .time) $$(cat $$log)"; done
+
 # placement picture, timing by path group and the floorplan check
 reports: $(BUILD)/dplace.odb check-floorplan
 	IMAGE_DB=$(BUILD)/dplace.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/place_full.png QT_QPA_PLATFORM=offscreen \
