@@ -19,18 +19,23 @@ At the ports they differ in two fields only. The frozen design drives the poison
 
    * - View
      - Content
-   * - GDS
+   * - GDS (``dsb.gds``)
      - layout of the block. The 18 macro cells are empty, because the kit gives ``fakeregfile_64x64`` a LEF and no layout.
-   * - LEF abstract
-     - outline, signal pins, the M9 supply pins and the obstructions
-   * - Liberty
-     - SS, TT and FF. The macro has a typical view only, which the block's timing reads at every corner with a 10% derate.
-   * - netlist
-     - the Verilog netlist of the final stage with the stitched scan chains, written without taps, fillers and decaps
-   * - SPEF
-     - slow and fast, extracted with the kit's one set of rules, which serves both corners
-   * - SDC
-     - the block's constraints for the modes ``func`` and ``shift``
+   * - LEF abstract (``dsb.lef``)
+     - outline, signal pins on M4 to M6, the M9 supply pins, and obstructions over the whole block on M1 to M8. M9 carries only the supply straps and is left open, so that the top can run its own M9 straps over them.
+   * - Liberty (``dsb_ss.lib``, ``dsb_tt.lib``, ``dsb_ff.lib``)
+     - one model a corner, each written in a session with only that corner's cells loaded, from the routed block and its extracted wires
+   * - netlist (``dsb.v``, ``dsb_power.v``)
+     - the Verilog netlist of the final stage with the stitched scan chains, without taps, fillers and decaps, and a copy with supply pins and taps
+   * - SPEF (``dsb_slow.spef``, ``dsb_fast.spef``)
+     - one extraction with the kit's one set of rules, which serves both corners
+   * - SDC (``dsb_func.sdc``, ``dsb_shift.sdc``)
+     - the block's constraints for the modes ``func`` and ``shift``, written out from the routed block, with the port budgets already referred to the tree's registers
+
+The Liberty models leave out two things that the block's own sign-off applies, and the top must allow for both.
+The models are written without the constraints' port drivers, since ``write_timing_model`` would add a driving cell's delay to every arc from its port and the top counts its own drivers.
+They also carry no derates: every arc is the late path without the 5% on cells and nets and the 10% on the macros, so the clock-to-output at the fast corner is the late value and hold at the top reads better than flat timing by about the early derate on it.
+The top adds its own margin for that or times the block flat from the netlist and SPEF.
 
 Outline
 -------

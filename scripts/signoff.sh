@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# every stage to GDS, the sign-off command in every mode and corner, and the project's own checks
+# every stage to GDS for the frozen design and the late change, the sign-off command on both, the hand-off
+# views and the project's own checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff-logs
@@ -30,6 +31,22 @@ signoff run signoff/dsb.toml --out build/signoff ${SIGNOFF_ARGS:-} > build/signo
 grep -q "^SIGNOFF PASS" build/signoff-logs/signoff.log
 record "signoff run" $?
 grep -E "^(PASS|FAIL|OPEN|SIGNOFF|figures)|^ +fail" build/signoff-logs/signoff.log
+
+# the late change on the frozen database, to its GDS, and its sign-off at the same limits
+make eco NUM_CORES=${NUM_CORES:-8} > build/signoff-logs/eco.log 2>&1
+status=$?
+record "late change to GDS" $status
+tail -n 5 build/signoff-logs/eco.log
+if [ $status -eq 0 ]; then
+  signoff run signoff/dsb_eco.toml --out build/signoff-eco ${SIGNOFF_ARGS:-} > build/signoff-logs/signoff_eco.log 2>&1
+  grep -q "^SIGNOFF PASS" build/signoff-logs/signoff_eco.log
+  record "signoff run, late change" $?
+  grep -E "^(PASS|FAIL|OPEN|SIGNOFF|figures)|^ +fail" build/signoff-logs/signoff_eco.log
+fi
+
+# hand-off views of both designs
+make views eco-views NUM_CORES=${NUM_CORES:-8} > build/signoff-logs/views.log 2>&1
+record "views of both designs" $?
 
 for check in check-floorplan check-floorplan-fault check-scan check-scan-fault check-reset check-reset-fault \
   check-implementation check-implementation-fault; do

@@ -1,0 +1,144 @@
+H4: capacity kept back by layer, and detailed routing of the depth-32 netlist
+=============================================================================
+
+Runs H1 to H3 left 2,060 to 3,387 tracks over at global routing with 0.25 kept back on every layer, and the overflow lay on the horizontal layers M2, M4 and M6.
+Run G2 had shown the other side of that setting: at 0.10 on every layer, 81% of the 54,144 violations in its last detailed-routing report lay on M2 to M4 and the vias between them, and M5 to M7 carried few.
+The capacity kept back is therefore set by layer (``flow/routing.tcl``): the platform's 0.25 on M2 to M4, which take the pin access and the rails' via stacks, and 0.10 on M5 to M7, which carry no pins.
+
+P2: the setting judged on H3's tree stage
+-----------------------------------------
+
+``scripts/groute_probe.tcl`` was run on the tree-stage database of H3 (the worst placement of the three) with three extra rounds and the trunk rule taken off.
+The router rounds capacity down in each 0.57 um tile, so 0.10 gives M6 and M7 about 30% more tracks than 0.25, not 20%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kept back on M5 to M7
+     - M5 resource
+     - M6 resource
+     - M7 resource
+     - Tracks over
+   * - 0.25 (H3)
+     - 798,612
+     - 569,636
+     - 539,808
+     - 2,356
+   * - 0.15
+     - 893,273
+     - 653,344
+     - 617,639
+     - 496
+   * - 0.10
+     - 898,583
+     - 744,365
+     - 701,776
+     - 55
+
+M2 to M4 kept 0.25 in all three, and their demand fell with the upper layers' relief (M2 from 439,578 to 417,384, M4 from 461,244 to 427,873).
+
+H4: the committed flow to global routing
+----------------------------------------
+
+Run H4 (commit 60f9c65) rebuilt every stage from the floorplan with the flow of H2 and the new setting, on 12 threads.
+The stages up to the tree gave H2's figures exactly (setup -132.9 ps and hold -4.5 ps after the tree, 111,526 cells, 63.9%), as they should at the same thread count.
+
+Global routing then kept the trunk's rule through its ten rounds:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              690682        405541           58.72%             1 /  0 /  1
+   M3             1017151        691369           67.97%             0 /  0 /  0
+   M4              775662        421436           54.33%             1 /  0 /  1
+   M5              898583        447670           49.82%             0 /  0 /  0
+   M6              744365        308425           41.43%             1 /  0 /  1
+   M7              701776        160937           22.93%             0 /  0 /  0
+   Total          4828219       2435378           50.44%             3 /  0 /  3
+
+Setup on the global routes was -145.5 ps before repair and -107.6 ps after it (total -9.9 ns), and hold +3.2 ps.
+The incremental route after the repair keeps the overflow that it meets and writes no report, so the gate before detailed routing stopped the run on the 3 tracks left.
+The stage now ends with a fresh route of the repaired netlist with 30 rounds (commit 080fff1), whose report the gate reads.
+That route cleared every track, again with the trunk's rule kept:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              690683        423254           61.28%             0 /  0 /  0
+   M3             1017151        686575           67.50%             0 /  0 /  0
+   M4              775662        411622           53.07%             0 /  0 /  0
+   M5              898583        430303           47.89%             0 /  0 /  0
+   M6              744365        310850           41.76%             0 /  0 /  0
+   M7              701776        163027           23.23%             0 /  0 /  0
+   Total          4828220       2425631           50.24%             0 /  0 /  0
+
+Its wires differ from those that the repair saw, so the estimates read worse after it: setup -141.3 ps (total -15.1 ns) and hold -63.7 ps, with 111,850 cells at 64.1%.
+The repair stage after detailed routing works on the extracted wires and takes that up.
+
+Timing classes after the tree
+-----------------------------
+
+The violating endpoints of H3's tree stage (placement estimates with the raised wire values, 3,095 endpoints) fall into a few classes by the units at both ends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Endpoints
+     - Worst (ps)
+   * - cluster ingress to write-data registers and their clock gates
+     - 1,507
+     - -162.5
+   * - ``host_dat_ready`` to the host data registers and skid buffer
+     - 257
+     - -152.7
+   * - lookup to writeback table
+     - 250
+     - -92.5
+   * - broadcast, within
+     - 198
+     - -84.9
+   * - writeback table, within (clock-gate enables)
+     - 180
+     - -186.6
+   * - cluster ingress, within
+     - 174
+     - -148.4
+
+Two causes run through them.
+A clock gate's clock arrives 150 to 170 ps before the registers that launch into its enable, because the tree builder gives each gated net a tree of its own below the gate, and the gate pays that and its 80 ps of enable setup.
+The worst ``host_dat_ready`` path carries a hold buffer of 154 ps (``HB4xp67``) on the shared part of the ready's fan-out.
+The worst write path has 1,012 ps of logic and wire from a cluster's control register through the write arbitration to a write-data register that is clocked 88 ps before it.
+
+Trials not taken
+----------------
+
+S3. Synthesis with ABC's delay target at 800 ps in place of 1,000 gave the same structure: 93,242 cells, 17,114.6 um2, and ABC's own delay 913.9 ps against 960.6 ps, from Vt swaps alone.
+The free-entry search stays a ripple of OR cells, so a tighter target does not rebuild it.
+
+C1. The tree stage of H4 again, with every clock gate and clone swapped to ``ICGx4_ASAP7_75t_L`` and the gated nets left out of the tree builder's list, so that each gate drives its registers directly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree
+     - H4
+     - C1
+   * - setup WNS, TNS (ps)
+     - -132.9, -194,881
+     - -121.2, -152,798
+   * - hold buffers
+     - 3,803
+     - 2,930
+   * - cells, utilization
+     - 111,526, 63.9%
+     - 108,749, 62.4%
+   * - registers' mean clock arrival, free and gated, SS (ps)
+     - 383.9, 372.7
+     - 351.5, 321.2
+   * - register clock pins over 60 ps of slew at SS
+     - 197
+     - 3,127 (worst 255.9 ps)
+
+The gates drove up to 24 registers each, too many for one gate's output, and the clock slew check would fail on thousands of pins, so C1 was not taken.
+A gate for each 8 to 12 registers would keep the gain within the slew limit, at the cost of more gates on each enable net.
