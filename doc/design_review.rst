@@ -158,4 +158,4 @@ The result column is filled in only from those runs, named as in the run table o
      - medium
      - Each gate is cloned before the tree so that every copy drives at most 24 registers and stands at their centre, at the foot of the tree. The enable of the writeback entries' gates comes from the lowest-index search over free entries, which synthesis maps as a ripple of twelve OR5 cells; that search is to be rebuilt as a tree.
      - clock tree stage, and the whole sign-off run on the routed block
-     - -3.8 ps after the tree on placement estimates (F5), -7.1 ps (G1), -7.6 ps (G2), all without repair after the tree. With the clones and wire estimates raised to the extracted ratio, the gating checks start at -436.9 ps after the tree and end at -160.0 ps (H1, writeback entry 59 behind the OR5 ripple); open
+     - -3.8 ps after the tree on placement estimates (F5), -7.1 ps (G1), -7.6 ps (G2), all without repair after the tree. With the clones and wire estimates raised to the extracted ratio, the gating checks start at -436.9 ps after the tree and end at -160.0 ps (H1, writeback entry 59 behind the OR5 ripple). On H3's tree stage a gate's clock still arrived 150 to 170 ps before the registers that launch into its enable, because the tree builder gives each gated net a subtree of its own, and the writeback entries' gates were worst at -186.6 ps. Gates driving their registers directly (trial C1) took setup after the tree from -132.9 to -121.2 ps but put 3,127 register clock pins over 60 ps of slew at 24 registers a gate; open

@@ -158,6 +158,26 @@ Runs G1 and G2 reach a GDS. Their detailed routing was stopped after two rounds,
      - not run
      - 111,583 after the tree
      - 16,441 cells, 4,213 macros
+   * - H4
+     - 080fff1
+     - detailed routing (see its record)
+     - -141.3 (global routes, after repair and a fresh route)
+     - -15.1
+     - -63.7 on the fresh global routes (+3.2 after repair on the incremental ones)
+     - 0 after 30 rounds, trunk rule kept
+     - see its record
+     - 111,850 after global routing
+     - 16,485 cells, 4,213 macros
+   * - C1
+     - 080fff1 with the trial tree stage of its record
+     - clock tree, from H4's detailed placement
+     - -121.2 (after the tree, placement estimates)
+     - -152.8
+     - -4.7 after repair, 2,930 hold buffers
+     - not run
+     - not run
+     - 108,749 after the tree
+     - 15,945 cells, 4,213 macros
 
 Other runs:
 
@@ -296,6 +316,14 @@ Other runs:
      - 8853529
      - ``make eco-groute`` with ``ECO_DB`` set to H1's tree-stage database, on 8 threads
      - 2,722 cells added, none moved, 3,785 nets routed again; setup -114.5 ps and hold -48.7 ps at the end on global-route estimates; detailed routing not run
+   * - P2
+     - 60f9c65
+     - ``scripts/groute_probe.tcl`` on H3's tree-stage database, with 0.25, 0.15 and 0.10 kept back on M5 to M7 and 0.25 on M2 to M4
+     - 2,356, 496 and 55 tracks over after three extra rounds
+   * - S3
+     - 60f9c65 with ABC's delay target at 800 ps
+     - ``make synth`` in a scratch clone
+     - 93,242 cells and 17,114.6 um2 as at 1,000 ps; ABC's delay 913.9 ps against 960.6 ps, from Vt swaps alone
    * - E1
      - cdc08e2
      - ``signoff run signoff/dsb.toml --early build/flow/dplace.odb`` on the database of F2
