@@ -485,7 +485,7 @@ Open items
 ----------
 
 The block is not signed off while the rows below stand, and neither is the late change.
-The depth-32 netlist has been placed and taken through the clock tree, but global routing does not clear its overflow at the platform's capacity setting, so the flow stops before detailed routing and no final database, GDS or SPEF of the frozen design exists yet.
+The depth-32 netlist has been placed, taken through the clock tree and routed globally without overflow, but its detailed routing has not yet finished (run H4), so no final database, GDS or SPEF of the frozen design exists yet, and the views have been built only from a routed database of the depth-48 design.
 The outline and the pins are fixed with the RTL freeze, and the port budgets and reset behaviour are the specification's.
 The supply straps, the order and lengths of the scan chains, the clock latency, the power and the IR drop can still change with the work on routing and with the final run.
 
@@ -495,15 +495,15 @@ The supply straps, the order and lengths of the scan chains, the clock latency, 
    * - Open check
      - State
    * - routing
-     - no detailed routing. Global routing leaves 2,060 tracks over at best (H2), mostly horizontal in the lookup logic west of the centre.
+     - global routing clears (H4). Detailed routing had 4,483 violations left after ten rounds and was stopped (H4).
    * - drc, lvs
      - no GDS of the depth-32 design. At a depth of 48 the unfinished routing broke 16 rules and gave 1,164 shorts (SG2).
    * - ir
      - not judged. At a depth of 48, 3.60% on ``VDD`` and 3.59% on ``VSS`` against 3% (SG2).
    * - slack
-     - not judged on a routed netlist. After the tree on placement estimates, setup is -132.9 ps at SS and hold -4.5 ps after repair (H2).
+     - not judged on a routed netlist. On global routes after repair, setup is -107.6 ps at SS and hold +3.2 ps (H4).
    * - clocks
-     - not judged on a routed netlist. The registers' clock spreads over 80 ps at SS on placement estimates against the 50 ps aimed for (H1), and the router drops the trunk's non-default rule while overflow remains.
+     - not judged on a routed netlist. The registers' clock spreads over 98 ps at SS on placement estimates against the 50 ps aimed for (H4).
    * - electrical
      - not judged. At a depth of 48, 1,460 pins were over the slew limit at SS and two outputs over their capacitance limit (SG2).
    * - gatesim, equiv, rtl, structure, crossings, macros, grid, antenna, power, corners, parasitics, goals
@@ -511,7 +511,7 @@ The supply straps, the order and lengths of the scan chains, the clock latency, 
    * - record
      - the recorded figures are those of SG2 at a depth of 48
    * - the flow's own GDS stage
-     - stops before detailed routing while global routing leaves overflow (H1, H2)
+     - not reached, since detailed routing has not finished (H4)
    * - the own shift and implementation checks
      - not run on the depth-32 design, which has no final netlist or database
 

@@ -142,3 +142,73 @@ C1. The tree stage of H4 again, with every clock gate and clone swapped to ``ICG
 
 The gates drove up to 24 registers each, too many for one gate's output, and the clock slew check would fail on thousands of pins, so C1 was not taken.
 A gate for each 8 to 12 registers would keep the gain within the slew limit, at the cost of more gates on each enable net.
+
+Detailed routing
+----------------
+
+Detailed routing started from that global route on 14 threads and ran its rounds as the router schedules them.
+It converged, but slowly, and it was stopped after ten rounds (2 h 39 min) so that the session's other work could finish, without a routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Violations after it
+     - Time (min)
+     - Peak memory (GB)
+   * - 0
+     - 95,307
+     - 21.4
+     - 37.7
+   * - 1
+     - 46,323
+     - 28.7
+     - 43.1
+   * - 2
+     - 49,275
+     - 24.6
+     - 43.1
+   * - 3
+     - 18,186
+     - 18.7
+     - 43.1
+   * - 4
+     - 11,218
+     - 11.8
+     - 43.1
+   * - 5
+     - 8,838
+     - 9.7
+     - 43.1
+   * - 6
+     - 7,057
+     - 9.2
+     - 43.1
+   * - 7
+     - 5,904
+     - 9.0
+     - 43.1
+   * - 8
+     - 5,046
+     - 7.8
+     - 43.1
+   * - 9
+     - 4,483
+     - 7.0
+     - 43.1
+
+After round 5 the violations were mostly end-of-line keep-outs, shorts and spacing on M2 to M4 and cut spacing on V3, at the cells' pins:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    332      0    166      0     16      0     14      0
+   EOL                  0    318      0    260      0    176      0     52      0     17      0      6
+   Metal Spacing       18    200      0    461      0    241      0     77      0     12      0      7
+   Rect Only            0    135      0     41      0    418      0    244      0      9      0      0
+   Short                0    812     73    623     16    358      3    103      2     51      2      4
+   eolKeepOut           0   1236      0    917      0   1007      0    254      0     88      0     19
+
+From round 6 on each round removed only 11 to 20% of what was left, so reaching zero at that rate would take about 30 more rounds, some 3 to 4 hours.
+The global route had no overflow, so the difficulty lies in the pin access of a block at 64.1% with 111,850 cells, of which 3,803 are hold buffers from the tree stage.
+Fewer inserted cells near the dense logic is the next lever, and C1 showed one way (2,777 cells fewer, 873 hold buffers fewer), if the gates' slew can be kept.

@@ -160,12 +160,12 @@ Runs G1 and G2 reach a GDS. Their detailed routing was stopped after two rounds,
      - 16,441 cells, 4,213 macros
    * - H4
      - 080fff1
-     - detailed routing (see its record)
+     - detailed routing, stopped after ten rounds without a database
      - -141.3 (global routes, after repair and a fresh route)
      - -15.1
      - -63.7 on the fresh global routes (+3.2 after repair on the incremental ones)
      - 0 after 30 rounds, trunk rule kept
-     - see its record
+     - 4,483 (router, after round 9)
      - 111,850 after global routing
      - 16,485 cells, 4,213 macros
    * - C1

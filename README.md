@@ -6,7 +6,7 @@ The clusters' own writebacks share the upstream channels and are forwarded to th
 The block is hand-written SystemVerilog, implemented flat on ASAP7 with 18 `fakeregfile_64x64` macros by the project's own Yosys and OpenROAD scripts.
 
 The RTL is frozen at commit 94674d5 with `TRACKER_DEPTH` at 32, as *Specification of the downstream snoop bridge* states under RTL freeze. The design is not signed off, and neither is the late change.
-The depth-32 netlist has been placed on its own outline and taken through the clock tree (runs H1 and H2), but global routing does not yet clear its overflow at the platform's capacity setting, so the flow stops before detailed routing.
+The depth-32 netlist has been placed on its own outline, taken through the clock tree and routed globally without overflow (run H4), but its detailed routing converges slowly and was stopped after ten rounds with 4,483 violations, so there is no final database and no sign-off run at this depth yet.
 The figures of layout, routing and sign-off below that carry the run names G2 and SG2 were measured on the depth-48 design of the first freeze, the last one routed.
 
 ![Placement of run H2](runs/place_h2.png)
@@ -16,7 +16,7 @@ The depth-32 netlist after detailed placement in run H2 (die 166.05 x 199.26 um)
 ## Targets and results
 
 Runs are named as in the run table in `runs/`. Timing is at SS with 5% OCV and 30 ps setup uncertainty.
-Figures of H1, H2 and H3 come from their stage reports, on placement estimates with the signal wires raised to the ratio extracted in G2.
+Figures of H1 to H4 come from their stage reports, on placement estimates with the signal wires raised to the ratio extracted in G2, or on global routes where the table says so.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -32,32 +32,37 @@ Figures of H1, H2 and H3 come from their stage reports, on placement estimates w
 | Utilization at global placement | 56% with the scan netlist | 56.2%; 59.5% with the placer's buffers, 63.7% after the tree | H1, db05991 |
 | Outline | rectangle 1.2 tall to 1 wide, die at most 36,394 um2 | 166.05 x 199.26 um, 33,087 um2 | H1, db05991 |
 | Core clock, placed | no negative slack at SS | -96.1 ps after repair, -132.9 ps after the tree; in H1 the worst was a clock-gate enable behind the free-entry search | H2, e442aba |
+| Core clock, global routes | no negative slack at SS and FF | -107.6 ps at SS and +3.2 ps hold after repair; -141.3 ps and -63.7 ps on the fresh route that the detailed router starts from | H4, 080fff1 |
 | Core clock, routed | no negative slack at SS and FF | not routed at a depth of 32; at 48, -353.4 ps at SS and -50.8 ps hold at FF with no repair after the tree | SG2, 683aee0 |
-| Hold after the tree | 10 ps uncertainty | -4.5 ps after repair, with 3,803 hold buffers (3,468 in H1, 8,126 in F5) | H2, e442aba |
+| Hold after the tree | 10 ps uncertainty | -4.5 ps after repair, with 3,803 hold buffers (3,468 in H1, 8,126 in F5) | H4, 60f9c65 |
 | Scan | chains of at most 500 flops | 44 chains of at most 405 flops, split by clock, stitched again after the tree with 91.5% of links inside one leaf of the tree; shift simulation not run at a depth of 32 | H1, db05991 |
 | Clock tree | one tree from `clk`, non-default rule on the trunk, 50 ps at the port registers | registers at 335.7 to 415.9 ps after the tree; 456 clock gates from 106; the router drops the trunk's rule under overflow | H1, db05991 |
-| Routing | signals M2-M7, M8-M9 power, no overflow | 2,060 tracks over at the platform's 0.25 (3,387 in H1), 88% in the lookup logic west of the centre, 30% of that on the M5 straps | H2, e442aba |
+| Global routing | signals M2-M7, M8-M9 power, no overflow | 0 tracks over with 0.25 kept back on M2-M4 and 0.10 on M5-M7, trunk rule kept; 2,060 at 0.25 on every layer (H2) | H4, 080fff1 |
+| Detailed routing | no violation | 4,483 after ten rounds (95,307 after the first), stopped at 2 h 39 min; mostly end-of-line, shorts and spacing on M2-M4 at the pins | H4, 080fff1 |
 | DRC and LVS | clean | not run at a depth of 32; at 48, 16 rules broken and 1,164 shorts on unfinished routing | SG2, 683aee0 |
 | Static IR drop | 3% per rail | not run at a depth of 32; at 48, 3.60% on VDD and 3.59% on VSS | SG2, 683aee0 |
 | SLVT cells | at most 32% | not measured at a depth of 32; 6.5% at 48 | G2, c21e693 |
 | Late change, function | the bench, coverage and mutants on the patched RTL | 16 of 16 items, 99.52% of lines, 98.71% of branches, mutants 29 of 30 and 20 of 20 | L1, ae7045f |
 | Late change, database | signs off at the same limits | not applied, since the frozen design has no final database | |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC for both designs | `make views` and `make eco-views` built on a routed depth-48 database of G2 only | |
 
 Open items are listed with their figures in `signoff/pending`. The block is flat, so flat timing across a hierarchy does not apply.
-No whole sign-off run has been made on the depth-32 design, because `make signoff` stops where the flow stops, before detailed routing.
+No whole sign-off run has been made on the depth-32 design, because `make signoff` stops where the flow stops, in detailed routing. Integration notes for the top are in `doc/integration.rst`.
 
 The die area comes from the scan netlist at global placement: 13,958 um2 of cells, port buffers and taps and 4,213 um2 of macros fill 56% of a 32,448 um2 core, rounded to 3,035 sites by 730 rows (163.89 x 197.10 um) with a 1.08 um margin, which gives a die of 166.05 x 199.26 um, 33,087 um2 (run F8, 56.2% on H1's placement).
 
 ## Status
 
-Done: the specification, the interface, the review table, both protocol models, the full RTL at 32 trackers, frozen, the self-checking bench with its reference model, constraints for `func` and `shift`, every flow stage from synthesis to GDS with the scan swap, stitching and restitching after the tree, a repair stage on the extracted routed database, and the own checks of floorplan, scan, reset and implementation with their planted faults. The late change has its RTL and bench patches, its sign-off configuration with a `[frozen]` table, and passes its bench, coverage and mutants (L1).
+Done: the specification, the interface, the review table, both protocol models, the full RTL at 32 trackers, frozen, the self-checking bench with its reference model, constraints for `func` and `shift`, every flow stage from synthesis to GDS with the scan swap, stitching and restitching after the tree, a repair stage on the extracted routed database, and the own checks of floorplan, scan, reset and implementation with their planted faults. The late change has its RTL and bench patches, its sign-off configuration with a `[frozen]` table, and passes its bench, coverage and mutants (L1). The hand-off views are built by make for both designs, and the integration notes are written.
 
 Open:
-- Global routing of the depth-32 netlist leaves overflow at the platform's capacity setting, mostly horizontal in the lookup logic west of the centre. Three attempts gave 3,387 tracks over (H1), 2,060 with the M5 and M6 straps at 10.8 um (H2, the flow as it stands) and 2,356 with that logic spread to 50% (H3). The overflow comes from the wiring that the lookup logic needs, 30% of it in the tiles on the remaining M5 straps, whose via stacks from the rails take M3 and M4 tracks; its structure or the grid's vias are the next step. Detailed routing, DRC, LVS, IR drop and sign-off timing wait for a global route without overflow.
-- Setup after the tree is -132.9 ps on placement estimates (H2). In H1 the worst paths were the writeback entries' clock-gate enables, which come from a lowest-index search over free entries that synthesis maps as a ripple of twelve OR5 cells. The search is to be rebuilt as a tree.
-- The clock tree spreads the registers' arrival over 80 ps at SS on placement estimates, against the 50 ps aimed for, and the router drops the trunk's non-default rule while overflow remains.
+- Detailed routing of the depth-32 netlist does not finish in reasonable time. Global routing clears since the capacity kept back is set by layer (H4, after 3,387, 2,060 and 2,356 tracks over at 0.25 on every layer in H1 to H3). The router then took 95,307 violations down to 4,483 in ten rounds and 2 h 39 min, removing only 11 to 20% a round at the end, mostly at the cells' pins on M2 to M4, and was stopped. DRC, LVS, IR drop and sign-off timing wait for a routed database.
+- Setup on the global routes is -107.6 ps after repair (H4). The worst classes after the tree are the cluster ingress to write-data paths, `host_dat_ready` to the host data registers behind a hold buffer, and the clock-gate enables, whose gates see their clock 150 to 170 ps before their registers because each gated net gets a subtree of its own (review row P-3). A tighter ABC target does not rebuild the free-entry search (S3). Gates driving their registers directly gained 12 ps of setup, 2,777 cells and 873 hold buffers but broke the clock slew limit at 24 registers a gate (C1).
+- The clock tree spreads the registers' arrival over 98 ps at SS on placement estimates, against the 50 ps aimed for, and 197 register clock pins are over 60 ps of slew at SS (H4).
 - The late change has not been applied to the frozen database, since the frozen design has no final one yet. Its stage was run up to incremental global routing on a tree-stage database of the same netlist (run L2): 2,722 cells added, none moved, 3,785 nets routed again, and the new line bits' paths still miss setup after the stage's repair. Detailed routing, fill and the GDS of that stage have not run.
+- The hand-off views have been built only from G2's routed depth-48 database. The timing models leave out the port drivers and the derates, as `doc/integration.rst` states.
 - The cell count is 93,242 at the frozen depth, against the planned 50,000; the size check's ceiling is 100,000.
+- Release 1.0 has not been made: it needs one whole `make signoff` run from a clean checkout, which the flow cannot finish while detailed routing does not converge.
 
 ## Building
 
@@ -68,11 +73,12 @@ Open:
 | `make cts`, `groute`, `route`, `route-repair`, `final`, `gds` | the stages from the clock tree to the GDS, saved the same way; detailed routing starts only from a global route without overflow, and `route-repair` repairs timing, slew and capacitance on the extracted routed database with incremental routing |
 | `make reports`, `layout` | timing by path group, utilization, the placement picture and the floorplan check; the picture of the routed block. `flow/unit_image.tcl` draws the placement with registers coloured by unit, and `scripts/congestion_image.py` the global router's overflow from its congestion report |
 | `make check-scan`, `check-reset`, `check-implementation` | the own checks: shift through every chain of the final netlist, four-state reset simulation in Icarus, and utilization, Vt mix, skew and insertion delay on the final database with its SPEF (`IMPL_DB=build/flow/place.odb IMPL_STAGE=place` for the placed one); each has a `-fault` target that must see it fail |
-| `make signoff` | every stage to GDS, `signoff run signoff/dsb.toml` and the own checks (hours, outside CI); only SIGNOFF PASS counts |
+| `make signoff` | every stage to GDS, `signoff run signoff/dsb.toml`, the late change to its GDS with `signoff run signoff/dsb_eco.toml`, both designs' views and the own checks (hours, outside CI); only SIGNOFF PASS counts |
+| `make views`, `eco-views` | the hand-off views of the frozen design in `build/views/dsb/` and of the late change in `build/views/dsb_eco/`: GDS, LEF abstract, netlists, SPEF, the written SDC of each mode and Liberty at SS, TT and FF, each corner in a session of its own (`VIEWS_DB` and `ECO_VIEWS_DB` name other databases) |
 | `make model` | both Murphi models and their rejected variants (about 11 minutes, outside CI) |
 | `make eco-rtl`, `eco-synth` | the late change: the patches in `eco/` applied to copies of the frozen RTL and bench under `build/eco`, with the design file `build/eco/design.json` that `signoff/dsb_eco.toml` reads, and the synthesis of the patched RTL to `build/eco/synth.v` |
 | `make eco-groute`, `eco-final`, `eco` | the late change on the frozen database (`ECO_DB`, by default `build/flow/final.odb`): the patch made from the synthesized netlist with placement, repair and incremental global routing, then detailed routing and fill, and the GDS, in `build/eco`. `reports/eco_changes.txt` lists the cells added, removed and moved and the nets routed again. Run so far up to incremental global routing, on a tree-stage database in place of the frozen final one |
 
-`make ci` took 15 min 17 s on a fresh clone beside the late change's stage (run C9). `build/` is a scratch folder. `NUM_CORES` (default 8) pins the OpenROAD thread count. Run G2 used 12 threads up to the clock tree and 14 from global routing on, and its detailed routing peaked at 47.6 GB, so it needs the machine to itself. The whole sign-off run SG2 took 1 h 58 min on 14 cores, most of it in the constraint audits of the two modes and then the routing check.
+`make ci` took 15 min 17 s on a fresh clone beside the late change's stage (run C9). `build/` is a scratch folder. `NUM_CORES` (default 8) pins the OpenROAD thread count. Run H4 used 12 threads through global routing and 14 for detailed routing, which peaked at 43.1 GB (47.6 GB in G2), so it needs the machine to itself. The whole sign-off run SG2 took 1 h 58 min on 14 cores, most of it in the constraint audits of the two modes and then the routing check.
 
 Tools that the project needs: the machine's `signoff` command, which is the project's sign-off; Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, KLayout's Python module (`$PYTHON_EXE`) for the GDS, ImageMagick for the picture, and rumur (Debian package) for `make model`.
