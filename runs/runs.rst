@@ -304,6 +304,10 @@ Other runs:
      - 4e69ddc
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the late change's stage of L2
      - ``ci: 10 passed, 0 failed`` in 15 min 17 s
+   * - C10
+     - e09df9c
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside a trial tree stage on one thread
+     - ``ci: 10 passed, 0 failed`` in 17 min
    * - L1
      - ae7045f
      - ``signoff run signoff/dsb_eco.toml --only lock,design,bench,coverage,mutants -j 2`` on the patched RTL, and ``make eco-synth``
