@@ -212,3 +212,6 @@ After round 5 the violations were mostly end-of-line keep-outs, shorts and spaci
 From round 6 on each round removed only 11 to 20% of what was left, so reaching zero at that rate would take about 30 more rounds, some 3 to 4 hours.
 The global route had no overflow, so the difficulty lies in the pin access of a block at 64.1% with 111,850 cells, of which 3,803 are hold buffers from the tree stage.
 Fewer inserted cells near the dense logic is the next lever, and C1 showed one way (2,777 cells fewer, 873 hold buffers fewer), if the gates' slew can be kept.
+
+The router warned of nine nets of 101 to 157 pins (DRT-0120).
+The largest, ``scan_tie_92701``, is the one tie-low net that synthesis makes for every constant-zero pin (``hilomap -singleton``), and it spans the block, and the other eight are unbuffered signal nets of 101 to 147 pins, since no fan-out limit is set for repair.
