@@ -143,6 +143,10 @@ C1. The tree stage of H4 again, with every clock gate and clone swapped to ``ICG
 The gates drove up to 24 registers each, too many for one gate's output, and the clock slew check would fail on thousands of pins, so C1 was not taken.
 A gate for each 8 to 12 registers would keep the gain within the slew limit, at the cost of more gates on each enable net.
 
+C2 repeated C1 with at most 12 registers a gate, which made 806 clones.
+Before repair the gated registers came within 13 ps of the free ones (mean 346.9 against 360.1 ps at SS), but setup read -353.2 ps against C1's -334.1 ps, since each enable now drives more gates.
+Its repair ran on one thread beside the CI dry run and had not finished when the session ended, so its slack, hold buffers and slew were not measured.
+
 Detailed routing
 ----------------
 

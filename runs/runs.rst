@@ -178,6 +178,16 @@ Runs G1 and G2 reach a GDS. Their detailed routing was stopped after two rounds,
      - not run
      - 108,749 after the tree
      - 15,945 cells, 4,213 macros
+   * - C2
+     - 080fff1 with C1's tree stage at 12 registers a gate
+     - clock tree, from H4's detailed placement; repair not finished
+     - -353.2 (after the tree, before repair)
+     - -312.0
+     - -90.0 before repair
+     - not run
+     - not run
+     - not measured
+     - not measured
 
 Other runs:
 
