@@ -314,6 +314,10 @@ Other runs:
      - 4e69ddc
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the late change's stage of L2
      - ``ci: 10 passed, 0 failed`` in 15 min 17 s
+   * - V1
+     - af36fc3
+     - ``make views eco-views -j2`` with both databases set to G2's routed depth-48 database
+     - every view written, in 8 min 45 s; clk to ``host_dat_data[0]`` 483.8 ps at SS, 360.6 ps at TT and 292.0 ps at FF in the models
    * - C10
      - e09df9c
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside a trial tree stage on one thread

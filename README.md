@@ -44,7 +44,7 @@ Figures of H1 to H4 come from their stage reports, on placement estimates with t
 | SLVT cells | at most 32% | not measured at a depth of 32; 6.5% at 48 | G2, c21e693 |
 | Late change, function | the bench, coverage and mutants on the patched RTL | 16 of 16 items, 99.52% of lines, 98.71% of branches, mutants 29 of 30 and 20 of 20 | L1, ae7045f |
 | Late change, database | signs off at the same limits | not applied, since the frozen design has no final database | |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC for both designs | `make views` and `make eco-views` built on a routed depth-48 database of G2 only | |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC for both designs | `make views` and `make eco-views` built on a routed depth-48 database of G2 only | V1, af36fc3 |
 
 Open items are listed with their figures in `signoff/pending`. The block is flat, so flat timing across a hierarchy does not apply.
 No whole sign-off run has been made on the depth-32 design, because `make signoff` stops where the flow stops, in detailed routing. Integration notes for the top are in `doc/integration.rst`.
