@@ -2,7 +2,10 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
+# Each stage repeats exactly at a fixed thread count: 8 for every stage but the detailed router's, which runs
+# 14 with nothing large beside it.
 NUM_CORES ?= 8
+ROUTE_CORES ?= 14
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 BUILD := build/flow
@@ -130,12 +133,12 @@ $(BUILD)/groute.odb: $(BUILD)/groute.key $(BUILD)/cts.odb
 # violations left, and their count is printed.
 $(BUILD)/route.odb: $(BUILD)/route.key $(BUILD)/groute.odb
 	awk '/^Total/ {print; if ($$NF != 0) exit 1}' $(BUILD)/reports/groute_overflow.txt
-	$(call RUN,route) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(BUILD)/logs/route.log
+	$(call RUN,route) env NUM_CORES=$(ROUTE_CORES) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(BUILD)/logs/route.log
 	cat $(BUILD)/reports/route_drc.txt
 
 # timing, slew and capacitance repair on the extracted routed database, with incremental routing
 $(BUILD)/route_repair.odb: $(BUILD)/route_repair.key $(BUILD)/route.odb
-	$(call RUN,route_repair) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/logs/route_repair.log
+	$(call RUN,route_repair) env NUM_CORES=$(ROUTE_CORES) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/logs/route_repair.log
 	cat $(BUILD)/reports/route_repair_drc.txt
 
 $(BUILD)/final.odb: $(BUILD)/final.key $(BUILD)/route_repair.odb

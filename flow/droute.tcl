@@ -5,7 +5,8 @@ set reports $::env(BUILD_DIR)/reports
 # The router takes its layers, M2 to M7, from set_routing_layers in the floorplan stage, and runs to the end
 # of its rounds. Run G2 stopped it after two rounds with 190,592 violations left, on a global route that had
 # been cleared only by lowering the capacity kept back to 0.10.
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+# The violations are also written every fifth round, so that a run stopped early still shows where they lie.
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # A routed database with violations is still written, since a late change starts from it. The count stands
 # in the log and in reports/route_drc.txt, and sign-off's routing check fails on it.

@@ -188,6 +188,16 @@ Runs G1 and G2 reach a GDS. Their detailed routing was stopped after two rounds,
      - not run
      - not measured
      - not measured
+   * - H5
+     - afb352b with the placer's buffers left virtual (``-keep_resize_below_overflow 0``), from H4's power grid
+     - detailed placement; stopped at the tree stage
+     - -83.1 (detailed placement, ideal clocks)
+     - -15.7
+     - not run
+     - not run
+     - not run
+     - 108,412 after repair
+     - 16,608 cells, 4,213 macros
 
 Other runs:
 
