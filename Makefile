@@ -2,9 +2,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-# Each stage repeats exactly at a fixed thread count: 8 for every stage but the detailed router's, which runs
-# 14 with nothing large beside it.
-NUM_CORES ?= 8
+# Each stage repeats exactly at a fixed thread count: 12 for every stage but the detailed router's, which
+# runs 14 with nothing large beside it (run H4 and its routing H6).
+NUM_CORES ?= 12
 ROUTE_CORES ?= 14
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3

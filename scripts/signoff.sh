@@ -17,7 +17,7 @@ record() {
   fi
 }
 
-make gds NUM_CORES=${NUM_CORES:-8} > build/signoff-logs/flow.log 2>&1
+make gds ${NUM_CORES:+NUM_CORES=$NUM_CORES} > build/signoff-logs/flow.log 2>&1
 status=$?
 record "flow to GDS" $status
 tail -n 5 build/signoff-logs/flow.log
@@ -33,7 +33,7 @@ record "signoff run" $?
 grep -E "^(PASS|FAIL|OPEN|SIGNOFF|figures)|^ +fail" build/signoff-logs/signoff.log
 
 # the late change on the frozen database, to its GDS, and its sign-off at the same limits
-make eco NUM_CORES=${NUM_CORES:-8} > build/signoff-logs/eco.log 2>&1
+make eco ${NUM_CORES:+NUM_CORES=$NUM_CORES} > build/signoff-logs/eco.log 2>&1
 status=$?
 record "late change to GDS" $status
 tail -n 5 build/signoff-logs/eco.log
@@ -45,7 +45,7 @@ if [ $status -eq 0 ]; then
 fi
 
 # hand-off views of both designs
-make views eco-views NUM_CORES=${NUM_CORES:-8} > build/signoff-logs/views.log 2>&1
+make views eco-views ${NUM_CORES:+NUM_CORES=$NUM_CORES} > build/signoff-logs/views.log 2>&1
 record "views of both designs" $?
 
 for check in check-floorplan check-floorplan-fault check-scan check-scan-fault check-reset check-reset-fault \
