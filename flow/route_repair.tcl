@@ -53,6 +53,7 @@ proc touched_nets {before} {
 # whose cells were added, resized or moved. The rounds stop when setup and hold no longer gain.
 remove_fillers
 source $::env(FLOW_DIR)/routing.tcl
+source $::env(FLOW_DIR)/route_retry.tcl
 set rounds 3
 set last ""
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -83,7 +84,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {[llength $nets] == 0} {
     break
   }
-  detailed_route -output_drc $reports/route_repair_drc.rpt -verbose 1
+  route_changed $reports/route_repair_drc.rpt
 }
 
 set violations [drt::detailed_route_num_drvs]

@@ -1,0 +1,28 @@
+# Detailed routing of the nets that a repair or a late change left without wires. The router can stop on a
+# pin without an access point (DRT-1231) on a net that was not touched, when a changed cell's wires block it.
+# That net's wires are then destroyed too and the routing run again, at most five times.
+proc route_changed {report} {
+  set block [ord::get_db_block]
+  for {set try 1} {$try <= 5} {incr try} {
+    if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
+      return
+    }
+    if {![regexp {No access point for (.+)/([^ /]+) \(} $message -> inst_name term_name]} {
+      error $message
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "route_changed: $message names no instance"
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    if {$net eq "NULL"} {
+      error "route_changed: $message names an unconnected pin"
+    }
+    puts "route_changed: no access point on [$net getName], its wires destroyed, routing again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  error "route_changed: the router stopped five times on pins without access"
+}
+
