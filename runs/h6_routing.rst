@@ -38,3 +38,15 @@ The placer's buffering ran on short, bunched wires and with the platform's wire 
 The repair stage buffers for wires 1.3 times that capacitance and 1.4 times that resistance (G2's extraction), on the spread cells, and the stage ended with 4,870 more cells than H4's, 4.8 points of utilization.
 So fewer inserted cells cannot come from this setting. The buffers follow the wide, high-fanout enables of the storage (40 drivers with 13 to 46 buffers each in H4's detailed placement), which the RTL's flop arrays set.
 The trial is not taken, and ``flow/place.tcl`` is unchanged.
+
+H6: detailed routing of H4's global route, cut off
+--------------------------------------------------
+
+H6 ran ``flow/droute.tcl`` on H4's global-route database again, on 14 threads and with nothing else large beside it, to let the router reach its last round.
+Its first five rounds repeated H4's exactly (95,307, 46,323, 49,275, 18,186 and 11,218 violations after rounds 0 to 4, 1 h 47 min), as a pinned thread count should give.
+The machine was then shut down while the router was still running, and its folder under ``build/`` was lost with it, so H6 left no routed database, no later round and no report of its violations.
+The stages before it are built again from the committed files, and the router's remaining time at that rate is still the estimate of H4's record, about 3 to 4 hours after round 9.
+
+``scripts/drc_summary.py`` reads a router violation report (the ``-drc_report_iter_step`` files or the last one) and prints the violations by type and layer, the densest 10 um bins and the most frequent sources.
+It exits with an error on any entry that it cannot parse, and was seen to do so on a report with one line altered.
+On G2's last report it gave 54,144 violations, most of them in the bins from x 30 to 60 um and y 30 to 80 um.

@@ -198,6 +198,16 @@ Runs G1 and G2 reach a GDS. Their detailed routing was stopped after two rounds,
      - not run
      - 108,412 after repair
      - 16,608 cells, 4,213 macros
+   * - H6
+     - da6241b
+     - detailed routing of H4's global route; cut off after round 4 when the machine was shut down
+     - not measured
+     -
+     - not measured
+     - 0 (H4's global route)
+     - 11,218 (router, after round 4)
+     - 111,850
+     - 16,485 cells, 4,213 macros
 
 Other runs:
 
