@@ -208,6 +208,46 @@ Runs G1 and G2 reach a GDS. Their detailed routing was stopped after two rounds,
      - 11,218 (router, after round 4)
      - 111,850
      - 16,485 cells, 4,213 macros
+   * - H7
+     - dc6d54f
+     - clock tree, every stage built again on a new machine; H4's figures exactly
+     - -132.9 (after the tree, placement estimates)
+     - -194.9
+     - -4.5 after repair, 3,803 hold buffers
+     - 93 in the probe (three extra rounds, trunk rule off)
+     - not run
+     - 111,526 after the tree
+     - 16,442 cells, 4,213 macros
+   * - J1
+     - dc6d54f with the placer judging congestion by the global router
+     - global placement; stopped on a floating-point exception in the legalizer
+     - not measured
+     -
+     - not run
+     - not run
+     - not run
+     - not measured
+     - not measured
+   * - J2
+     - dc6d54f with the placer's inflation doubled, 7 threads
+     - clock tree
+     - -164.4 (after the tree, placement estimates)
+     - -236.6
+     - -4.3 after repair, 3,418 hold buffers
+     - 55 in the probe
+     - not run
+     - 110,873 after the tree
+     - 16,345 cells, 4,213 macros
+   * - J3
+     - dc6d54f with the placer judging congestion by the global router and one timing-driven round, 7 threads
+     - clock tree
+     - -145.7 (after the tree, placement estimates)
+     - -240.5
+     - +0.1 after repair, 865 hold buffers
+     - 104 in the probe
+     - not run
+     - 112,624 after the tree
+     - 16,913 cells, 4,213 macros
 
 Other runs:
 
@@ -366,5 +406,9 @@ Other runs:
      - cdc08e2
      - ``signoff run signoff/dsb.toml --early build/flow/dplace.odb`` on the database of F2
      - SIGNOFF PARTIAL: lock, placement (taps), constrained, exceptions and sdc pass
+   * - P3
+     - dc6d54f
+     - ``scripts/groute_probe.tcl`` on H7's tree-stage database with 0.50, 0.40 and 0.30 kept back on M2, M3 and M4 and 0.10 above
+     - 6,454 tracks over after three extra rounds, 5,697 of those in the report in the western corner of the lookup logic; also run on J2 (5,587) and J3 (4,677)
 
 Each run that decided something has a record of its own in this folder.

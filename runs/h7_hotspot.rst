@@ -1,0 +1,105 @@
+H7, P3 and J1 to J3: the congested corner of the lookup logic
+==============================================================
+
+H7: the flow rebuilt to the tree stage
+--------------------------------------
+
+The machine was replaced between sessions, so every stage was built again from the committed files (run H7, commit dc6d54f, ``make cts`` on 12 threads).
+Each stage gave H4's figures exactly: 103,157 cells and -254.5 ps after global placement, 103,542 and -96.1 ps after repair, -38.0 ps after detailed placement, and 111,526 cells at 63.9%, -132.9 ps and 3,803 hold buffers after the tree.
+The stages took 134 s (synthesis), 26 s, 63 s, 436 s (global placement), 719 s (repair), 36 s and 828 s (tree), 37 minutes in all.
+
+What the corner holds
+---------------------
+
+``scripts/groute_probe.tcl`` on H7's tree stage (the flow's capacity setting, three extra rounds, trunk rule off) left 93 tracks over in 83 tiles, 84 of them between x 15 and 80 um and y 20 and 90 um.
+That is the western lobe of the writeback table where it meets the trackers (``congestion_h7.png``: registers coloured by unit as in the README's picture, overflow in yellow to red), the same corner that G2's router violations and H1 to H3's overflow marked.
+The overflow there lines up along the M5 straps, whose via stacks from the rails take M3 and M4 tracks (run H2).
+
+.. image:: congestion_h7.png
+
+The corner is denser than the rest of the logic.
+In 10 um bins, cell area covers 64 to 80% of the silicon between x 20 and 80 um below y 90 um, and 46 to 63% east of x 100 um, while the pin count is much the same everywhere (1,300 to 1,900 a bin).
+Of the 1,692 buffers between x 20 and 75 um and y 30 and 80 um, 541 belong to the fan-out trees of the 92 address bits that every tracker and writeback entry compares each cycle: 280 to the captured snoop address (``u_host_in.capture_data``) and 261 to the admitted writeback line (``u_wb_admit.admitted_line``), 6 to 10 a bit.
+The clock takes 79 and ``scan_en`` 39.
+The corner's wiring is therefore that of the compare array, which the architecture sets (every new snoop and writeback against every entry in the same cycle).
+
+P3: more capacity kept back on M2 to M4
+---------------------------------------
+
+Most of H4's late router violations lay on M2 to M4 at the pins, and the sign-off command's notes on closing (``signoff help closing``) report for other kits that keeping more of the lowest layers back for pin access halved the time of detailed routing.
+P3 ran the same probe with 0.50, 0.40 and 0.30 kept back on M2, M3 and M4 (0.10 above):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              457705        296569           64.79%             5 /  1 / 2044
+   M3              776647        541895           69.77%             2 /  4 / 865
+   M4              691686        431224           62.34%             5 /  1 / 1557
+   M5              898583        532633           59.27%             1 /  3 / 497
+   M6              744365        399798           53.71%             4 /  0 / 1211
+   M7              701776        225814           32.18%             1 /  2 / 280
+   Total          4270762       2427933           56.85%            18 / 11 / 6454
+
+The router moved 101,000 tracks of demand off M2 and 129,000 off M3, but 5,697 of the 6,431 tracks over in the report lay in the corner, on every layer from M2 to M7 (``congestion_p3.png``).
+The corner has no spare track on any layer, so the router cannot free the pin layers there by itself, and the setting is not taken.
+The same probe serves below as a stress test, counting tracks over in the window x 15 to 80 um, y 20 to 90 um: the fewer tracks over at this setting, the more room the corner has.
+
+.. image:: congestion_p3.png
+
+J1 to J3: letting the placer give the corner room
+-------------------------------------------------
+
+The placer has little room to give.
+With one site of padding on each side, the cells take 19,113 of the 26,626 um2 of free area (0.72), and each routability round of H7's global placement inflated only 0.13 to 0.75% of the cell area before it stopped at a congestion of 1.18 against its target (GPL-0089, "could not reach target").
+Three trials changed only the global placement command and ran on 7 threads each, from H7's power grid, to the tree stage and both probes:
+
+- J1 judged congestion by the global router (``-routability_use_grt``, with the flow's capacity setting read first). Its congestion fell to 1.06, but the second timing-driven round then stopped on a floating-point exception in the legalizer, as in H2 (``dpl::Opendp::pointOffMacro`` under ``rsz::Resizer::insertBufferPostProcess``).
+- J2 kept the placer's own estimate with twice the inflation (``-routability_inflation_ratio_coef 5 -routability_max_inflation_ratio 5``).
+- J3 repeated J1 with one timing-driven round only, at 64% overflow (``-timing_driven_net_reweight_overflow {64}``), so that no buffering follows the router-driven inflation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - H7 (12 threads)
+     - J2
+     - J3
+   * - global placement: cells, setup WNS
+     - 103,157, -254.5 ps
+     - 103,195, -238.6 ps
+     - 101,888, -493.5 ps
+   * - repair: cells, utilization, setup WNS
+     - 103,542, 59.7%, -96.1 ps
+     - 103,364, 59.6%, -158.2 ps
+     - 104,282, 61.0%, -150.1 ps
+   * - detailed placement: setup WNS
+     - -38.0 ps
+     - -106.1 ps
+     - -86.9 ps
+   * - tree stage: cells, utilization
+     - 111,526, 63.9%
+     - 110,873, 63.6%
+     - 112,624, 65.4%
+   * - tree stage: setup WNS, hold WNS
+     - -132.9 ps, -4.5 ps
+     - -164.4 ps, -4.3 ps
+     - -145.7 ps, +0.1 ps
+   * - hold buffers
+     - 3,803
+     - 3,418
+     - 865
+   * - probe at the flow's setting: tracks over (in the corner)
+     - 93 (84)
+     - 55 (41)
+     - 104 (47)
+   * - probe at P3's setting: tracks over (in the corner)
+     - 6,431 (5,697)
+     - 5,587 (4,952)
+     - 4,677 (3,376)
+   * - demand, M2 to M7, at the flow's setting
+     - 2,393,923
+     - 2,391,684
+     - 2,457,274
+
+J2's stronger inflation moved little (13% less stress overflow), since the estimate that it inflates by sees little overflow in the corner.
+J3's router-driven inflation left the corner 41% less overflow under stress and cut the hold buffers from 3,803 to 865, but with one timing-driven round its repair left more cells and worse slack, and the total wire demand rose by 2.6%.
