@@ -248,8 +248,11 @@ reorder_scan_chains 44 450
 global_connect
 estimate_parasitics -placement
 
-# double width and spacing on every net of the tree that drives only buffers
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Double spacing on every net of the tree that drives only buffers, and double width on M6 and M7 only. Routing
+# layers take rectangles only, and double-width bends and via ends broke that on M2 to M5: 759 of the 4,037
+# violations after round 5 of run J3, each on one trunk net, with 3 on M6 and none on M7.
+create_ndr -name clock_trunk -spacing *2 \
+  -width {M1 *1 M2 *1 M3 *1 M4 *1 M5 *1 M6 *2 M7 *2 M8 *1 M9 *1 Pad *1}
 set trunk 0
 foreach net [lsort -unique [concat [list $root] [dict values [clock_buffers $root]]]] {
   set sinks 0
