@@ -103,3 +103,98 @@ Three trials changed only the global placement command and ran on 7 threads each
 
 J2's stronger inflation moved little (13% less stress overflow), since the estimate that it inflates by sees little overflow in the corner.
 J3's router-driven inflation left the corner 41% less overflow under stress and cut the hold buffers from 3,803 to 865, but with one timing-driven round its repair left more cells and worse slack, and the total wire demand rose by 2.6%.
+
+Detailed routing of J3
+----------------------
+
+J3's tree stage then went through the committed global-routing stage on 12 threads (25 minutes).
+Its first route cleared every track in ten rounds with the trunk's rule kept, where H4's left 3, and the fresh route at the end cleared as well (demand 2,501,031, 51.8%).
+Setup on the global routes was -166.1 ps after repair (H4 -141.3 ps), and hold -2.0 ps (H4 -63.7 ps), with 113,101 cells at 65.6%.
+Detailed routing ran on 14 threads with nothing large beside it, as H4's did, for 2 h 16 min and eleven rounds.
+It peaked at 44.5 GB, and in its twelfth round a check of its global-route database and a CI dry run were started beside it, and the kernel's out-of-memory handler stopped it (signal 9). It was to be stopped about then anyway, so that the session's work could land, but it left no routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - H4: violations after it
+     - H4: time (min)
+     - J3: violations after it
+     - J3: time (min)
+   * - 0
+     - 95,307
+     - 21.4
+     - 94,426
+     - 22.0
+   * - 1
+     - 46,323
+     - 28.7
+     - 41,757
+     - 28.1
+   * - 2
+     - 49,275
+     - 24.6
+     - 42,926
+     - 22.5
+   * - 3
+     - 18,186
+     - 18.7
+     - 11,722
+     - 16.3
+   * - 4
+     - 11,218
+     - 11.8
+     - 6,566
+     - 9.6
+   * - 5
+     - 8,838
+     - 9.7
+     - 4,037
+     - 7.8
+   * - 6
+     - 7,057
+     - 9.2
+     - 3,053
+     - 5.8
+   * - 7
+     - 5,904
+     - 9.0
+     - 2,484
+     - 5.7
+   * - 8
+     - 5,046
+     - 7.8
+     - 1,974
+     - 5.4
+   * - 9
+     - 4,483
+     - 7.0
+     - 1,590
+     - 5.3
+   * - 10
+     - not run
+     -
+     - 1,100
+     - 5.3
+
+After round 5 the violations lay in the same corner as the overflow (the densest 10 um bins between x 30 and 70 um and y 20 and 80 um, from ``scripts/drc_summary.py``):
+
+.. code-block:: text
+
+   type                       M1     M2     M3     M4     M5     M6     M7     V2     V3     V4     V5     V6
+   Corner Spacing              0      1      0      0      0      0      0      0      0      0      0      0
+   Cut Short                   0      0      0      0      0      0      0     24      9      4      2      0
+   Lef58CutSpacingTable        0      0      0      0      0      0      0      0    145     79      8      3
+   Lef58EolKeepOut             0    494    321    461    118     33      3      0      0      0      0      0
+   Lef58SpacingEndOfLine       0    118     89     73     24      5      1      0      0      0      0      0
+   Metal Spacing               7     91    215    142     43      8      2      0      0      0      0      0
+   Recheck                     0     10      6      0      0      0      0      0      0      0      0      0
+   Rect Only                   0    111     50    342    253      3      0      0      0      0      0      0
+   Short                       0    295    253    137     42     12      0      0      0      0      0      0
+
+Every one of the 759 ``Rect Only`` violations names one net alone, and each of the 63 nets named carries the trunk rule.
+M2 to M7 allow only rectangles (``LEF58_RECTONLY``), and the trunk's wires at double width make other shapes at their bends and via ends on M2 to M5; H4's report after round 5 had 847 of them.
+The trunk rule therefore keeps double spacing on every layer and doubles the width on M6 and M7 only (``flow/cts.tcl``), which has not yet been routed.
+
+Both changes are taken: ``flow/place.tcl`` places as J3 did (the router's estimate, one timing-driven round) and ``flow/cts.tcl`` carries the narrower trunk rule.
+The committed flow with both has not been run past this record. J3 ran on 7 threads and the flow runs on 12, so its figures will differ in detail.

@@ -239,15 +239,15 @@ Runs G1 and G2 reach a GDS. Their detailed routing was stopped after two rounds,
      - 110,873 after the tree
      - 16,345 cells, 4,213 macros
    * - J3
-     - dc6d54f with the placer judging congestion by the global router and one timing-driven round, 7 threads
-     - clock tree
-     - -145.7 (after the tree, placement estimates)
-     - -240.5
-     - +0.1 after repair, 865 hold buffers
-     - 104 in the probe
-     - not run
-     - 112,624 after the tree
-     - 16,913 cells, 4,213 macros
+     - dc6d54f with the placer judging congestion by the global router and one timing-driven round, 7 threads to the tree, then 12 and 14
+     - detailed routing; out of memory in round 11, beside other work, without a database
+     - -166.1 (global routes, after repair and a fresh route)
+     - -79.6
+     - -2.0 on the fresh global routes; +0.1 after the tree's repair, 865 hold buffers
+     - 0 (104 in the probe of the tree stage)
+     - 1,100 (router, after round 10)
+     - 113,101 after global routing
+     - 16,979 cells, 4,213 macros
 
 Other runs:
 
