@@ -197,4 +197,5 @@ M2 to M7 allow only rectangles (``LEF58_RECTONLY``), and the trunk's wires at do
 The trunk rule therefore keeps double spacing on every layer and doubles the width on M6 and M7 only (``flow/cts.tcl``), which has not yet been routed.
 
 Both changes are taken: ``flow/place.tcl`` places as J3 did (the router's estimate, one timing-driven round) and ``flow/cts.tcl`` carries the narrower trunk rule.
-The committed flow with both has not been run past this record. J3 ran on 7 threads and the flow runs on 12, so its figures will differ in detail.
+``make cts`` with both (commit 9029610, 12 threads) gave J3's figures exactly up to detailed placement (101,888 cells and -493.5 ps after global placement, 104,282 and -150.1 ps after repair), and the tree stage put the narrower rule on 70 trunk nets.
+Its repair after the tree had not finished when the session ended, so the new rule has not been routed.
