@@ -248,6 +248,16 @@ Runs G1 and G2 reach a GDS. Their detailed routing was stopped after two rounds,
      - 1,100 (router, after round 10)
      - 113,101 after global routing
      - 16,979 cells, 4,213 macros
+   * - J4
+     - 8ca3ff0, 12 threads to global routing, 14 in detailed routing
+     - detailed routing; cut off by a machine restart in round 10 or 11, without a database
+     - -168.2 (global routes, after repair)
+     - -78.1
+     - -41.3 on the global routes after repair; +0.7 after the tree's repair, 865 hold buffers
+     - 0 (1 on the first route)
+     - 462 (router, after round 9)
+     - 113,287 after global routing
+     - 16,999 cells, 4,213 macros
 
 Other runs:
 
