@@ -258,6 +258,16 @@ Runs G1 and G2 reach a GDS. Their detailed routing was stopped after two rounds,
      - 462 (router, after round 9)
      - 113,287 after global routing
      - 16,999 cells, 4,213 macros
+   * - J5
+     - 8ca3ff0 again from an empty build folder, 12 threads to global routing, 14 in detailed routing
+     - detailed routing; stopped with the session in round 53, without a database
+     - -168.2 (global routes, after repair), as J4
+     - -78.1
+     - -41.3 on the global routes after repair, as J4
+     - 0
+     - 1 (router, from round 32 to round 52)
+     - 113,287 after global routing
+     - 16,999 cells, 4,213 macros
 
 Other runs:
 

@@ -6,7 +6,7 @@ The clusters' own writebacks share the upstream channels and are forwarded to th
 The block is hand-written SystemVerilog, implemented flat on ASAP7 with 18 `fakeregfile_64x64` macros by the project's own Yosys and OpenROAD scripts.
 
 The RTL is frozen at commit 94674d5 with `TRACKER_DEPTH` at 32, as *Specification of the downstream snoop bridge* states under RTL freeze. The design is not signed off, and neither is the late change.
-The depth-32 netlist has been placed on its own outline, taken through the clock tree and routed globally without overflow (runs H4 and J3), but its detailed routing has not been run to its end: the best trial, J3, had 1,100 violations left after eleven rounds and 2 h 16 min when it ran out of memory beside other work, so there is no final database and no sign-off run at this depth yet.
+The depth-32 netlist has been placed on its own outline, taken through the clock tree and routed globally without overflow (runs H4, J3 and J5). Its detailed routing reaches one violation in round 32 (J5, 2 h 52 min), but no run has yet written its database: J5 was stopped with the session in round 53, since the router's late rounds took up to 26 minutes without clearing that violation. There is therefore no final database and no sign-off run at this depth yet.
 The figures of layout, routing and sign-off below that carry the run names G2 and SG2 were measured on the depth-48 design of the first freeze, the last one routed.
 
 ![Placement of run H2](runs/place_h2.png)
@@ -37,8 +37,8 @@ Figures of H1 to H4 come from their stage reports, on placement estimates with t
 | Hold after the tree | 10 ps uncertainty | +0.1 ps after repair, with 865 hold buffers (3,803 in H4, 8,126 in F5) | J3, dc6d54f with its placement |
 | Scan | chains of at most 500 flops | 44 chains of at most 405 flops, split by clock, stitched again after the tree with 91.5% of links inside one leaf of the tree; shift simulation not run at a depth of 32 | H1, db05991 |
 | Clock tree | one tree from `clk`, non-default rule on the trunk, 50 ps at the port registers | registers at 335.7 to 415.9 ps after the tree; 456 clock gates from 106; the router drops the trunk's rule under overflow | H1, db05991 |
-| Global routing | signals M2-M7, M8-M9 power, no overflow | 0 tracks over with 0.25 kept back on M2-M4 and 0.10 on M5-M7, trunk rule kept; 2,060 at 0.25 on every layer (H2) | H4, 080fff1 |
-| Detailed routing | no violation | 1,100 after eleven rounds (94,426 after the first), stopped at 2 h 16 min; 4,483 after ten rounds in H4. Mostly end-of-line, shorts and spacing on M2-M4 in the western corner of the lookup logic, and the trunk's double-width wires on M2-M5 | J3, dc6d54f with its placement |
+| Global routing | signals M2-M7, M8-M9 power, no overflow | 0 tracks over with 0.25 kept back on M2-M4 and 0.10 on M5-M7, trunk rule kept, 51.6% of the capacity used; 2,060 at 0.25 on every layer (H2) | J5, 8ca3ff0 |
+| Detailed routing | no violation | 1 from round 32 to round 52 (85,496 after the first), a signal wire too close to the M3 landing of a rail-to-strap via stack; stopped with the session in round 53 without a database. 1,100 after eleven rounds in J3 | J5, 8ca3ff0 |
 | DRC and LVS | clean | not run at a depth of 32; at 48, 16 rules broken and 1,164 shorts on unfinished routing | SG2, 683aee0 |
 | Static IR drop | 3% per rail | not run at a depth of 32; at 48, 3.60% on VDD and 3.59% on VSS | SG2, 683aee0 |
 | SLVT cells | at most 32% | not measured at a depth of 32; 6.5% at 48 | G2, c21e693 |
@@ -56,13 +56,13 @@ The die area comes from the scan netlist at global placement: 13,958 um2 of cell
 Done: the specification, the interface, the review table, both protocol models, the full RTL at 32 trackers, frozen, the self-checking bench with its reference model, constraints for `func` and `shift`, every flow stage from synthesis to GDS with the scan swap, stitching and restitching after the tree, a repair stage on the extracted routed database, and the own checks of floorplan, scan, reset and implementation with their planted faults. The late change has its RTL and bench patches, its sign-off configuration with a `[frozen]` table, and passes its bench, coverage and mutants (L1). The hand-off views are built by make for both designs, and the integration notes are written.
 
 Open:
-- Detailed routing of the depth-32 netlist has not reached its end. Global routing clears since the capacity kept back is set by layer (H4, after 3,387, 2,060 and 2,356 tracks over at 0.25 on every layer in H1 to H3). The congestion sits in the western corner of the lookup logic, where the fan-out of the 92 compared address bits meets the writeback table and the trackers, and that corner has no spare track on any layer (P3). Placement judged by the global router gives it more room (J3), and the router then took 94,426 violations down to 1,100 in eleven rounds and 2 h 16 min, where H4's left 4,483 after ten; J3 ran out of memory in its twelfth round, when other work was started beside it, and left no database. The flow now places as J3 did and draws the trunk's double width on M6 and M7 only, which has not been routed yet. DRC, LVS, IR drop and sign-off timing wait for a routed database.
-- Setup on the global routes is -107.6 ps after repair (H4), and -166.1 ps on J3's fresh global route, 25 ps worse than H4's, since its placement had one timing-driven round. The worst classes after the tree are the cluster ingress to write-data paths, `host_dat_ready` to the host data registers behind a hold buffer, and the clock-gate enables, whose gates see their clock 150 to 170 ps before their registers because each gated net gets a subtree of its own (review row P-3). A tighter ABC target does not rebuild the free-entry search (S3). Gates driving their registers directly gained 12 ps of setup, 2,777 cells and 873 hold buffers but broke the clock slew limit at 24 registers a gate (C1).
+- Detailed routing of the depth-32 netlist has not written a database. Global routing clears since the capacity kept back is set by layer (H4, after 3,387, 2,060 and 2,356 tracks over at 0.25 on every layer in H1 to H3). The congestion sits in the western corner of the lookup logic, where the fan-out of the 92 compared address bits meets the writeback table and the trackers, and that corner has no spare track on any layer (P3). Placement judged by the global router gives it more room (J3), and the router then took 94,426 violations down to 1,100 in eleven rounds and 2 h 16 min, where H4's left 4,483 after ten; J3 ran out of memory in its twelfth round, when other work was started beside it, and left no database. With the trunk's double width drawn on M6 and M7 only, the router reached 462 violations after ten rounds (J4, cut off by a machine restart) and one violation in round 32 (J5), which it had not cleared by round 52, when rounds took up to 26 minutes. The stage now stops after 35 rounds, which has not been run. The last violation sits at a via stack of the power grid and is the next fix. DRC, LVS, IR drop and sign-off timing wait for a routed database.
+- Setup on the global routes is -168.2 ps after repair (J5, total -78.1 ns, hold -41.3 ps), -107.6 ps in H4, and -166.1 ps on J3's fresh global route, 25 ps worse than H4's, since its placement had one timing-driven round. The worst classes after the tree are the cluster ingress to write-data paths, `host_dat_ready` to the host data registers behind a hold buffer, and the clock-gate enables, whose gates see their clock 150 to 170 ps before their registers because each gated net gets a subtree of its own (review row P-3). A tighter ABC target does not rebuild the free-entry search (S3). Gates driving their registers directly gained 12 ps of setup, 2,777 cells and 873 hold buffers but broke the clock slew limit at 24 registers a gate (C1).
 - The clock tree spreads the registers' arrival over 98 ps at SS on placement estimates, against the 50 ps aimed for, and 197 register clock pins are over 60 ps of slew at SS (H4).
 - The late change has not been applied to the frozen database, since the frozen design has no final one yet. Its stage was run up to incremental global routing on a tree-stage database of the same netlist (run L2): 2,722 cells added, none moved, 3,785 nets routed again, and the new line bits' paths still miss setup after the stage's repair. Detailed routing, fill and the GDS of that stage have not run.
 - The hand-off views have been built only from G2's routed depth-48 database. The timing models leave out the port drivers and the derates, as `doc/integration.rst` states.
 - The cell count is 93,242 at the frozen depth, against the planned 50,000; the size check's ceiling is 100,000.
-- Release 1.0 has not been made: it needs one whole `make signoff` run from a clean checkout, which the flow cannot finish while detailed routing does not converge.
+- Release 1.0 has not been made: it needs one whole `make signoff` run from a clean checkout, which the flow cannot finish while detailed routing writes no database.
 
 ## Building
 
