@@ -139,7 +139,7 @@ Detailed routing repeated J4's counts through round 9 and went on to its end:
 
 The router's numbering skips rounds 36, 47 and 48.
 From round 13 on, the router works only on the tiles around its markers, so most rounds take under a minute, but its stubborn-tile rounds took 12 to 13 minutes and round 51 took 26 minutes for one marker.
-Round 53 was still running after 30 minutes when the session had to stop, 4 h 25 min into the router, so J5 too left no routed database.
+Round 53, a stubborn-tile round, had run for 45 minutes when the session had to stop, 4 h 42 min into the router, so J5 too left no routed database.
 Memory peaked at 43.1 GB in round 1.
 
 The violations that stood longest are spacing on M3 between a signal wire and the supply's M3 landing of a via stack from the M2 rail to an M5 strap.
