@@ -54,6 +54,22 @@ proc touched_nets {before} {
 remove_fillers
 source $::env(FLOW_DIR)/routing.tcl
 source $::env(FLOW_DIR)/route_retry.tcl
+
+# The signal nets at the route stage's last violations are routed again in the first round with the changed
+# nets. In run J5 such a violation, a signal wire beside the M3 landing of a rail-to-strap via stack, stood
+# through twenty rounds of the full router; a second search with every other wire fixed can find another way.
+set file [open $reports/route_drc.txt]
+set line [string trim [read $file]]
+close $file
+if {![regexp {^detailed route: ([0-9]+) violations$} $line -> violations_before]} {
+  error "route_repair: $reports/route_drc.txt gives no count: $line"
+}
+set stuck {}
+if {$violations_before > 0} {
+  set stuck [marker_nets $reports/route_drc.rpt]
+}
+puts "route_repair: the route stage left $violations_before violations on [llength $stuck] signal nets"
+set routed 0
 set rounds 3
 set last ""
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -73,6 +89,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_timing -hold -hold_margin 5
   detailed_placement
   set nets [touched_nets $before]
+  if {$round == 1} {
+    foreach net $stuck {
+      if {[lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -85,9 +108,36 @@ for {set round 1} {$round <= $rounds} {incr round} {
     break
   }
   route_changed $reports/route_repair_drc.rpt
+  set routed 1
 }
 
-set violations [drt::detailed_route_num_drvs]
+# Then the signal nets at the violations left are routed again on their own, at most three times, while the
+# count falls. A violation between supply nets alone is left to the report.
+if {$routed} {
+  set violations [drt::detailed_route_num_drvs]
+  for {set try 1} {$try <= 3 && $violations > 0} {incr try} {
+    set nets [marker_nets $reports/route_repair_drc.rpt]
+    if {[llength $nets] == 0} {
+      break
+    }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "route_repair: $violations violations left, [llength $nets] signal nets routed again (try $try)"
+    route_changed $reports/route_repair_drc.rpt
+    set now [drt::detailed_route_num_drvs]
+    if {$now >= $violations} {
+      set violations $now
+      break
+    }
+    set violations $now
+  }
+} else {
+  # no net was routed again, so the route stage's count stands
+  set violations $violations_before
+}
 set file [open $reports/route_repair_drc.txt w]
 puts $file "detailed route after repair: $violations violations"
 close $file

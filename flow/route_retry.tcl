@@ -27,3 +27,36 @@ proc route_changed {report} {
   error "route_changed: the router stopped five times on pins without access"
 }
 
+
+# Signal nets that a detailed-routing report names in its markers. The supply nets are left out: their wires
+# belong to the grid. A name that the block lacks, or a report that names no net at all, stops the stage.
+proc marker_nets {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  set markers 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> srcs]} {
+      continue
+    }
+    incr markers
+    foreach src [regexp -all -inline {\S+} $srcs] {
+      if {![regexp {^net:(.+)$} $src -> name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        close $file
+        error "marker_nets: $report names net $name, which the block lacks"
+      }
+      if {![$net isSpecial]} {
+        dict set nets [$net getId] $net
+      }
+    }
+  }
+  close $file
+  if {$markers == 0} {
+    error "marker_nets: $report holds no marker"
+  }
+  return [dict values $nets]
+}
