@@ -101,7 +101,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  # Without -allow_congestion the router drops the trunk's rule from one net at a time and starts again while
+  # any overflow is left: the first run of this stage (J6) spent over an hour there without finishing.
+  global_route -end_incremental -allow_congestion
   global_connect
   puts "route_repair: round $round reroutes [llength $nets] nets"
   if {[llength $nets] == 0} {
