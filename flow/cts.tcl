@@ -248,11 +248,13 @@ reorder_scan_chains 44 450
 global_connect
 estimate_parasitics -placement
 
-# Double spacing on every net of the tree that drives only buffers, and double width on M6 and M7 only. Routing
-# layers take rectangles only, and double-width bends and via ends broke that on M2 to M5: 759 of the 4,037
-# violations after round 5 of run J3, each on one trunk net, with 3 on M6 and none on M7.
+# Double spacing on every net of the tree that drives only buffers, at the minimum width. Double width is not
+# drawn on any layer: on M2 to M5 its bends and via ends broke the routing layers' rectangle rule (759 of the
+# 4,037 violations after round 5 of run J3), and on M6 and M7 the kit's deck forbids widths that are even
+# multiples of the minimum (M6.W.3, M7.W.3), which the router does not check: J6's GDS had such markers at
+# the ends of a 64 nm trunk wire on M6. The technology LEF's width table allows only 32 and 160 nm there.
 create_ndr -name clock_trunk -spacing *2 \
-  -width {M1 *1 M2 *1 M3 *1 M4 *1 M5 *1 M6 *2 M7 *2 M8 *1 M9 *1 Pad *1}
+  -width {M1 *1 M2 *1 M3 *1 M4 *1 M5 *1 M6 *1 M7 *1 M8 *1 M9 *1 Pad *1}
 set trunk 0
 foreach net [lsort -unique [concat [list $root] [dict values [clock_buffers $root]]]] {
   set sinks 0

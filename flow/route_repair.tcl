@@ -101,8 +101,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  # Without -allow_congestion the router drops the trunk's rule from one net at a time and starts again while
-  # any overflow is left: the first run of this stage (J6) spent over an hour there without finishing.
+  # Without -allow_congestion the first run of this stage (J6) was still in the router's rounds for the changed
+  # nets after 55 minutes, with no output, and was stopped; with it, the second run left them within 20 minutes.
   global_route -end_incremental -allow_congestion
   global_connect
   puts "route_repair: round $round reroutes [llength $nets] nets"

@@ -268,6 +268,16 @@ Runs G1 and G2 reach a GDS. Their detailed routing was stopped after two rounds,
      - 1 (router, from round 32 to round 52)
      - 113,287 after global routing
      - 16,999 cells, 4,213 macros
+   * - J6
+     - 15d5e0d on J5's build folder, 14 threads in detailed routing; final stage and GDS in a side folder on 4 threads
+     - detailed routing to its 35-round bound, its database written; final and GDS of it; the repair stage after it not finished
+     - -290.4 (routed, extracted, no repair after global routing); +25.0 at TT
+     - -129.6
+     - -11.3 at FF on 6 endpoints
+     - 0
+     - 1 (router, after round 35); 2 DRC markers of M6.W.3 in 68 of 340 windows
+     - 107,841 in the final database
+     - 16,840 cells, 4,213 macros
 
 Other runs:
 
@@ -430,5 +440,17 @@ Other runs:
      - dc6d54f
      - ``scripts/groute_probe.tcl`` on H7's tree-stage database with 0.50, 0.40 and 0.30 kept back on M2, M3 and M4 and 0.10 above
      - 6,454 tracks over after three extra rounds, 5,697 of those in the report in the western corner of the lookup logic; also run on J2 (5,587) and J3 (4,677)
+   * - SJ6
+     - 2f93d0b and 819d8e6, ``signoff/dsb.toml`` with its ``[files]`` pointed at J6's final database and GDS
+     - ``signoff run`` of every group but lock, design, bench, coverage and mutants, in four parts with their own ``--out``, beside J6's repair stage
+     - placement, grid, antenna, lvs, macros, parasitics, corners, structure, crossings, equiv, gatesim, power and rtl pass; routing 1 violation, drc 2 markers, slack, clocks, electrical and ir open (``j6_routed.rst``)
+   * - K2
+     - 819d8e6
+     - ``make check-scan`` and ``check-implementation`` on J6's final netlist, database and SPEF
+     - both pass: 44 chains shift 533 cycles with no failure; SLVT 8.9%, register skew 106.1 ps at SS
+   * - C11
+     - 2f93d0b
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside J6's repair stage
+     - ``ci: 10 passed, 0 failed`` in 14 min 34 s
 
 Each run that decided something has a record of its own in this folder.

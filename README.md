@@ -6,8 +6,12 @@ The clusters' own writebacks share the upstream channels and are forwarded to th
 The block is hand-written SystemVerilog, implemented flat on ASAP7 with 18 `fakeregfile_64x64` macros by the project's own Yosys and OpenROAD scripts.
 
 The RTL is frozen at commit 94674d5 with `TRACKER_DEPTH` at 32, as *Specification of the downstream snoop bridge* states under RTL freeze. The design is not signed off, and neither is the late change.
-The depth-32 netlist has been placed on its own outline, taken through the clock tree and routed globally without overflow (runs H4, J3 and J5). Its detailed routing reaches one violation in round 32 (J5, 2 h 52 min), but no run has yet written its database: J5 was stopped with the session in round 53, since the router's late rounds took up to 26 minutes without clearing that violation. There is therefore no final database and no sign-off run at this depth yet.
-The figures of layout, routing and sign-off below that carry the run names G2 and SG2 were measured on the depth-48 design of the first freeze, the last one routed.
+The depth-32 netlist has been placed on its own outline, taken through the clock tree, routed globally without overflow (runs H4, J3 and J5) and routed in detail to one violation, whose database the router wrote after its 35 rounds (J6, 2 h 54 min). The final stage, the GDS and most of the sign-off command's groups then ran on that database in a side folder, before any repair after detailed routing: LVS, the grid, antennas, structure, crossings, equivalence, gate-level simulation and power pass; setup (-290.4 ps at SS), hold (-11.3 ps at FF), clock slew, pin slew, IR drop (3.77%), one router violation and two DRC markers on the trunk's wires remain. The repair stage on the routed database has not run to its end, so the flow's own folder has no final database yet.
+The figures below that carry the run names G2 and SG2 were measured on the depth-48 design of the first freeze.
+
+![Routed block of run J6](runs/layout_j6.png)
+
+The routed depth-32 block of run J6 (die 166.05 x 199.26 um) with the supply and signal wiring hidden: snoop-data macros in the upper row, writeback macros below.
 
 ![Placement of run H2](runs/place_h2.png)
 
@@ -33,15 +37,15 @@ Figures of H1 to H4 come from their stage reports, on placement estimates with t
 | Outline | rectangle 1.2 tall to 1 wide, die at most 36,394 um2 | 166.05 x 199.26 um, 33,087 um2 | H1, db05991 |
 | Core clock, placed | no negative slack at SS | -96.1 ps after repair, -132.9 ps after the tree; in H1 the worst was a clock-gate enable behind the free-entry search | H2, e442aba |
 | Core clock, global routes | no negative slack at SS and FF | -107.6 ps at SS and +3.2 ps hold after repair; -141.3 ps and -63.7 ps on the fresh route that the detailed router starts from | H4, 080fff1 |
-| Core clock, routed | no negative slack at SS and FF | not routed at a depth of 32; at 48, -353.4 ps at SS and -50.8 ps hold at FF with no repair after the tree | SG2, 683aee0 |
+| Core clock, routed | no negative slack at SS and FF | -290.4 ps at SS (2,601 endpoints), +25.0 ps at TT, +146.2 ps at FF; hold -11.3 ps at FF on 6 endpoints; no repair after global routing | J6, 15d5e0d |
 | Hold after the tree | 10 ps uncertainty | +0.1 ps after repair, with 865 hold buffers (3,803 in H4, 8,126 in F5) | J3, dc6d54f with its placement |
-| Scan | chains of at most 500 flops | 44 chains of at most 405 flops, split by clock, stitched again after the tree with 91.5% of links inside one leaf of the tree; shift simulation not run at a depth of 32 | H1, db05991 |
-| Clock tree | one tree from `clk`, non-default rule on the trunk, 50 ps at the port registers | registers at 335.7 to 415.9 ps after the tree; 456 clock gates from 106; the router drops the trunk's rule under overflow | H1, db05991 |
+| Scan | chains of at most 500 flops | 44 chains of at most 405 flops, split by clock, stitched again after the tree; on the routed netlist every chain shifts as traced, 533 cycles with no failure (`make check-scan`) | J6, 15d5e0d |
+| Clock tree | one tree from `clk`, non-default rule on the trunk, 50 ps at the port registers | port registers within 35.7 ps of the mean arrival at SS; clock slew 311.6 ps at TT on 81 register clock pins against 60 ps; trunk drawn 64 nm wide on M6 and M7, which the deck forbids | J6, 15d5e0d |
 | Global routing | signals M2-M7, M8-M9 power, no overflow | 0 tracks over with 0.25 kept back on M2-M4 and 0.10 on M5-M7, trunk rule kept, 51.6% of the capacity used; 2,060 at 0.25 on every layer (H2) | J5, 8ca3ff0 |
-| Detailed routing | no violation | 1 from round 32 to round 52 (85,496 after the first), a signal wire too close to the M3 landing of a rail-to-strap via stack; stopped with the session in round 53 without a database. 1,100 after eleven rounds in J3 | J5, 8ca3ff0 |
-| DRC and LVS | clean | not run at a depth of 32; at 48, 16 rules broken and 1,164 shorts on unfinished routing | SG2, 683aee0 |
-| Static IR drop | 3% per rail | not run at a depth of 32; at 48, 3.60% on VDD and 3.59% on VSS | SG2, 683aee0 |
-| SLVT cells | at most 32% | not measured at a depth of 32; 6.5% at 48 | G2, c21e693 |
+| Detailed routing | no violation | 1 after 35 rounds (85,496 after the first), a signal wire too close to the M3 landing of a rail-to-strap via stack, standing from round 32 as in J5; no open and no short among 109,947 signal nets | J6, 15d5e0d |
+| DRC and LVS | clean | LVS: no short and no open among 109,949 nets, traced from the GDS since the kit has no LVS deck; DRC: 2 markers of M6.W.3 on a trunk wire in the 68 of 340 windows run | J6, 15d5e0d |
+| Static IR drop | 3% per rail | 3.77% on VSS and 3.67% on VDD at the writeback row's macros | J6, 15d5e0d |
+| SLVT cells | at most 32% | 8.9% of 107,841 cells (`make check-implementation`) | J6, 15d5e0d |
 | Late change, function | the bench, coverage and mutants on the patched RTL | 16 of 16 items, 99.52% of lines, 98.71% of branches, mutants 29 of 30 and 20 of 20 | L1, ae7045f |
 | Late change, database | signs off at the same limits | not applied, since the frozen design has no final database | |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC for both designs | `make views` and `make eco-views` built on a routed depth-48 database of G2 only | V1, af36fc3 |
@@ -56,13 +60,16 @@ The die area comes from the scan netlist at global placement: 13,958 um2 of cell
 Done: the specification, the interface, the review table, both protocol models, the full RTL at 32 trackers, frozen, the self-checking bench with its reference model, constraints for `func` and `shift`, every flow stage from synthesis to GDS with the scan swap, stitching and restitching after the tree, a repair stage on the extracted routed database, and the own checks of floorplan, scan, reset and implementation with their planted faults. The late change has its RTL and bench patches, its sign-off configuration with a `[frozen]` table, and passes its bench, coverage and mutants (L1). The hand-off views are built by make for both designs, and the integration notes are written.
 
 Open:
-- Detailed routing of the depth-32 netlist has not written a database. Global routing clears since the capacity kept back is set by layer (H4, after 3,387, 2,060 and 2,356 tracks over at 0.25 on every layer in H1 to H3). The congestion sits in the western corner of the lookup logic, where the fan-out of the 92 compared address bits meets the writeback table and the trackers, and that corner has no spare track on any layer (P3). Placement judged by the global router gives it more room (J3), and the router then took 94,426 violations down to 1,100 in eleven rounds and 2 h 16 min, where H4's left 4,483 after ten; J3 ran out of memory in its twelfth round, when other work was started beside it, and left no database. With the trunk's double width drawn on M6 and M7 only, the router reached 462 violations after ten rounds (J4, cut off by a machine restart) and one violation in round 32 (J5), which it had not cleared by round 52, when rounds took up to 26 minutes. The stage now stops after 35 rounds, which has not been run. The last violation sits at a via stack of the power grid and is the next fix. DRC, LVS, IR drop and sign-off timing wait for a routed database.
+- Detailed routing leaves one violation after its 35 rounds (J6, as in J5 from round 32): M3 spacing between a signal wire and the M3 landing of a via stack from a VSS rail to an M5 strap. Global routing clears since the capacity kept back is set by layer (H4, after 3,387, 2,060 and 2,356 tracks over at 0.25 on every layer in H1 to H3), placement judged by the global router gives the lookup logic's western corner more room (J3), and the trunk rule no longer draws double width on M2 to M5 (J4). The repair stage now routes the nets at the router's last violations again on their own, which has not yet run to its end; if that does not clear it, the via stacks' M3 landings beside the signal tracks are the next fix.
+- Setup on the routed database is -290.4 ps at SS before any repair after global routing (J6, 2,601 endpoints, 133.2 ns in all; TT and FF meet setup), worst from the writeback admission register to the lookup's match registers, and hold is -11.3 ps at FF on 6 endpoints. The repair stage on the routed database has not run to its end: its first run was still in the incremental global route after 55 minutes and was stopped; that route now allows congestion as the other stages' do and took under 20 minutes in the second run, which then had 17,191 changed nets to route again; and the resizer warns there that it has no parasitic estimates for the nets that it changes (EST-0027) and falls back on wire-load models, so the stage's figures within a round are optimistic until the next round's extraction.
 - Setup on the global routes is -168.2 ps after repair (J5, total -78.1 ns, hold -41.3 ps), -107.6 ps in H4, and -166.1 ps on J3's fresh global route, 25 ps worse than H4's, since its placement had one timing-driven round. The worst classes after the tree are the cluster ingress to write-data paths, `host_dat_ready` to the host data registers behind a hold buffer, and the clock-gate enables, whose gates see their clock 150 to 170 ps before their registers because each gated net gets a subtree of its own (review row P-3). A tighter ABC target does not rebuild the free-entry search (S3). Gates driving their registers directly gained 12 ps of setup, 2,777 cells and 873 hold buffers but broke the clock slew limit at 24 registers a gate (C1).
-- The clock tree spreads the registers' arrival over 98 ps at SS on placement estimates, against the 50 ps aimed for, and 197 register clock pins are over 60 ps of slew at SS (H4).
+- The clock tree meets the port registers' skew bar (35.7 ps at SS against 50 ps, J6), but clock slew at TT is 311.6 ps on 81 register clock pins against 60 ps. The trunk was drawn 64 nm wide on M6 and M7, which the deck forbids (M6.W.3 and M7.W.3: no even multiple of the minimum width; the LEF's width table allows 32 and 160 nm), and J6's GDS shows two such markers; the tree stage now draws the trunk at the minimum width with double spacing, which has not been run.
+- Static IR drop is 3.77% on VSS and 3.67% on VDD (J6), at the writeback row's macros; every supply branch over 1 mA lies above the two macro rows, nearly all of them on the M5-to-M6 vias, the M6 and M7 straps and the vias between those two. The next grid change is more M6-to-M7 crossings above the macro rows, not the M8 and M9 mesh.
+- Pin slew is over its limit on 4,306 pins at SS on the unrepaired routed database (J6), worst 0.83 ns at the enable pins of cloned clock gates.
 - The late change has not been applied to the frozen database, since the frozen design has no final one yet. Its stage was run up to incremental global routing on a tree-stage database of the same netlist (run L2): 2,722 cells added, none moved, 3,785 nets routed again, and the new line bits' paths still miss setup after the stage's repair. Detailed routing, fill and the GDS of that stage have not run.
 - The hand-off views have been built only from G2's routed depth-48 database. The timing models leave out the port drivers and the derates, as `doc/integration.rst` states.
 - The cell count is 93,242 at the frozen depth, against the planned 50,000; the size check's ceiling is 100,000.
-- Release 1.0 has not been made: it needs one whole `make signoff` run from a clean checkout, which the flow cannot finish while detailed routing writes no database.
+- Release 1.0 has not been made: it needs one whole `make signoff` run from a clean checkout, and the flow has not yet reached its own final database.
 
 ## Building
 
