@@ -6,6 +6,8 @@ SHELL := /bin/bash
 # runs 14 with nothing large beside it (run H4 and its routing H6).
 NUM_CORES ?= 12
 ROUTE_CORES ?= 14
+# The repair stage's router ran out of the machine's 47 GB at 14 threads in its first round (run J6).
+REPAIR_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 BUILD := build/flow
@@ -138,7 +140,7 @@ $(BUILD)/route.odb: $(BUILD)/route.key $(BUILD)/groute.odb
 
 # timing, slew and capacitance repair on the extracted routed database, with incremental routing
 $(BUILD)/route_repair.odb: $(BUILD)/route_repair.key $(BUILD)/route.odb
-	$(call RUN,route_repair) env NUM_CORES=$(ROUTE_CORES) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/logs/route_repair.log
+	$(call RUN,route_repair) env NUM_CORES=$(REPAIR_CORES) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/logs/route_repair.log
 	cat $(BUILD)/reports/route_repair_drc.txt
 
 $(BUILD)/final.odb: $(BUILD)/final.key $(BUILD)/route_repair.odb

@@ -16,28 +16,76 @@ proc extract {spef} {
   }
 }
 
-# master, location and nets of every instance, to find what a repair touched
+# master, location and nets by pin of every instance, to find what a repair touched
+proc instance_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getId]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [lsort -stride 2 -index 0 $nets]]
+}
+
 proc snapshot {} {
   set state {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      lappend nets [expr {$net eq "NULL" ? "" : [$net getId]}]
-    }
-    dict set state [$inst getId] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    dict set state [$inst getId] [instance_state $inst]
   }
   return $state
 }
 
+# outline, and pin shapes and obstructions on routing and cut layers, of a master in its own coordinates; a
+# shape on no layer, or on a via, counts by itself
+proc layer_shape {name box} {
+  set layer [$box getTechLayer]
+  if {$layer eq "NULL"} {
+    return [list [list $name via [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  }
+  if {[$layer getType] ni {ROUTING CUT}} {
+    return {}
+  }
+  return [list [list $name [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+}
+
+proc master_shapes {master} {
+  set boxes {}
+  foreach box [$master getObstructions] {
+    lappend boxes {*}[layer_shape obs $box]
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes {*}[layer_shape [$mterm getName] $box]
+      }
+    }
+  }
+  return [list [$master getWidth] [$master getHeight] [lsort $boxes]]
+}
+
+# Two masters with the same outline, pin shapes and obstructions on the routing and cut layers, such as the
+# kit's Vt variants of one cell, which differ only in their implant layers: the wires at an instance stay
+# valid when one is swapped for the other.
+proc same_layout {name_a name_b} {
+  if {$name_a eq $name_b} {
+    return 1
+  }
+  set db [ord::get_db]
+  return [expr {[master_shapes [$db findMaster $name_a]] eq [master_shapes [$db findMaster $name_b]]}]
+}
+
+# The signal nets at every instance that a repair added or moved, or whose pins changed nets or whose master
+# changed for one of another layout. In run J6 the first round resized 946 cells, 744 of them by Vt alone, and
+# all 17,191 nets of the added, changed and moved cells were routed again until the router ran out of memory.
 proc touched_nets {before} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
     set id [$inst getId]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
-      [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getId]}}]]
-    if {[dict exists $before $id] && [dict get $before $id] eq $now} {
-      continue
+    set now [instance_state $inst]
+    if {[dict exists $before $id]} {
+      set was [dict get $before $id]
+      if {[lrange $was 1 end] eq [lrange $now 1 end] && [same_layout [lindex $was 0] [lindex $now 0]]} {
+        continue
+      }
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

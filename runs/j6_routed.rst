@@ -164,4 +164,11 @@ The repair stage on the routed database
 Its first round extracted the routed database (setup -290.4 ps, hold -11.3 ps), inserted 455 slew buffers, resized 946 cells, cloned 14 and inserted 46 hold buffers.
 The resizer warned that it had no parasitic estimates for the nets that it changed (EST-0027) and used wire-load models for them, so its own figure for setup after the repair, -101.4 ps, is optimistic; the stage's next round extracts again.
 The incremental global route after the repair had no ``-allow_congestion``; it was still in its rounds, with no output, after 55 minutes (seen with gdb in ``updateDirtyRoutes``), and the run was stopped.
-With ``-allow_congestion`` (commit 819d8e6) the same repair was followed by an incremental route that finished with congestion within 20 minutes, and by detailed routing of 17,191 changed nets.
+With ``-allow_congestion`` (commit 819d8e6) the same repair was followed by an incremental route that finished with congestion within 20 minutes, and by detailed routing of 17,191 nets of the added, changed and moved cells.
+Round 0 of that detailed routing ran out of memory after about 15 minutes: the kernel stopped the stage at 49.0 GB (``Command terminated by signal 9``, 2,389 s into the stage), with the sign-off command's constraint audits stopped a minute earlier to make room.
+No repaired database was written.
+
+Two changes follow, neither run yet:
+
+- The changed nets no longer include those of cells whose master changed for one of the same layout on the routing and cut layers. The kit's Vt variants of a cell differ only in their implant layers, and 744 of the 946 resized cells were Vt swaps. On J6's final database the test in ``flow/route_repair.tcl`` takes INVx1, BUFx2, AO221x1 and SDFHx1 in R, L and SL as alike and INVx1 against INVx2 and NAND2x1 against NAND2xp5 as different, and after one Vt swap and one resize it names the resized inverter's two nets only.
+- The repair stage runs its router on ``REPAIR_CORES`` threads, 8 by default, since the router's memory grows with its threads: 9.4 GB when it started routing and 49.0 GB at 14 threads.

@@ -6,7 +6,7 @@ The clusters' own writebacks share the upstream channels and are forwarded to th
 The block is hand-written SystemVerilog, implemented flat on ASAP7 with 18 `fakeregfile_64x64` macros by the project's own Yosys and OpenROAD scripts.
 
 The RTL is frozen at commit 94674d5 with `TRACKER_DEPTH` at 32, as *Specification of the downstream snoop bridge* states under RTL freeze. The design is not signed off, and neither is the late change.
-The depth-32 netlist has been placed on its own outline, taken through the clock tree, routed globally without overflow (runs H4, J3 and J5) and routed in detail to one violation, whose database the router wrote after its 35 rounds (J6, 2 h 54 min). The final stage, the GDS and most of the sign-off command's groups then ran on that database in a side folder, before any repair after detailed routing: LVS, the grid, antennas, structure, crossings, equivalence, gate-level simulation and power pass; setup (-290.4 ps at SS), hold (-11.3 ps at FF), clock slew, pin slew, IR drop (3.77%), one router violation and two DRC markers on the trunk's wires remain. The repair stage on the routed database has not run to its end, so the flow's own folder has no final database yet.
+The depth-32 netlist has been placed on its own outline, taken through the clock tree, routed globally without overflow (runs H4, J3 and J5) and routed in detail to one violation, whose database the router wrote after its 35 rounds (J6, 2 h 54 min). The final stage, the GDS and most of the sign-off command's groups then ran on that database in a side folder, before any repair after detailed routing: LVS, the grid, antennas, structure, crossings, equivalence, gate-level simulation and power pass; setup (-290.4 ps at SS), hold (-11.3 ps at FF), clock slew, pin slew, IR drop (3.77%), one router violation and two DRC markers on the trunk's wires remain. The repair stage on the routed database ran out of memory in its router's first round, so the flow's own folder has no final database yet.
 The figures below that carry the run names G2 and SG2 were measured on the depth-48 design of the first freeze.
 
 ![Routed block of run J6](runs/layout_j6.png)
@@ -61,7 +61,7 @@ Done: the specification, the interface, the review table, both protocol models, 
 
 Open:
 - Detailed routing leaves one violation after its 35 rounds (J6, as in J5 from round 32): M3 spacing between a signal wire and the M3 landing of a via stack from a VSS rail to an M5 strap. Global routing clears since the capacity kept back is set by layer (H4, after 3,387, 2,060 and 2,356 tracks over at 0.25 on every layer in H1 to H3), placement judged by the global router gives the lookup logic's western corner more room (J3), and the trunk rule no longer draws double width on M2 to M5 (J4). The repair stage now routes the nets at the router's last violations again on their own, which has not yet run to its end; if that does not clear it, the via stacks' M3 landings beside the signal tracks are the next fix.
-- Setup on the routed database is -290.4 ps at SS before any repair after global routing (J6, 2,601 endpoints, 133.2 ns in all; TT and FF meet setup), worst from the writeback admission register to the lookup's match registers, and hold is -11.3 ps at FF on 6 endpoints. The repair stage on the routed database has not run to its end: its first run was still in the incremental global route after 55 minutes and was stopped; that route now allows congestion as the other stages' do and took under 20 minutes in the second run, which then had 17,191 changed nets to route again; and the resizer warns there that it has no parasitic estimates for the nets that it changes (EST-0027) and falls back on wire-load models, so the stage's figures within a round are optimistic until the next round's extraction.
+- Setup on the routed database is -290.4 ps at SS before any repair after global routing (J6, 2,601 endpoints, 133.2 ns in all; TT and FF meet setup), worst from the writeback admission register to the lookup's match registers, and hold is -11.3 ps at FF on 6 endpoints. The repair stage on the routed database has not run to its end: its first run was still in the incremental global route after 55 minutes and was stopped; that route now allows congestion as the other stages' do and took under 20 minutes in the second run, whose router then ran out of memory at 49 GB in its first round, routing 17,191 nets of the added, changed and moved cells again; the stage now leaves the nets of Vt swaps alone and runs its router on 8 threads, which has not been run; and the resizer warns there that it has no parasitic estimates for the nets that it changes (EST-0027) and falls back on wire-load models, so the stage's figures within a round are optimistic until the next round's extraction.
 - Setup on the global routes is -168.2 ps after repair (J5, total -78.1 ns, hold -41.3 ps), -107.6 ps in H4, and -166.1 ps on J3's fresh global route, 25 ps worse than H4's, since its placement had one timing-driven round. The worst classes after the tree are the cluster ingress to write-data paths, `host_dat_ready` to the host data registers behind a hold buffer, and the clock-gate enables, whose gates see their clock 150 to 170 ps before their registers because each gated net gets a subtree of its own (review row P-3). A tighter ABC target does not rebuild the free-entry search (S3). Gates driving their registers directly gained 12 ps of setup, 2,777 cells and 873 hold buffers but broke the clock slew limit at 24 registers a gate (C1).
 - The clock tree meets the port registers' skew bar (35.7 ps at SS against 50 ps, J6), but clock slew at TT is 311.6 ps on 81 register clock pins against 60 ps. The trunk was drawn 64 nm wide on M6 and M7, which the deck forbids (M6.W.3 and M7.W.3: no even multiple of the minimum width; the LEF's width table allows 32 and 160 nm), and J6's GDS shows two such markers; the tree stage now draws the trunk at the minimum width with double spacing, which has not been run.
 - Static IR drop is 3.77% on VSS and 3.67% on VDD (J6), at the writeback row's macros; every supply branch over 1 mA lies above the two macro rows, nearly all of them on the M5-to-M6 vias, the M6 and M7 straps and the vias between those two. The next grid change is more M6-to-M7 crossings above the macro rows, not the M8 and M9 mesh.
@@ -86,6 +86,6 @@ Open:
 | `make eco-rtl`, `eco-synth` | the late change: the patches in `eco/` applied to copies of the frozen RTL and bench under `build/eco`, with the design file `build/eco/design.json` that `signoff/dsb_eco.toml` reads, and the synthesis of the patched RTL to `build/eco/synth.v` |
 | `make eco-groute`, `eco-final`, `eco` | the late change on the frozen database (`ECO_DB`, by default `build/flow/final.odb`): the patch made from the synthesized netlist with placement, repair and incremental global routing, then detailed routing and fill, and the GDS, in `build/eco`. `reports/eco_changes.txt` lists the cells added, removed and moved and the nets routed again. Run so far up to incremental global routing, on a tree-stage database in place of the frozen final one |
 
-`make ci` took 15 min 17 s on a fresh clone beside the late change's stage (run C9). `build/` is a scratch folder. `NUM_CORES` (default 12) pins the OpenROAD thread count of every stage but detailed routing and its repair, which take `ROUTE_CORES` (default 14). Run H4 used 12 threads through global routing and 14 in detailed routing, which peaked at 43.1 GB (44.5 GB in J3, 47.6 GB in G2), so the router needs the machine to itself. The whole sign-off run SG2 took 1 h 58 min on 14 cores, most of it in the constraint audits of the two modes and then the routing check.
+`make ci` took 15 min 17 s on a fresh clone beside the late change's stage (run C9). `build/` is a scratch folder. `NUM_CORES` (default 12) pins the OpenROAD thread count of every stage but detailed routing, which takes `ROUTE_CORES` (default 14), and the repair stage after it, which takes `REPAIR_CORES` (default 8, since its router ran out of memory at 14 threads in J6). Run H4 used 12 threads through global routing and 14 in detailed routing, which peaked at 43.1 GB (44.5 GB in J3, 47.6 GB in G2), so the router needs the machine to itself. The whole sign-off run SG2 took 1 h 58 min on 14 cores, most of it in the constraint audits of the two modes and then the routing check.
 
 Tools that the project needs: the machine's `signoff` command, which is the project's sign-off; Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, KLayout's Python module (`$PYTHON_EXE`) for the GDS, ImageMagick for the picture, and rumur (Debian package) for `make model`.
