@@ -46,7 +46,7 @@ gds: $(BUILD)/final.gds
 key = $(shell cat $(sort $(1)) | sha256sum | cut -c1-32)
 SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl
 FLOORPLAN_INPUTS := $(SYNTH_INPUTS) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(FLOW_SDC)
-PDN_INPUTS := $(FLOORPLAN_INPUTS) flow/pdn.tcl
+PDN_INPUTS := $(FLOORPLAN_INPUTS) flow/grid.tcl flow/pdn.tcl
 PLACE_INPUTS := $(PDN_INPUTS) flow/routing.tcl flow/place.tcl
 REPAIR_INPUTS := $(PLACE_INPUTS) flow/repair.tcl
 DPLACE_INPUTS := $(REPAIR_INPUTS) flow/detail_place.tcl

@@ -149,6 +149,10 @@ By the current file of the command's VSS run, every branch over 1 mA lies betwee
 A macro 8.36 um wide and 28 um tall sees about one M7 strap of each net (10 um pitch) and two or three M6 straps (10.8 um pitch), so its current crowds into a few M6-to-M7 crossings.
 The next grid change therefore belongs to M6 and M7 above the macro rows, not to the M8 and M9 mesh, which run G2's miss had led to.
 
+The grid now adds M7 straps above each macro (0.544 um wide, a pair every 2.8 um), joined to the core's M6 and M8 straps.
+Run Q1 drew it with the grid stage on J5's floorplan database: the stage passed its connectivity check, and the M6-to-M7 via arrays above the 18 macros went from 40 to 120 for each net, with about 1,100 um of new M7 strap a net.
+Its drop has not been measured: a probe that redrew the grid on J6's routed database and ran OpenROAD's own static analysis at the slow corner stopped in the grid generator with ``ORD-2008 unknown master term type``, with and without the fill cells, after giving 4.07% on VSS and 4.17% on VDD for J6's own grid with the tool's default activity. The probe is not kept.
+
 Clocks.
 The skew at the port registers meets its bar (35.7 ps at SS against 50 ps).
 The clock slew miss at TT is on 81 register clock pins; the worst is ``u_tracker.g_entry[6].entry_opcode[0]``, 311.6 ps.

@@ -448,6 +448,10 @@ Other runs:
      - 819d8e6
      - ``make check-scan`` and ``check-implementation`` on J6's final netlist, database and SPEF
      - both pass: 44 chains shift 533 cycles with no failure; SLVT 8.9%, register skew 106.1 ps at SS
+   * - Q1
+     - 8d40dcd with the M7 straps above the macros
+     - the grid stage on J5's floorplan database, in a scratch folder
+     - both supplies connected; M6-to-M7 via arrays above the 18 macros 40 to 120 a net, about 1,100 um of M7 strap a net above them
    * - C11
      - 2f93d0b
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside J6's repair stage

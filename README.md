@@ -64,7 +64,7 @@ Open:
 - Setup on the routed database is -290.4 ps at SS before any repair after global routing (J6, 2,601 endpoints, 133.2 ns in all; TT and FF meet setup), worst from the writeback admission register to the lookup's match registers, and hold is -11.3 ps at FF on 6 endpoints. The repair stage on the routed database has not run to its end: its first run was still in the incremental global route after 55 minutes and was stopped; that route now allows congestion as the other stages' do and took under 20 minutes in the second run, whose router then ran out of memory at 49 GB in its first round, routing 17,191 nets of the added, changed and moved cells again; the stage now leaves the nets of Vt swaps alone and runs its router on 8 threads, which has not been run; and the resizer warns there that it has no parasitic estimates for the nets that it changes (EST-0027) and falls back on wire-load models, so the stage's figures within a round are optimistic until the next round's extraction.
 - Setup on the global routes is -168.2 ps after repair (J5, total -78.1 ns, hold -41.3 ps), -107.6 ps in H4, and -166.1 ps on J3's fresh global route, 25 ps worse than H4's, since its placement had one timing-driven round. The worst classes after the tree are the cluster ingress to write-data paths, `host_dat_ready` to the host data registers behind a hold buffer, and the clock-gate enables, whose gates see their clock 150 to 170 ps before their registers because each gated net gets a subtree of its own (review row P-3). A tighter ABC target does not rebuild the free-entry search (S3). Gates driving their registers directly gained 12 ps of setup, 2,777 cells and 873 hold buffers but broke the clock slew limit at 24 registers a gate (C1).
 - The clock tree meets the port registers' skew bar (35.7 ps at SS against 50 ps, J6), but clock slew at TT is 311.6 ps on 81 register clock pins against 60 ps. The trunk was drawn 64 nm wide on M6 and M7, which the deck forbids (M6.W.3 and M7.W.3: no even multiple of the minimum width; the LEF's width table allows 32 and 160 nm), and J6's GDS shows two such markers; the tree stage now draws the trunk at the minimum width with double spacing, which has not been run.
-- Static IR drop is 3.77% on VSS and 3.67% on VDD (J6), at the writeback row's macros; every supply branch over 1 mA lies above the two macro rows, nearly all of them on the M5-to-M6 vias, the M6 and M7 straps and the vias between those two. The next grid change is more M6-to-M7 crossings above the macro rows, not the M8 and M9 mesh.
+- Static IR drop is 3.77% on VSS and 3.67% on VDD (J6), at the writeback row's macros; every supply branch over 1 mA lies above the two macro rows, nearly all of them on the M5-to-M6 vias, the M6 and M7 straps and the vias between those two. The grid now adds M7 straps above each macro, which takes the M6-to-M7 via arrays above the macros from 40 to 120 a net (run Q1); its drop has not been measured.
 - Pin slew is over its limit on 4,306 pins at SS on the unrepaired routed database (J6), worst 0.83 ns at the enable pins of cloned clock gates.
 - The late change has not been applied to the frozen database, since the frozen design has no final one yet. Its stage was run up to incremental global routing on a tree-stage database of the same netlist (run L2): 2,722 cells added, none moved, 3,785 nets routed again, and the new line bits' paths still miss setup after the stage's repair. Detailed routing, fill and the GDS of that stage have not run.
 - The hand-off views have been built only from G2's routed depth-48 database. The timing models leave out the port drivers and the derates, as `doc/integration.rst` states.
