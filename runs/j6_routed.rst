@@ -67,7 +67,7 @@ Sign-off on the routed database
 -------------------------------
 
 ``signoff run`` ran with a configuration that differs from ``signoff/dsb.toml`` only in its ``[files]``, which name this database and GDS.
-It ran in three parts, each with its own ``--out``, beside the repair stage.
+It ran in parts, each with its own ``--out``, beside the repair stage (run SJ6). The part with the constraint audits was stopped when the repair stage's router ran short of memory, and its groups that had not finished were started again afterwards.
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +126,18 @@ It ran in three parts, each with its own ``--out``, beside the repair stage.
    * - power
      - pass; the macros' power is only what their Liberty states
      - 571
+   * - sdc, constrained, exceptions
+     - pass (timing audits of both modes, started again after the stop)
+     - 2,770
+   * - faults
+     - pass
+     - 167
+   * - goals, record
+     - open: goals needs the figures of every group in one run; record finds 77,744 timed endpoints against SG2's 84,752
+     - 0
+   * - frozen, rebuilt, levels
+     - not applicable
+     - 0
 
 The pending rows of grid, antenna, lvs, macros, parasitics, corners, structure, crossings, equiv, gatesim, power and rtl had nothing left under them on this database, and are removed.
 

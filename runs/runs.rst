@@ -443,7 +443,7 @@ Other runs:
    * - SJ6
      - 2f93d0b and 819d8e6, ``signoff/dsb.toml`` with its ``[files]`` pointed at J6's final database and GDS
      - ``signoff run`` of every group but lock, design, bench, coverage and mutants, in four parts with their own ``--out``, beside J6's repair stage
-     - placement, grid, antenna, lvs, macros, parasitics, corners, structure, crossings, equiv, gatesim, power and rtl pass; routing 1 violation, drc 2 markers, slack, clocks, electrical and ir open (``j6_routed.rst``)
+     - placement, grid, antenna, lvs, macros, parasitics, corners, structure, crossings, equiv, gatesim, power, rtl, size, sdc, constrained, exceptions and faults pass; routing 1 violation, drc 2 markers, slack, clocks, electrical, ir, goals and record open (``j6_routed.rst``)
    * - K2
      - 819d8e6
      - ``make check-scan`` and ``check-implementation`` on J6's final netlist, database and SPEF
@@ -456,5 +456,9 @@ Other runs:
      - 2f93d0b
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside J6's repair stage
      - ``ci: 10 passed, 0 failed`` in 14 min 34 s
+   * - C12
+     - 8ffe4a6
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the sign-off command's constraint audits on J6
+     - ``ci: 10 passed, 0 failed`` in 21 min 9 s; the grid stage with the M7 straps above the macros, placement and the floorplan check pass
 
 Each run that decided something has a record of its own in this folder.
