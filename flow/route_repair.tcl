@@ -6,12 +6,8 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 set block [ord::get_db_block]
 
-# Extracted parasitics of the routed wires, for both corners. The placement estimate comes first, for the nets
-# that the repair then adds or changes: without it the resizer warned EST-0027 in run J6 and took such nets at the
-# wire-load model, with no wire at all. Read after it, the extraction stands for every routed net (on J6's
-# database setup read -290.4 ps with and without the estimate beneath it).
+# extracted parasitics of the routed wires, for both corners
 proc extract {spef} {
-  estimate_parasitics -placement
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $spef
