@@ -33,11 +33,8 @@ add_pdn_stripe -grid macro -layer M5 -width 0.12 -spacing 0.072 -pitch 2.0 -offs
 add_pdn_connect -grid macro -layers {M4 M5}
 add_pdn_connect -grid macro -layers {M5 M6}
 
-
-# M7 straps above each macro, joining the core grid's M6 straps to its M8 straps. In run J6 every supply
-# branch over 1 mA lay above the macro rows, on the M5-to-M6 vias, the M6 and M7 straps and the vias between
-# them: a macro 8.36 um wide meets about one core M7 strap of each net, so its current crowded into two or
-# three M6-to-M7 crossings.
-add_pdn_stripe -grid macro -layer M7 -width 0.544 -spacing 0.416 -pitch 2.8 -offset 0.7
-add_pdn_connect -grid macro -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid macro -layers {M7 M8}
+# No M7 straps are added above the macros. In run J6 every supply branch over 1 mA lay above the macro rows, on
+# the M5-to-M6 vias, the M6 and M7 straps and the vias between them, but pairs of M7 straps above each macro
+# (0.544 um at a 2.8 um pitch, 0.544 um at 5.6 um, or 0.288 um at 2.8 um) took M7 tracks from the routes across
+# the macro rows: the routability-driven placement then left setup at -301.3, -259.3 and -266.4 ps after the
+# repair stage, against -150.1 ps without them (runs J7 and Q2).
