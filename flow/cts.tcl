@@ -9,16 +9,6 @@ set reports $::env(BUILD_DIR)/reports
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -resistance 4.52e-2 -capacitance 2.25e-1
 
-# Case analysis holds scan_en in both modes, so repair_design left its 19,000 loads on one buffer. It is
-# repaired here with the case lifted, and legalized before the tree is built.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design
-detailed_placement
-read_constraints
-set_wire_rc -clock -layer M5
-set_wire_rc -signal -resistance 4.52e-2 -capacitance 2.25e-1
-
 # Clock gates are cloned so that each drives at most 24 registers that lie together, placed at their centre.
 # A gate above 60 to 130 registers sat about 200 ps up the tree from them, which its enable paid for in the
 # gating check (review row P-3), and its branch was balanced only coarsely against the free registers.
@@ -79,6 +69,18 @@ foreach gate [$block getInsts] {
 puts "cts: $clones clock gate clones"
 global_connect
 detailed_placement
+
+# Case analysis holds scan_en in both modes, so repair_design left its 19,000 loads on one buffer. It is
+# repaired here with the case lifted, and legalized before the tree is built. The clock gates' clones come
+# first: cloned after this repair, they hung on its buffers' nets, which no later repair sees while the case
+# holds, and in run J6 their SE pins saw up to 0.83 ns of slew at SS against the kit's 320 ps.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+read_constraints
+set_wire_rc -clock -layer M5
+set_wire_rc -signal -resistance 4.52e-2 -capacitance 2.25e-1
 
 # The tree builder gives the macros a tree of their own that clocks them about 150 ps ahead of the registers.
 # Their clock pins come off the net here and go onto the register tree once it is built.

@@ -21,7 +21,10 @@ write_slack groute_initial
 # Slew, capacitance, setup and hold on the routed wires, with the router updated once for the whole repair
 # rather than at every inserted buffer.
 global_route -start_incremental
-repair_design
+# The extraction of J6's routed database found 4,024 pins over the kit's slew limit at SS besides the clock
+# gates' SE pins (median 348 ps against 320) that this repair had passed on the global routes' estimate, so
+# it keeps 20% of slew and capacitance in hand.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 0
 repair_timing -hold -hold_margin 5
 detailed_placement
