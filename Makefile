@@ -6,8 +6,6 @@ SHELL := /bin/bash
 # runs 14 with nothing large beside it (run H4 and its routing H6).
 NUM_CORES ?= 12
 ROUTE_CORES ?= 14
-# The repair stage's router ran out of the machine's 47 GB at 14 threads in its first round (run J6).
-REPAIR_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 BUILD := build/flow
@@ -59,7 +57,7 @@ KEY_dplace := $(call key,$(DPLACE_INPUTS))
 CTS_INPUTS := $(DPLACE_INPUTS) flow/timing.tcl flow/scan_reorder.tcl flow/cts.tcl
 GROUTE_INPUTS := $(CTS_INPUTS) flow/routing.tcl flow/groute.tcl
 ROUTE_INPUTS := $(GROUTE_INPUTS) flow/droute.tcl
-ROUTE_REPAIR_INPUTS := $(ROUTE_INPUTS) flow/route_retry.tcl flow/route_repair.tcl
+ROUTE_REPAIR_INPUTS := $(ROUTE_INPUTS) flow/route_repair.tcl
 FINAL_INPUTS := $(ROUTE_REPAIR_INPUTS) flow/finish.tcl
 GDS_INPUTS := $(FINAL_INPUTS) flow/gds.py
 KEY_cts := $(call key,$(CTS_INPUTS))
@@ -138,9 +136,9 @@ $(BUILD)/route.odb: $(BUILD)/route.key $(BUILD)/groute.odb
 	$(call RUN,route) env NUM_CORES=$(ROUTE_CORES) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(BUILD)/logs/route.log
 	cat $(BUILD)/reports/route_drc.txt
 
-# timing, slew and capacitance repair on the extracted routed database, with incremental routing
+# setup repair by Vt swaps on the extracted routed database, which changes no wire
 $(BUILD)/route_repair.odb: $(BUILD)/route_repair.key $(BUILD)/route.odb
-	$(call RUN,route_repair) env NUM_CORES=$(REPAIR_CORES) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/logs/route_repair.log
+	$(call RUN,route_repair) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/logs/route_repair.log
 	cat $(BUILD)/reports/route_repair_drc.txt
 
 $(BUILD)/final.odb: $(BUILD)/final.key $(BUILD)/route_repair.odb

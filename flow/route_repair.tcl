@@ -97,96 +97,59 @@ proc touched_nets {before} {
   return [dict values $nets]
 }
 
-# Each round extracts, repairs slew, capacitance, setup and hold, legalizes, and routes again only the nets
-# whose cells were added, resized or moved. The rounds stop when setup and hold no longer gain.
+# Setup is repaired on the extracted routed database by Vt swaps alone: a swapped cell keeps its outline and
+# its pin shapes on every routing and cut layer, so no wire changes and nothing is routed again.
+# Repair with rerouting did not fit the machine: in run R4 the detailed router, routing again the 16,153 nets
+# of J6's first repair round (455 slew buffers, 946 resized cells, 14 clones and 46 hold buffers, and the
+# cells that legalization moved), grew to 24 GB at 10% of its first round and 38.5 GB at 20%, and was killed
+# out of memory at 44.3 GB on 8 threads, as the same stage had been at 49 GB on 14 threads.
+# Slew, capacitance and hold are therefore repaired before detailed routing, and what remains of them here
+# is reported, not repaired.
 remove_fillers
 source $::env(FLOW_DIR)/routing.tcl
-source $::env(FLOW_DIR)/route_retry.tcl
+extract $build/route_repair.spef
+write_slack route_repair_before
 
-# The signal nets at the route stage's last violations are routed again in the first round with the changed
-# nets. In run J5 such a violation, a signal wire beside the M3 landing of a rail-to-strap via stack, stood
-# through twenty rounds of the full router; a second search with every other wire fixed can find another way.
+set before [snapshot]
+# The resizer marks every swapped cell's nets for the global router, which must be loaded for that
+# (without it the swap stopped with a segmentation fault in GlobalRouter::addDirtyNet).
+global_route -start_incremental
+# The last gasp phase sizes cells up whatever the sequence: in run R5 it upsized 46 of 3,386 cells, and the
+# check below stopped the stage.
+repair_timing -setup -sequence vt_swap -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal -skip_last_gasp
+# The resizer takes some other cells for Vt variants too: in run R6 it swapped hold buffers HB4xp67_ASAP7_75t_R
+# for BUFx4_ASAP7_75t_SL, whose layout differs, at 116 nets. Such swaps are undone.
+set db [ord::get_db]
+set undone 0
+dict for {id state} $before {
+  set inst [odb::dbInst_getInst $block $id]
+  set was [lindex $state 0]
+  if {![same_layout $was [[$inst getMaster] getName]]} {
+    $inst swapMaster [$db findMaster $was]
+    incr undone
+  }
+}
+puts "route_repair: $undone swaps to a cell of another layout undone"
+set nets [touched_nets $before]
+if {[llength $nets] > 0} {
+  error "route_repair: the repair changed the layout at [llength $nets] nets, which would need routing again"
+}
+set swapped 0
+dict for {id state} $before {
+  if {[lindex $state 0] ne [[[odb::dbInst_getInst $block $id] getMaster] getName]} {
+    incr swapped
+  }
+}
+puts "route_repair: $swapped cells swapped for another Vt, no wire changed"
+write_slack route_repair
+
+# The route stage's violation count stands, since no wire changed.
 set file [open $reports/route_drc.txt]
 set line [string trim [read $file]]
 close $file
-if {![regexp {^detailed route: ([0-9]+) violations$} $line -> violations_before]} {
+if {![regexp {^detailed route: ([0-9]+) violations$} $line -> violations]} {
   error "route_repair: $reports/route_drc.txt gives no count: $line"
-}
-set stuck {}
-if {$violations_before > 0} {
-  set stuck [marker_nets $reports/route_drc.rpt]
-}
-puts "route_repair: the route stage left $violations_before violations on [llength $stuck] signal nets"
-set routed 0
-set rounds 3
-set last ""
-for {set round 1} {$round <= $rounds} {incr round} {
-  extract $build/route_repair.spef
-  write_slack route_repair_${round}_before
-  set slack [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd max]]
-  if {$last ne "" && [lindex $slack 0] <= [lindex $last 0] + 1e-12 && [lindex $slack 1] <= [lindex $last 1] + 1e-12} {
-    puts "route_repair: round $round gains nothing, stopping"
-    break
-  }
-  set last $slack
-
-  set before [snapshot]
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -repair_tns 0
-  repair_timing -hold -hold_margin 5
-  detailed_placement
-  set nets [touched_nets $before]
-  if {$round == 1} {
-    foreach net $stuck {
-      if {[lsearch -exact $nets $net] < 0} {
-        lappend nets $net
-      }
-    }
-  }
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  # Without -allow_congestion the first run of this stage (J6) was still in the router's rounds for the changed
-  # nets after 55 minutes, with no output, and was stopped; with it, the second run left them within 20 minutes.
-  global_route -end_incremental -allow_congestion
-  global_connect
-  puts "route_repair: round $round reroutes [llength $nets] nets"
-  if {[llength $nets] == 0} {
-    break
-  }
-  route_changed $reports/route_repair_drc.rpt
-  set routed 1
-}
-
-# Then the signal nets at the violations left are routed again on their own, at most three times, while the
-# count falls. A violation between supply nets alone is left to the report.
-if {$routed} {
-  set violations [drt::detailed_route_num_drvs]
-  for {set try 1} {$try <= 3 && $violations > 0} {incr try} {
-    set nets [marker_nets $reports/route_repair_drc.rpt]
-    if {[llength $nets] == 0} {
-      break
-    }
-    foreach net $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "route_repair: $violations violations left, [llength $nets] signal nets routed again (try $try)"
-    route_changed $reports/route_repair_drc.rpt
-    set now [drt::detailed_route_num_drvs]
-    if {$now >= $violations} {
-      set violations $now
-      break
-    }
-    set violations $now
-  }
-} else {
-  # no net was routed again, so the route stage's count stands
-  set violations $violations_before
 }
 set file [open $reports/route_repair_drc.txt w]
 puts $file "detailed route after repair: $violations violations"
