@@ -460,5 +460,53 @@ Other runs:
      - 8ffe4a6
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the sign-off command's constraint audits on J6
      - ``ci: 10 passed, 0 failed`` in 21 min 9 s; the grid stage with the M7 straps above the macros, placement and the floorplan check pass
+   * - J7
+     - b267ea2, ``make groute`` from the grid stage on, with the M7 straps above the macros and the trunk at the minimum width
+     - global routing
+     - -652.1 ps after global placement, -301.3 ps after repair, -275.9 ps after the tree, -246.5 ps and hold -10.0 ps on the global routes after repair (J4 and J5: -493.5, -150.1, -147.9 and -168.2 ps), 0 overflow; own drop probe 3.82% VSS, 3.94% VDD on its tree-stage database (``j7_repair.rst``)
+   * - Q2
+     - 495db44 with the grid changed, in scratch folders
+     - grid, placement and repair stages for three grids
+     - without straps -493.5 ps after placement, as J4; pairs of 0.544 um at 5.6 um -259.3 ps and of 0.288 um at 2.8 um -266.4 ps after repair, against -150.1 ps without straps
+   * - R3
+     - 44a6f9d, the repair stage on J6's routed database in a scratch folder
+     - setup repair
+     - stopped with GRT-0703 in its first setup move; reverted
+   * - R4
+     - 495db44, the repair stage on J6's routed database, 8 threads
+     - first round's detailed routing of 16,153 nets
+     - killed out of memory at 44.3 GB after 2,491 s; the router held 24.3 GB at 10% of its first round and 38.5 GB at 20%
+   * - V2
+     - 495db44, a probe on J6's routed database with its extraction
+     - ``repair_timing -setup -sequence vt_swap``
+     - setup -290.4 to -178.3 ps, total -129.6 to -52.6 ns, in 986 s; 3,340 Vt swaps and 46 size-ups
+   * - R5
+     - the repair stage by Vt swaps, uncommitted, on J6's routed database
+     - setup repair
+     - stopped by its own check: the resizer's last phase upsized 46 cells, changing 225 nets
+   * - T1
+     - 495db44 with clock gate clones bounded at 40 um, on J7's detailedly placed database
+     - tree stage; global routing stopped
+     - 904 clones against 350, 115,381 cells against 111,317, setup -298.0 ps against -275.9 ps after the tree, register arrivals 351.0 to 463.7 ps against 360.7 to 454.6 ps; not adopted
+   * - R6
+     - R5's stage without the resizer's last phase, on J6's routed database
+     - setup repair
+     - stopped by its own check: hold buffers swapped for BUFx4 cells of another layout at 116 nets
+   * - R7
+     - 53a0c93, the repair stage on J6's routed database, then the final stage and GDS in the same scratch folder
+     - final database and GDS
+     - 3,317 Vt swaps kept, 58 undone, in 791 s; setup -290.4 to -178.3 ps, total -129.6 to -59.7 ns, hold -11.3 ps; GDS 0 errors
+   * - J8
+     - 3db3de3, ``make groute`` from the grid stage on, in the flow's own folder
+     - global routing
+     - -174.9 ps and +0.7 ps after the tree with 1,255 hold buffers; -192.2 ps (total -168.9 ns) and hold -61.0 ps on the global routes after repair, 114,026 cells, 66.0%, 0 overflow
+   * - C13
+     - 3db3de3
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the repair stage and J8
+     - ``ci: 10 passed, 0 failed`` in 11 min 44 s
+   * - C14
+     - 53a0c93
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside R7's final stage
+     - ``ci: 10 passed, 0 failed`` in 12 min 19 s
 
 Each run that decided something has a record of its own in this folder.
