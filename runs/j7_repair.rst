@@ -105,14 +105,21 @@ Its first run on J6's database (R5) stopped there: the last phase's 46 upsized c
 The stage then left the last phase out, and its second run (R6) stopped there too: the resizer had swapped hold buffers ``HB4xp67_ASAP7_75t_R`` for ``BUFx4_ASAP7_75t_SL``, a cell of another layout, at 116 nets.
 The stage now undoes such swaps before the check.
 
-R7, on commit 53a0c93, extracted J6's routed database, swapped 3,375 cells, undid 58 of those swaps and kept 3,317, all of the same layout, in 791 s at a peak of 5.4 GB:
+R7, on commit 53a0c93, extracted J6's routed database and swapped 3,375 cells, undid 58 of those swaps and kept 3,317, all of the same layout, in 791 s at a peak of 5.4 GB; its own timing, on the extraction made before the swaps, read -178.3 ps and -59.7 ns.
+Its database, however, had lost the wires of 8,158 signal nets.
+The resizer destroys the wires of the nets at every cell that it swaps, though odb's swapMaster alone keeps them: a probe swapped cells of J6's database by odb, with the global router's incremental mode loaded, and by ``replace_cell``, and each kept its wires.
+The final stage then found the block not routed and timed it on global-route estimates, and the GDS lacked those wires; neither is used.
+The stage now applies the resizer's swaps to a fresh copy of the routed database, with its fillers taken out, and stops if any signal net of two or more pins lacks wires (R8, below).
+
+R8, on commit 4fcdb16, repeated R7's repair (the same 3,317 swaps, 792 s at a peak of 6.0 GB) and wrote the copy; every signal net kept its wires.
+The final stage (353 s) then extracted the repaired database itself:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - J6, routed, before
-     - R7, after the swaps
+     - R8, final stage's extraction
    * - setup WNS at SS
      - -290.4 ps
      - -178.3 ps
@@ -123,8 +130,7 @@ R7, on commit 53a0c93, extracted J6's routed database, swapped 3,375 cells, undi
      - -11.3 ps
      - -11.3 ps
 
-Its database then went through the final stage (189 s) and the GDS (22 s, 0 errors) in the same scratch folder.
-Slew, capacitance and hold are repaired before detailed routing, and what is left of them after it is reported.
+The GDS (0 errors) has 3,128,459 V1 cuts against R7's 3,083,244, whose lost wires it lacked.
 
 T1: clock gate clones bounded in extent
 ---------------------------------------

@@ -494,8 +494,12 @@ Other runs:
      - stopped by its own check: hold buffers swapped for BUFx4 cells of another layout at 116 nets
    * - R7
      - 53a0c93, the repair stage on J6's routed database, then the final stage and GDS in the same scratch folder
+     - final database and GDS, not used
+     - 3,317 Vt swaps kept, 58 undone, in 791 s; -178.3 ps on the extraction before the swaps, but the resizer had destroyed the wires of 8,158 nets, so the final stage timed global routes and the GDS lacked them
+   * - R8
+     - 4fcdb16, the repair stage on J6's routed database, then the final stage and GDS in the same scratch folder
      - final database and GDS
-     - 3,317 Vt swaps kept, 58 undone, in 791 s; setup -290.4 to -178.3 ps, total -129.6 to -59.7 ns, hold -11.3 ps; GDS 0 errors
+     - the same 3,317 swaps applied to a fresh copy, every signal net wired; final stage's extraction: setup -178.3 ps (total -59.7 ns) from -290.4 ps, hold -11.3 ps; GDS 0 errors
    * - J8
      - 3db3de3, ``make groute`` from the grid stage on, in the flow's own folder
      - global routing
