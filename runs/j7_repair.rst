@@ -132,6 +132,10 @@ The final stage (353 s) then extracted the repaired database itself:
 
 The GDS (0 errors) has 3,128,459 V1 cuts against R7's 3,083,244, whose lost wires it lacked.
 
+The sign-off command's slack and electrical groups then ran on R8's final database and GDS (SR8, ``--only slack,electrical``, 12 cores, 574 s).
+It read setup -178.28 ps at SS, worst from ``g_cluster[3].u_cluster_in.control_second`` to ``u_buf_write.g_buffer[0].g_data[0].data_bits[127]``, with 1,525 of 37,970 endpoints missing by 62.13 ns in all (J6: 2,601), and hold -11.25 ps at FF on 6 endpoints in both modes.
+Pin slew at SS is over its limit on 4,142 pins (J6: 4,306), worst still 0.83 ns at the SE pins of clock gate clones, which the tree stage's new order addresses but J6's database predates; one output is over its capacitance limit (25.9 fF against 23.04).
+
 T1: clock gate clones bounded in extent
 ---------------------------------------
 

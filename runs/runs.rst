@@ -500,6 +500,10 @@ Other runs:
      - 4fcdb16, the repair stage on J6's routed database, then the final stage and GDS in the same scratch folder
      - final database and GDS
      - the same 3,317 swaps applied to a fresh copy, every signal net wired; final stage's extraction: setup -178.3 ps (total -59.7 ns) from -290.4 ps, hold -11.3 ps; GDS 0 errors
+   * - SR8
+     - 5840a5b's ``signoff/dsb.toml`` with its ``[files]`` pointed at R8's final database and GDS
+     - ``signoff run --only slack,electrical``, 12 cores
+     - slack open: setup -178.28 ps at SS, 1,525 of 37,970 endpoints, 62.13 ns in all; hold -11.25 ps at FF on 6; electrical open: 4,142 pins over slew at SS, 1 over capacitance
    * - J8
      - 3db3de3, ``make groute`` from the grid stage on, in the flow's own folder
      - global routing

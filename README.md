@@ -37,7 +37,7 @@ Figures of H1 to H4 come from their stage reports, on placement estimates with t
 | Outline | rectangle 1.2 tall to 1 wide, die at most 36,394 um2 | 166.05 x 199.26 um, 33,087 um2 | H1, db05991 |
 | Core clock, placed | no negative slack at SS | -96.1 ps after repair, -132.9 ps after the tree; in H1 the worst was a clock-gate enable behind the free-entry search | H2, e442aba |
 | Core clock, global routes | no negative slack at SS and FF | -107.6 ps at SS and +3.2 ps hold after repair; -141.3 ps and -63.7 ps on the fresh route that the detailed router starts from | H4, 080fff1 |
-| Core clock, routed | no negative slack at SS and FF | -178.3 ps at SS (total -59.7 ns) after the repair stage's 3,317 Vt swaps, from -290.4 ps; hold -11.3 ps at FF on 6 endpoints (final stage's extraction) | R8, 4fcdb16 on J6's routed database |
+| Core clock, routed | no negative slack at SS and FF | -178.3 ps at SS (total -59.7 ns) after the repair stage's 3,317 Vt swaps, from -290.4 ps; hold -11.3 ps at FF on 6 endpoints (final stage's extraction; the sign-off command reads -178.28 ps on 1,525 endpoints, SR8) | R8, 4fcdb16 on J6's routed database |
 | Hold after the tree | 10 ps uncertainty | +0.1 ps after repair, with 865 hold buffers (3,803 in H4, 8,126 in F5) | J3, dc6d54f with its placement |
 | Scan | chains of at most 500 flops | 44 chains of at most 405 flops, split by clock, stitched again after the tree; on the routed netlist every chain shifts as traced, 533 cycles with no failure (`make check-scan`) | J6, 15d5e0d |
 | Clock tree | one tree from `clk`, non-default rule on the trunk, 50 ps at the port registers | port registers within 35.7 ps of the mean arrival at SS; clock slew 311.6 ps at TT on 81 register clock pins against 60 ps; trunk drawn 64 nm wide on M6 and M7, which the deck forbids; now drawn at the minimum width with double spacing and kept through global routing on its 70 nets (J8), not yet routed in detail | J6, 15d5e0d; J8, 53a0c93 |
@@ -65,7 +65,7 @@ Open:
 - Setup on the global routes is -192.2 ps after repair in J8 (total -168.9 ns, hold -61.0 ps), with the scan-enable repair after the gates' cloning and 20% of slew kept in hand, against -168.2 ps in J5 (total -78.1 ns, hold -41.3 ps); -107.6 ps in H4, and -166.1 ps on J3's fresh global route, 25 ps worse than H4's, since its placement had one timing-driven round. The worst classes after the tree are the cluster ingress to write-data paths, `host_dat_ready` to the host data registers behind a hold buffer, and the clock-gate enables, whose gates see their clock 150 to 170 ps before their registers because each gated net gets a subtree of its own (review row P-3). A tighter ABC target does not rebuild the free-entry search (S3). Gates driving their registers directly gained 12 ps of setup, 2,777 cells and 873 hold buffers but broke the clock slew limit at 24 registers a gate (C1).
 - The clock tree meets the port registers' skew bar (35.7 ps at SS against 50 ps, J6), but clock slew at TT is 311.6 ps on 81 register clock pins against 60 ps. They hang on clock gate clones whose 16 to 18 registers spread over up to 64 by 82 um, since the tree stage splits a gate's registers by count alone; at the worst, one leaf buffer drives 52.3 fF. Bounding the clones at 40 um took them from 350 to 904 and cost 4,064 cells and 22 ps of setup after the tree without narrowing the arrivals (T1), so it was not adopted. The trunk was drawn 64 nm wide on M6 and M7, which the deck forbids (M6.W.3 and M7.W.3: no even multiple of the minimum width; the LEF's width table allows 32 and 160 nm), and J6's GDS shows two such markers; the tree stage now draws the trunk at the minimum width with double spacing, which has not been run.
 - Static IR drop is 3.77% on VSS and 3.67% on VDD (J6), at the writeback row's macros, which draw 0.121 W of the block's 0.169 W in the sign-off's power run; every supply branch over 1 mA lies above the two macro rows, nearly all of them on the M5-to-M6 vias, the M6 and M7 straps and the vias between those two. M7 straps above the macros lowered the own probe's drop by 6 to 12% but cost 110 to 150 ps of setup after the repair stage in each of three sizes (J7, Q2), since they take M7 tracks across the macro rows; the grid is back to J6's. The own probe puts its worst in the short rows between the macros, not at the macros, so it does not stand in for the sign-off figure.
-- Pin slew is over its limit on 4,306 pins at SS on the unrepaired routed database (J6), worst 0.83 ns at the SE pins of cloned clock gates, which the tree stage had cloned and moved after repairing the scan-enable tree; it now clones them first, and the global-routing stage keeps 20% of slew in hand (J8, not yet routed in detail).
+- Pin slew is over its limit on 4,306 pins at SS on the unrepaired routed database (J6) and on 4,142 after the Vt swaps (sign-off run SR8 on R8), worst 0.83 ns at the SE pins of cloned clock gates, which the tree stage had cloned and moved after repairing the scan-enable tree; it now clones them first, and the global-routing stage keeps 20% of slew in hand (J8, not yet routed in detail).
 - The late change has not been applied to the frozen database, since the frozen design has no final one yet. Its stage was run up to incremental global routing on a tree-stage database of the same netlist (run L2): 2,722 cells added, none moved, 3,785 nets routed again, and the new line bits' paths still miss setup after the stage's repair. Detailed routing, fill and the GDS of that stage have not run.
 - The hand-off views have been built only from G2's routed depth-48 database. The timing models leave out the port drivers and the derates, as `doc/integration.rst` states.
 - The cell count is 93,242 at the frozen depth, against the planned 50,000; the size check's ceiling is 100,000.
