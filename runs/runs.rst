@@ -516,5 +516,9 @@ Other runs:
      - 53a0c93
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside R7's final stage
      - ``ci: 10 passed, 0 failed`` in 12 min 19 s
+   * - C15
+     - 5840a5b
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the sign-off run SR8
+     - ``ci: 10 passed, 0 failed`` in 13 min 48 s
 
 Each run that decided something has a record of its own in this folder.
