@@ -217,12 +217,11 @@ module dsb #(
   logic [7:0]                      write_request;
   logic [7:0]                      write_buffer;
   logic [7:0][1:0]                 write_beat;
-  logic [7:0][5:0]                 write_index;
+  logic [7:0][5:0]                 write_line_index;
   logic [7:0][127:0]               write_data;
   logic [7:0][15:0]                write_enables;
   logic [7:0]                      write_last;
-  logic [7:0][5:0]                 write_last_index;
-  logic [7:0][63:0]                write_mask;
+  logic [7:0][47:0]                write_mask;
   logic [7:0]                      write_commit;
   logic [7:0]                      write_grant;
   logic [7:0]                      reply_valid;
@@ -259,11 +258,10 @@ module dsb #(
       .write_request (write_request[c]),
       .write_buffer  (write_buffer[c]),
       .write_beat    (write_beat[c]),
-      .write_index   (write_index[c]),
+      .write_line_index (write_line_index[c]),
       .write_data    (write_data[c]),
       .write_enables (write_enables[c]),
       .write_last    (write_last[c]),
-      .write_last_index (write_last_index[c]),
       .write_mask    (write_mask[c]),
       .write_commit  (write_commit[c]),
       .write_grant   (write_grant[c]),
@@ -531,11 +529,10 @@ module dsb #(
     .write_request      (write_request),
     .write_buffer       (write_buffer),
     .write_beat         (write_beat),
-    .write_index        (write_index),
+    .write_line_index   (write_line_index),
     .write_data         (write_data),
     .write_enables      (write_enables),
     .write_last         (write_last),
-    .write_last_index   (write_last_index),
     .write_mask         (write_mask),
     .write_commit       (write_commit),
     .write_grant        (write_grant),

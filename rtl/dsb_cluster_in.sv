@@ -23,12 +23,11 @@ module dsb_cluster_in #(
   output logic                     write_request,
   output logic                     write_buffer,
   output logic [1:0]               write_beat,
-  output logic [5:0]               write_index,
+  output logic [5:0]               write_line_index,
   output logic [127:0]             write_data,
   output logic [15:0]              write_enables,
   output logic                     write_last,
-  output logic [5:0]               write_last_index,
-  output logic [63:0]              write_mask,
+  output logic [47:0]              write_mask,
   output logic                     write_commit,
   input  logic                     write_grant,
   output logic                     reply_valid,
@@ -212,12 +211,11 @@ module dsb_cluster_in #(
   assign write_commit = !is_rspd || own_open;
   assign write_buffer = is_rspd ? dsb_pkg::BUFFER_SNOOP : message_buffer;
   assign write_beat = first ? 2'd0 : message_beat;
-  assign write_index = is_rspd ? head_index : message_index;
+  assign write_line_index = message_index;
   assign write_data = head_data;
   assign write_enables = head_enables;
   assign write_last = !first && (message_beat == 2'd3);
-  assign write_last_index = message_index;
-  assign write_mask = {head_enables, message_mask};
+  assign write_mask = message_mask;
 
   // writeback admission
   assign admit_request = head_valid && is_wb && (wb_state == WB_IDLE);
@@ -334,6 +332,33 @@ module dsb_cluster_in #(
         2'd1: message_mask[31:16] <= head_enables;
         default: message_mask[47:32] <= head_enables;
       endcase
+    end
+  end
+
+  // the buffer's write registers read message_index and message_mask in the cycle after a grant
+  // instead of copying them, so both must then still hold the granted write's values
+  logic        granted;
+  logic        granted_last;
+  logic [5:0]  granted_index;
+  logic [47:0] granted_mask;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      granted <= 1'b0;
+    end else begin
+      granted <= write_grant;
+    end
+    granted_last <= write_last;
+    granted_index <= is_rspd ? head_index : message_index;
+    granted_mask <= message_mask;
+  end
+
+  always @(posedge clk) begin
+    if (granted) begin
+      assert (message_index == granted_index);
+    end
+    if (granted && granted_last) begin
+      assert (message_mask == granted_mask);
     end
   end
 
