@@ -1,22 +1,22 @@
 --- a/rtl/dsb.sv
 +++ b/rtl/dsb.sv
-@@ -223,6 +223,7 @@
+@@ -222,6 +222,7 @@
+   logic [7:0][15:0]                write_enables;
    logic [7:0]                      write_last;
-   logic [7:0][5:0]                 write_last_index;
-   logic [7:0][63:0]                write_mask;
+   logic [7:0][47:0]                write_mask;
 +  logic [7:0]                      write_error;
    logic [7:0]                      write_commit;
    logic [7:0]                      write_grant;
    logic [7:0]                      reply_valid;
-@@ -265,6 +266,7 @@
+@@ -263,6 +264,7 @@
+       .write_enables (write_enables[c]),
        .write_last    (write_last[c]),
-       .write_last_index (write_last_index[c]),
        .write_mask    (write_mask[c]),
 +      .write_error   (write_error[c]),
        .write_commit  (write_commit[c]),
        .write_grant   (write_grant[c]),
        .reply_valid   (reply_valid[c]),
-@@ -512,6 +514,8 @@
+@@ -510,6 +512,8 @@
    // buffer writes
    logic [TRACKER_DEPTH-1:0]  tracker_mask_clear;
    logic [WB_DEPTH-1:0]       entry_mask_clear;
@@ -25,9 +25,9 @@
    logic [1:0][3:0]           pair_write;
    logic [1:0][3:0][5:0]      pair_index;
    logic [1:0][3:0][127:0]    pair_data;
-@@ -537,12 +541,15 @@
+@@ -534,12 +538,15 @@
+     .write_enables      (write_enables),
      .write_last         (write_last),
-     .write_last_index   (write_last_index),
      .write_mask         (write_mask),
 +    .write_error        (write_error),
      .write_commit       (write_commit),
@@ -41,7 +41,7 @@
      .pair_write         (pair_write),
      .pair_index         (pair_index),
      .pair_data          (pair_data),
-@@ -597,7 +604,7 @@
+@@ -594,7 +601,7 @@
    logic         header_room;
    logic         data_room;
    logic         header_push;
@@ -50,7 +50,7 @@
    logic         data_push;
    logic [256:0] data_payload;
    logic         rsp_sent;
-@@ -614,9 +621,11 @@
+@@ -611,9 +618,11 @@
      .tracker_tag        (tracker_tag),
      .tracker_line       (tracker_line),
      .tracker_mask_clear (tracker_mask_clear),
@@ -64,10 +64,10 @@
      .snoop_read_data    (snoop_read_data),
 --- a/rtl/dsb_buf_write.sv
 +++ b/rtl/dsb_buf_write.sv
-@@ -14,12 +14,15 @@
+@@ -13,12 +13,15 @@
+   input  logic [7:0][15:0]                write_enables,
    input  logic [7:0]                      write_last,
-   input  logic [7:0][5:0]                 write_last_index,
-   input  logic [7:0][63:0]                write_mask,
+   input  logic [7:0][47:0]                write_mask,
 +  input  logic [7:0]                      write_error,
    input  logic [7:0]                      write_commit,
    output logic [7:0]                      write_grant,
@@ -80,67 +80,87 @@
    output logic [1:0][3:0]                 pair_write,
    output logic [1:0][3:0][5:0]            pair_index,
    output logic [1:0][3:0][127:0]          pair_data,
-@@ -45,6 +48,7 @@
-   logic [1:0][5:0]        mask_index_next;
-   logic [1:0][63:0]       mask_bits_next;
-   logic [1:0]             mask_first_next;
-+  logic [1:0]             mask_error_next;
+@@ -147,6 +150,7 @@
+   logic [7:0][127:0] source_data;
+   logic [7:0][15:0]  source_enables;
+   logic [7:0]        source_clear;
++  logic [7:0]        source_error;
  
-   // clusters served before each cluster, from the pointer alone, so that a pick is one
-   // AND-OR level after the requests
-@@ -119,6 +123,7 @@
-     logic [5:0]  index;
+   always_comb begin
+     tracker_clear_lines = '0;
+@@ -174,18 +178,24 @@
+     logic [127:0] beat_data;
+     logic [15:0]  beat_enables;
+     logic         line_clear;
++    logic         beat_error;
+ 
+     always_ff @(posedge source_clk) begin
+       beat_data <= write_data[c];
+       beat_enables <= write_enables[c];
+       line_clear <= offered_clear[c];
++      beat_error <= write_error[c];
+     end
+ 
+     assign source_data[c] = beat_data;
+     assign source_enables[c] = beat_enables;
+     assign source_clear[c] = line_clear;
++    assign source_error[c] = beat_error;
+   end
+ 
++  logic [1:0][5:0] mask_line_loaded;
++  logic [1:0]      mask_error_loaded;
++
+   // write-data registers, each behind its own clock gate. the line index and the mask bits of
+   // beats 0 to 2 are not copied but read from the winner's message registers a cycle after its
+   // grant, which leaves them holding the granted write's values: a first reply beat loads its
+@@ -239,20 +249,26 @@
+     logic [5:0]  line;
      logic [63:0] bits;
      logic        first;
 +    logic        error;
  
      always_comb begin
-       for (int c = 0; c < 8; c++) begin
-@@ -128,11 +133,13 @@
-       index = 6'd0;
+       line = 6'd0;
        bits = 64'd0;
        first = 1'b0;
 +      error = 1'b0;
        for (int c = 0; c < 8; c++) begin
-         if (winner[c]) begin
-           index = index | write_last_index[c];
-           bits = bits | write_mask[c];
-           first = first | clear_line[x][c];
-+          error = error | write_error[c];
+         if (pair_source[x][3][c]) begin
+           line = line | write_line_index[c];
+           bits = bits | {source_enables[c], write_mask[c]};
+           first = first | source_clear[c];
++          error = error | source_error[c];
          end
        end
      end
-@@ -141,6 +148,7 @@
-     assign mask_index_next[x] = index;
-     assign mask_bits_next[x] = bits;
-     assign mask_first_next[x] = first;
-+    assign mask_error_next[x] = error;
+ 
++    assign mask_line_loaded[x] = line;
++    assign mask_error_loaded[x] = error;
++
+     logic mask_clk;
+     logic mask_enable;
+ 
+@@ -280,4 +296,20 @@
+     assign mask_enables[x] = mask_value | {64{mask_all}};
    end
  
-   // every mask requester also asks for pair 3 of its buffer, and both ports rank the clusters
-@@ -175,6 +183,22 @@
-       end
-     end
-   end
-+
-+  // the data-error bit of a line is set with the mask write of a message that had it on any
-+  // beat, and cleared at allocation
++  // the data-error bit of a line is set as the mask write of a message that had it on any beat
++  // is loaded, and cleared at allocation
 +  always_ff @(posedge clk) begin
 +    if (!rst_n_sync) begin
 +      tracker_poison <= '0;
 +      entry_poison <= '0;
 +    end else begin
 +      for (int t = 0; t < TRACKER_DEPTH; t++) begin
-+        tracker_poison[t] <= !tracker_alloc[t] && (tracker_poison[t] || (mask_load[0] && mask_error_next[0] && (mask_index_next[0] == 6'(t))));
++        tracker_poison[t] <= !tracker_alloc[t] && (tracker_poison[t] || (mask_due[0] && mask_error_loaded[0] && (mask_line_loaded[0] == 6'(t))));
 +      end
 +      for (int w = 0; w < WB_DEPTH; w++) begin
-+        entry_poison[w] <= !entry_alloc[w] && (entry_poison[w] || (mask_load[1] && mask_error_next[1] && (mask_index_next[1] == 6'(w))));
++        entry_poison[w] <= !entry_alloc[w] && (entry_poison[w] || (mask_due[1] && mask_error_loaded[1] && (mask_line_loaded[1] == 6'(w))));
 +      end
 +    end
 +  end
- 
-   // write enables and pointers
-   always_ff @(posedge clk) begin
++
+ endmodule
 --- a/rtl/dsb_cluster_in.sv
 +++ b/rtl/dsb_cluster_in.sv
 @@ -5,7 +5,7 @@
@@ -152,15 +172,15 @@
    /* verilator lint_off UNUSEDSIGNAL */
    input  logic [79:0]              up_hdr,
    /* verilator lint_on UNUSEDSIGNAL */
-@@ -29,6 +29,7 @@
+@@ -28,6 +28,7 @@
+   output logic [15:0]              write_enables,
    output logic                     write_last,
-   output logic [5:0]               write_last_index,
-   output logic [63:0]              write_mask,
+   output logic [47:0]              write_mask,
 +  output logic                     write_error,
    output logic                     write_commit,
    input  logic                     write_grant,
    output logic                     reply_valid,
-@@ -67,10 +68,10 @@
+@@ -66,10 +67,10 @@
    logic                   consume;
    logic                   taken;
  
@@ -173,7 +193,7 @@
    end
  
    // two-entry skid behind the capture register
-@@ -134,6 +135,7 @@
+@@ -133,6 +134,7 @@
    logic [5:0]   head_index;
    logic [1:0]   head_beat;
    logic [15:0]  head_enables;
@@ -181,7 +201,7 @@
    logic         head_last;
    logic         head_second;
    logic [5:0]   head_second_index;
-@@ -144,6 +146,7 @@
+@@ -143,6 +145,7 @@
    assign head_index = head_control[dsb_pkg::UP_LINE_LSB +: dsb_pkg::INDEX_WIDTH];
    assign head_beat = head_control[dsb_pkg::UP_BEAT_LSB +: 2];
    assign head_enables = head[dsb_pkg::UP_ENABLES_LSB +: dsb_pkg::BEAT_BYTES];
@@ -189,7 +209,7 @@
    assign head_last = head_control[dsb_pkg::UP_LAST_BIT];
    assign head_second = head_control[dsb_pkg::UP_SECOND_VALID_BIT];
    assign head_second_index = head_control[dsb_pkg::UP_SECOND_INDEX_LSB +: dsb_pkg::INDEX_WIDTH];
-@@ -156,6 +159,7 @@
+@@ -155,6 +158,7 @@
    logic        message_buffer;
    logic [5:0]  message_index;
    logic [47:0] message_mask;
@@ -197,15 +217,15 @@
    logic [1:0]  wb_state;
  
    // decode
-@@ -218,6 +222,7 @@
+@@ -216,6 +220,7 @@
+   assign write_enables = head_enables;
    assign write_last = !first && (message_beat == 2'd3);
-   assign write_last_index = message_index;
-   assign write_mask = {head_enables, message_mask};
+   assign write_mask = message_mask;
 +  assign write_error = head_error || message_error;
  
    // writeback admission
    assign admit_request = head_valid && is_wb && (wb_state == WB_IDLE);
-@@ -326,7 +331,7 @@
+@@ -324,7 +329,7 @@
      end
    end
  
@@ -214,7 +234,7 @@
    always_ff @(posedge clk) begin
      if (head_valid && !unknown && (first || (message_beat != 2'd3))) begin
        case (write_beat)
-@@ -334,6 +339,7 @@
+@@ -332,6 +337,7 @@
          2'd1: message_mask[31:16] <= head_enables;
          default: message_mask[47:32] <= head_enables;
        endcase
