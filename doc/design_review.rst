@@ -80,7 +80,7 @@ The result column is filled in only from those runs, named as in the run table o
      - medium
      - The macros have no read capture register. The read into the host data register is one budgeted cycle, and the path takes 5 cycles in all.
      - ``test=latency``, placed timing of the macro read path
-     - 5 cycles (B4); the read path meets setup after detailed placement, with none of the seven failing endpoints on it (F6)
+     - 5 cycles (B4, and B11 with the write register stage); the read path meets setup after detailed placement, with none of the seven failing endpoints on it (F6)
    * - DR-11
      - The size table was about 2,900 flops short in the ingress skid buffers and tracker fields, gave the macro 213 signal pins instead of 208, and counted 224 compares instead of 225.
      - minor
@@ -102,9 +102,9 @@ The result column is filled in only from those runs, named as in the run table o
    * - DR-14
      - If ``mask_clear`` clears when the macro is written, a second message to the line that ends one cycle later also writes all 64 mask bits and erases the first message's bits.
      - minor
-     - The flag clears when the first mask write is loaded into the write register.
+     - The flag clears when the first mask write wins the mask port, ahead of the write register and the macro.
      - ``test=races``
-     - races run passes (B1); the variant that clears at the macro write fails (M1)
+     - races run passes (B1, and B11 with the write register stage); the variant that clears at the macro write fails (M1)
    * - R2-1
      - Writeback entry W of line X is linked behind tracker 5, which leaves, and its index is given to a snoop S of X. S waits for W as an unsent writeback of its line, and W, seeing index 5 valid for X again, waits for S.
      - serious

@@ -374,7 +374,7 @@ The block has 44 chains, and every flop is on one.
    * - 0 to 42
      - ``clk``
      - ``scan_in[k]``, ``scan_out[k]``
-     - at most 405 flops (H1), and about three more with the late change
+     - at most 405 flops in H1, before the write register stage added 1,232 flops (about 29 a chain), and about three more with the late change
    * - 43
      - ``pclk``
      - ``scan_in[43]``, ``scan_out[43]``
@@ -517,4 +517,4 @@ The supply straps, the order and lengths of the scan chains, the clock latency, 
 
 Two further items are open in the design.
 The late change has not been applied to the frozen database, which does not exist yet. Its stage ran up to incremental global routing on a tree-stage database of the same netlist (L2), where the new line bits' paths still miss setup.
-The block synthesizes to 93,242 cells against the planned 50,000, under the ceiling of 100,000.
+The block synthesizes to 96,329 cells (run S4) against the planned 50,000, under the ceiling of 100,000.

@@ -254,7 +254,7 @@ These points are not settled by the plan or the interface specification, and the
 #. A re-enabled cluster takes no line while ``CL_STATUS`` shows it fenced, because snoops accepted during the fence are not sent to it.
 #. After a core reset the host abandons its outstanding snoops and keeps its directory state. Data whose latest copy the reset discarded is marked lost, and the data checks skip that line until the next write.
 #. The lookup writes beat 0 of an admitted writeback in its decision cycle. Later beats of that message wait in the cluster input until the decision is known.
-#. A merged writeback is counted on its target until its last beat is loaded into the write register, and the target becomes ready at the edge at which that beat reaches the macro (edge 2 of the architecture plan's latency table).
+#. A merged writeback is counted on its target until its last beat is loaded into the write register, and the target becomes ready at the edge at which that beat reaches the macro.
 #. A reply is counted when its transfer leaves the input register, and an ``RSPD`` when its last beat is loaded into the write register.
 #. Two writes to one write port in one cycle are resolved with the admitted writeback's beat first, then the clusters in index order. The loser holds its beat in its input register.
 
@@ -286,6 +286,7 @@ The pipeline model leaves out these, and each is either in the message model or 
 * The transport register after the host capture and the second entry of each cluster skid buffer, which only delay.
 * Four beats. Two beats give the same cases of beats due, and the cycle in which two messages end.
 * The plan's round-robin writeback admission. A tie goes to the lower cluster, and a tie broken the other way is the same as that cluster sending one cycle earlier.
+* The RTL's register stage between the write arbitration and the write registers. There a message's last beat is counted when it wins its port, one edge before it is loaded into the write register, so its target is ready one edge before the beat reaches the macro. The target's line is read one edge after that macro write at the earliest (*Specification of the downstream snoop bridge*, section Pipeline and latency), so every read still follows the writes as in the model.
 
 Neither model checks latency or throughput.
 

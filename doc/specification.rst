@@ -7,7 +7,7 @@ The clusters' own writebacks use the same upstream channels as the snoop replies
 The die carries four bridges, one for each address-interleaved quadrant.
 
 The block is built flat in ASAP7 for a 1.0 GHz core clock.
-It was planned at about 50,000 standard cells and synthesizes to about 93,000 (see Size), with 18 ``fakeregfile_64x64`` macros (64 words of 64 bits, one read port, one write port, bit write mask).
+It was planned at about 50,000 standard cells and synthesizes to about 96,000 (see Size), with 18 ``fakeregfile_64x64`` macros (64 words of 64 bits, one read port, one write port, bit write mask).
 What is seen at the ports and registers, including the message formats and the outcomes of colliding requests, is specified in *Interface of the downstream snoop bridge*.
 This document describes how the block produces that behaviour and how it is built.
 
@@ -129,13 +129,13 @@ Last reply or data beat to first host data beat:
      - cluster capture register (skid buffer)
      - transfer at the side pins
    * - 1
-     - write register in the macro pin channel, reply mask
+     - pick register beside the write arbiter, each cluster's copy of the beat it offered, reply mask
      - write arbitration, reply decode
    * - 2
-     - macro write, tracker state ready
-     - ready evaluation
+     - write register in the macro pin channel, tracker state ready
+     - data select from the copies and wire to the macro channels, ready evaluation
    * - 3
-     - read address register
+     - macro write, read address register
      - scheduler picks the tracker
    * - 4
      - macro read
@@ -146,6 +146,11 @@ Last reply or data beat to first host data beat:
 
 The snoop path takes 4 cycles against a limit of 5, and the reply path 5 cycles against a limit of 6, both macro write and read included.
 The macro outputs have no capture register. The read from edge 4 to edge 5 is budgeted in one cycle (see Timing budgets).
+
+The buffer write takes two cycles, because the beats of the far clusters cannot pass the arbitration and the 8-way data select and still reach the write registers in the macro channels in one cycle (run SR8).
+The arbiter's winners and each cluster's offered beat are registered at edge 1, and the write registers load from them at edge 2.
+The grant, the skid consume and the reply, second and done events stay at edge 1, so a tracker can be ready at edge 2, one edge before its last beat reaches the macro.
+Its line is read at edge 4 at the earliest, and a macro read returns a word written at an earlier edge, so the read sees every write of the line.
 
 A writeback header is captured at edge 0 and loaded into the admit register at edge 1 at the earliest.
 Its line is compared with the tables from the admit register, and the writeback enters the lookup at edge 2 with the result, one cycle behind a snoop sampled at the same edge.
@@ -311,7 +316,7 @@ Memories, clock gates and synchronizers sit behind wrappers.
    * - ``dsb_bcast``
      - broadcast queue in release order, request credit counters, outstanding counts and fences, request registers of each side
    * - ``dsb_buf_write``
-     - write arbitration and write registers of both buffers, one beat for each macro pair of each buffer a cycle
+     - write arbitration, its pick registers, each cluster's copy of its offered beat, and write registers of both buffers, one beat for each macro pair of each buffer a cycle
    * - ``dsb_buffer`` (2 instances)
      - eight data macros and one mask macro
    * - ``dsb_rsp_sched``
@@ -336,7 +341,8 @@ Each buffer holds 64 lines of 64 bytes in eight data macros and one mask macro.
 Data macro m (0 to 7) holds bytes 8m to 8m+7 of every line.
 Beat b (0 to 3) of a cluster message is written to the macro pair 2b and 2b+1, and host beat h (0 to 1) is read from macros 4h to 4h+3.
 The snoop-data line index is the tracker index, and lines at or above ``TRACKER_DEPTH`` are unused. The writeback line index is the writeback entry index.
-A buffer word is never read and written at the same address at one edge, because a line is read only once its entry is ready and a ready entry takes no writes.
+A buffer word is never read and written at the same address at one edge.
+A ready entry takes no new writes, and its last write reaches the macro at the edge after it became ready, one edge before its line can be read (see Pipeline and latency).
 The macro model is written in the project, with ``mem <= (mem & ~wmask) | (wdata & wmask)`` on a write, since the kit's Verilog for this macro has other ports.
 
 Byte-valid masks
@@ -347,7 +353,7 @@ The mask macro word is written with data all ones and the write mask equal to th
 Each tracker and writeback entry has a ``mask_clear`` flop that is set at allocation.
 The first mask write to a line that is still marked clear writes all 64 bits instead, with the write mask all ones and the data equal to the message's mask.
 A response that reads a line still marked clear uses a zero mask.
-The flop clears when that first mask write is loaded into the write register, not when it reaches the macro, so that a second message ending one cycle later only sets bits.
+The flop clears when that first mask write wins the mask port, two edges before it reaches the macro, so that a second message ending one cycle later only sets bits.
 This avoids a clearing write at allocation, which would take the mask write port in each cycle in which a snoop is accepted.
 
 Port use
@@ -436,11 +442,11 @@ Clocking
 They run at these rates in the mode ``func``. The mode ``shift`` runs both at 100 MHz with ``scan_en`` held at 1 by case analysis.
 
 ``clk`` enters at the centre of the south edge and drives one tree with a non-default rule on its trunk.
-Clock gates (ASAP7 ``ICG`` behind ``dsb_clock_gate``, test enable on ``scan_en``) sit on each tracker entry, each writeback entry and the write registers.
+Clock gates (ASAP7 ``ICG`` behind ``dsb_clock_gate``, test enable on ``scan_en``) sit on each tracker entry, each writeback entry, the write registers and each cluster's copy of its offered beat.
 The synchronized core reset is ORed into each gate enable, so that gated entries are reset too.
 Before the tree is built, each gate is cloned so that every copy drives at most 24 registers that lie together, and each copy is placed at the centre of its registers.
 A copy then sits at the foot of the tree like a leaf buffer, and its enable sees the clock shortly before its registers do.
-The 106 gates of the netlist become 456 (run H1).
+In run H1 the 106 gates of the netlist became 456. The write register stage adds eight gates, which gives 114 (run S4).
 
 The macros' clock pins (``rclk`` and ``wclk``, 36 in all) are taken off the macro tree that the tree builder would make and hung on the register tree, at a point that reaches them ahead of the write registers.
 That closes the macro input hold (50 ps, typical view, estimate) with few buffers, and the read path gains the same time.
@@ -489,7 +495,7 @@ No chain ends on a synchronizer's first stage.
 ``SCAN_CHAINS`` is 44.
 At most 450 flops go on a chain, which leaves room under the limit of 500 for the late change.
 The ``pclk`` domain, about 100 flops, takes the 44th chain.
-The synthesized netlist holds 17,479 flops (see Size), so the 43 core chains run at about 405 flops, and the late change adds about three to each.
+The synthesized netlist holds 18,711 flops (see Size), so the 43 core chains run at about 433 flops, and the late change adds about three to each.
 The ports stand in the RTL with ``scan_out`` tied low until the chains are stitched.
 
 Chains are first stitched by location after global placement.
@@ -499,41 +505,55 @@ In run H1, 91.5% of the links joined flops of one leaf, and hold repair after th
 Size
 ----
 
-The synthesized netlist (run S2) is counted below at the frozen depth of 32, with the count at a depth of 48 from the same script for comparison.
+The frozen RTL at a depth of 32 is counted below from its synthesis in run S4.
+Run S2 counted the RTL before the write register stage at depths of 32 and 48 with the same script, and its counts are given for comparison.
 
 .. list-table::
    :header-rows: 1
 
    * - Cells
-     - Depth 32
-     - Depth 48
+     - Depth 32 (S4)
+     - Depth 32 without the write register stage (S2)
+     - Depth 48 without the write register stage (S2)
    * - flops
+     - 18,711
      - 17,479
      - 19,394
    * - buffers
+     - 9,861
      - 9,378
      - 10,542
    * - inverters
+     - 8,624
      - 7,853
      - 8,580
    * - clock gates
+     - 114
      - 106
      - 122
    * - tie cells
      - 1
      - 1
+     - 1
    * - other logic
+     - 59,000
      - 58,407
      - 67,258
    * - macros
      - 18
      - 18
+     - 18
    * - total
+     - 96,329
      - 93,242
      - 105,915
    * - area with the macros' 4,213 um2
+     - 17,628 um2
      - 17,115 um2
      - 18,847 um2
+
+The write register stage adds 1,232 flops.
+Each cluster's copy of its offered beat holds 128 data bits, 16 byte enables and the line's clear flag (1,160 for the eight), and the pick registers hold 64 winner bits and 8 load bits, since synthesis merges the mask port's two load bits with those of pair 3.
 
 A tracker entry holds state (3 bits), opcode (2), tag (12), line address (46), two reply masks (16), beat and merge counters (8), two links (14), ``mask_clear`` and a data flag.
 A writeback entry holds state, line address (46), source cluster (3), beat count, one link (8, with a bit for the kind of entry it names) and ``mask_clear``.
@@ -543,7 +563,7 @@ The flops came out about 10% above it, and the rest of the difference is in the 
 
 - Synthesis maps every flop to the kit's cell whose scan twin is ``SDFHx1``, and both have only an inverted output, which costs about 8,000 inverters.
 - The line compares and the write selects map to many small cells.
-- ABC adds buffers for fanout (9,378 at a depth of 32). They are removed at floorplan and rebuilt at placement, where the wires are known.
+- ABC adds buffers for fanout (9,861 at a depth of 32). They are removed at floorplan and rebuilt at placement, where the wires are known.
 
 Between the two depths a tracker entry costs about 790 cells (12,673 for 16 entries), against 300 in the estimate.
 A depth of 32 is therefore the one nearest 50,000 cells in the accepted range of 32 to 64.
@@ -633,8 +653,9 @@ The static drop must stay within 3% on each rail with each macro drawing 1.2 mW 
 Late-change headroom
 ~~~~~~~~~~~~~~~~~~~~
 
-The late change adds one flop for each buffered line (96, for 32 snoop-data lines and 64 writeback lines) with its set and clear logic, and 36 more that carry the bit from the cluster capture registers to the line and from the line to the host header (24 in the capture and skid registers, 8 message accumulators and 4 in the scheduler and host output skid).
-Its synthesis (run L1) has 132 flops and 1,767 cells more than the frozen netlist, 178 um2 before scan.
+The late change adds one flop for each buffered line (96, for 32 snoop-data lines and 64 writeback lines) with its set and clear logic, and 44 more that carry the bit from the cluster capture registers to the line and from the line to the host header (24 in the capture and skid registers, 8 message accumulators, 8 in the clusters' copies of the write register stage and 4 in the scheduler and host output skid).
+Its synthesis (run L3) has 140 flops more than the frozen netlist (18,851 against 18,711) and 43 um2 more before scan.
+The cell counts differ by only 6 (96,335 against 96,329), because ABC buffers the two netlists differently (140 fewer buffers in the patched one). Before the write register stage the difference was 1,767 cells (run L1).
 The 32 snoop-data line bits are placed beside the snoop-data macros, and the other new flops beside the registers that they extend.
 A partial placement blockage beside the snoop-data row keeps that room free in the frozen design, and the ECO script removes it.
 
@@ -686,8 +707,10 @@ Targets
 RTL freeze
 ----------
 
-The RTL was first frozen at commit aa5471c with a depth of 48, and is frozen again at commit 94674d5, which sets ``TRACKER_DEPTH`` to 32.
-The outline above is fixed with it.
+The RTL was first frozen at commit aa5471c with a depth of 48, and frozen again at commit 94674d5, which sets ``TRACKER_DEPTH`` to 32.
+It is now frozen at the commit that adds the register stage on the buffer write path (see Pipeline and latency).
+The reason for that change is the setup report of the routed block at SS (run SR8), in which 863 of the 1,525 failing endpoints lie on the path from the cluster inputs' skid control through the write arbitration and data select into the write-data and mask registers.
+The outline above is fixed with the freeze at commit 94674d5 and is kept.
 After freeze, a change to the RTL needs a reason from a report, a review row or a failing test, and the late change below is made as an ECO.
 
 Late change

@@ -520,5 +520,21 @@ Other runs:
      - 5840a5b
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the sign-off run SR8
      - ``ci: 10 passed, 0 failed`` in 13 min 48 s
+   * - S4
+     - 7465d88 and 52a7930, before and after the write register stage
+     - ``make synth``
+     - 93,242 cells and 17,479 flops before, as in S2; 96,329 cells, 18,711 flops, 9,861 buffers and 1 tie cell after, 17,628 um2 with the macros (``s4_write_stage.rst``)
+   * - B11
+     - 52a7930
+     - ``signoff run signoff/dsb.toml --only lock,design,bench,coverage,mutants -j 2``
+     - bench 16 of 16, lines 99.525%, branches 98.742%, mutants 29 of 30 and 20 of 20 (survivor 6), ``reply_to_data_cycles`` 5
+   * - L3
+     - 123ca51
+     - ``make eco-rtl``, ``signoff run signoff/dsb_eco.toml --only lock,design,bench,coverage,mutants -j 2`` and ``make eco-synth``
+     - bench 16 of 16, lines 99.535%, branches 98.750%, mutants 29 of 30 and 20 of 20 (survivor 6); 96,335 cells and 18,851 flops, 140 flops more than the frozen netlist
+   * - R9
+     - 52a7930
+     - ``make check-reset``
+     - four-state simulation passes: no control output unknown after reset and one snoop
 
 Each run that decided something has a record of its own in this folder.

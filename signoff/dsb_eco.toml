@@ -209,9 +209,11 @@ start = "build/flow/final.odb"
 keep = ["outline", "pins", "pin_order", "placement"]
 
 # ECO targets
-# The patched RTL synthesizes to 95,009 cells against the frozen RTL's 93,242 (flow/synth.tcl), 1,767 more, of
-# which 132 are flops: 96 line bits, 24 capture and skid bits, 8 message bits, and 4 header bits. The bound leaves
-# about 13% for hold and repair buffers.
+# Before the write register stage the patched RTL synthesized to 95,009 cells against the frozen RTL's 93,242
+# (flow/synth.tcl), 1,767 more, of which 132 were flops: 96 line bits, 24 capture and skid bits, 8 message bits, and
+# 4 header bits. The bound leaves about 13% for hold and repair buffers. With the stage the patch adds 8 more flops,
+# one in each cluster's copy of its offered beat, and the two netlists come to 96,335 and 96,329 cells, since ABC
+# buffers them differently; the bound is kept until the stage's own ECO stage has run.
 [[goal]]
 figure = "cells_added"
 max = 2000
