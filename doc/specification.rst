@@ -708,7 +708,7 @@ RTL freeze
 ----------
 
 The RTL was first frozen at commit aa5471c with a depth of 48, and frozen again at commit 94674d5, which sets ``TRACKER_DEPTH`` to 32.
-It is now frozen at the commit that adds the register stage on the buffer write path (see Pipeline and latency).
+It is now frozen at commit 52a7930, which adds the register stage on the buffer write path (see Pipeline and latency).
 The reason for that change is the setup report of the routed block at SS (run SR8), in which 863 of the 1,525 failing endpoints lie on the path from the cluster inputs' skid control through the write arbitration and data select into the write-data and mask registers.
 The outline above is fixed with the freeze at commit 94674d5 and is kept.
 After freeze, a change to the RTL needs a reason from a report, a review row or a failing test, and the late change below is made as an ECO.

@@ -278,6 +278,16 @@ Runs G1 and G2 reach a GDS. Their detailed routing was stopped after two rounds,
      - 1 (router, after round 35); 2 DRC markers of M6.W.3 in 68 of 340 windows
      - 107,841 in the final database
      - 16,840 cells, 4,213 macros
+   * - J9
+     - 52a7930, ``make gds`` from synthesis in a folder of its own, 12 threads to global routing
+     - global routing, 0 overflow (53.50% of capacity used); detailed routing started
+     - -272.1 placed, -139.1 after the repair stage, -200.3 after the tree with 4,211 hold buffers, -79.9 on the global routes after repair (-208.0 on the same database with the placement stage's calibrated wire estimate)
+     - -3.9 on the global routes (J8: -168.9)
+     - -34.0 on the global routes after 341 hold buffers
+     - 0
+     - not run
+     - 116,632 after global routing
+     - 17,769 cells, 4,213 macros, 68.1%
 
 Other runs:
 
@@ -507,7 +517,7 @@ Other runs:
    * - J8
      - 3db3de3, ``make groute`` from the grid stage on, in the flow's own folder
      - global routing
-     - -174.9 ps and +0.7 ps after the tree with 1,255 hold buffers; -192.2 ps (total -168.9 ns) and hold -61.0 ps on the global routes after repair, 114,026 cells, 66.0%, 0 overflow
+     - -174.9 ps and +0.7 ps after the tree with 1,255 hold buffers; -192.2 ps (total -168.9 ns) and hold -61.0 ps on the global routes after repair, 114,026 cells, 66.0%, 0 overflow; its detailed routing was stopped in round 1 (85,235 violations after round 0, 43 GB) to give the machine to J9
    * - C13
      - 3db3de3
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the repair stage and J8
@@ -532,7 +542,7 @@ Other runs:
      - 123ca51
      - ``make eco-rtl``, ``signoff run signoff/dsb_eco.toml --only lock,design,bench,coverage,mutants -j 2`` and ``make eco-synth``
      - bench 16 of 16, lines 99.535%, branches 98.750%, mutants 29 of 30 and 20 of 20 (survivor 6); 96,335 cells and 18,851 flops, 140 flops more than the frozen netlist
-   * - R9
+   * - Y1
      - 52a7930
      - ``make check-reset``
      - four-state simulation passes: no control output unknown after reset and one snoop

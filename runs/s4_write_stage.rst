@@ -1,5 +1,5 @@
-S4, B11, L3 and R9: a register stage on the buffer write path
-=============================================================
+S4, B11, L3, Y1 and J9: a register stage on the buffer write path
+==================================================================
 
 The sign-off run SR8 on the routed block read -178.28 ps of setup at SS on 1,525 endpoints.
 Of these, 863 lay on one path: from the skid control registers of each cluster input (``control_first``, ``control_second``, ``skid_count``) through the head select, the decode into ``write_request``, the rotating pick and the 8-way AND-OR data select, into the write-data registers (``data_bits``, ``data_enables``, ``data_index``) and the mask registers (``mask_value``) of ``u_buf_write``.
@@ -59,9 +59,78 @@ Lines reach 99.525% and branches 98.742%. The mutants in the new logic were caug
 The late change's RTL patch was made again against the new RTL, with the beat's data-error bit in each cluster's copy and the line's poison bit set at edge 2, with the mask register.
 Run L3 on 123ca51 passes its bench (16 of 16), coverage (99.535% of lines, 98.750% of branches) and mutants (29 of 30 and 20 of 20, survivor 6).
 Its synthesis has 18,851 flops and 96,335 cells, 140 flops and 43 um2 more than the frozen netlist. The cell counts differ by only 6 because ABC buffers the two netlists differently.
-``make check-reset`` passes on the new RTL (run R9).
+``make check-reset`` passes on the new RTL (run Y1).
 
-The stage has not been placed or routed, so its setup gain is not measured.
-The new cells, about 570 um2 with the scan flops, raise the estimated utilization at global placement from H1's 56.2% to about 57.9%, near the edge of the floorplan check's 56 +- 2% on the fixed outline.
-The core chains grow to about 433 flops. ``make check-scan`` needs a final netlist and was not run.
-The ``mask_clear`` update still follows the pick in the same cycle and was left as it is. Its endpoints are outside the path group above, and their slack with the stage is not known.
+J9: the stage through global routing
+------------------------------------
+
+Run J9 took 52a7930 through the flow from synthesis by ``make gds``, in a folder of its own on 12 threads, with the flow scripts of J8.
+``make check-floorplan`` on its placed database passes, with the utilization at the edge of its target:
+
+.. code-block:: text
+
+   PASS utilization 58.0% (cells 14516 um2, macros 4213 um2, core 32303 um2), target 56 +- 2
+   PASS 44 scan chains, 44 planned
+   PASS 18711 of 18711 scan flops on a chain, longest chain 434
+
+Setup at SS from each stage's report, against J8 (commit 3db3de3, the netlist without the stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - J8 WNS (ps)
+     - J8 TNS (ns)
+     - J9 WNS (ps)
+     - J9 TNS (ns)
+   * - global placement
+     - -493.5
+     - -461.1
+     - -272.1
+     - -52.9
+   * - repair
+     - -150.1
+     - -159.7
+     - -139.1
+     - -20.2
+   * - clock tree, after repair and hold buffers
+     - -174.9
+     - -345.8
+     - -200.3
+     - -60.0
+   * - global routing, after repair
+     - -192.2
+     - -168.9
+     - -79.9
+     - -3.9
+
+The tree stage inserted 4,211 hold buffers (J8: 1,255), and global routing 341 more, leaving -34.0 ps of hold (total -2.6 ns).
+Global routing ended with no overflow at 53.50% of the capacity (J8: 51.29%), with 116,632 cells and 68.1% utilization.
+
+The global routes' estimate is the one that J6 lost 120 ps against after extraction.
+On J9's global-routing database, the placement stage's wire estimate, which was calibrated against extraction, reads -208.0 ps over 1,054 endpoints instead of -79.9 ps.
+By that estimate the write registers no longer lead: they are at -91.3 ps (``beat_data``, 46 endpoints).
+The worst classes are now:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Worst (ps)
+     - Class
+   * - 44
+     - -208.0
+     - cluster 3's skid control through the writeback admission select into ``u_wb_admit.admitted_line``
+   * - 161
+     - -177.6
+     - cluster data pins into ``capture_entry``, behind a hold buffer at the pin that drives 18.6 fF with a 438 ps slew
+   * - 23
+     - -107.7
+     - the lookup's ``snoop_entry_match``
+   * - about 100
+     - -100 to -74
+     - cluster input control (``message_write``, ``wb_state``, ``message_beat``, ``error_flags``, ``skid_count``)
+
+The core chains grow to 433 and 434 flops.
+``make check-scan`` needs a final netlist and has not been run on this one.
+The ``mask_clear`` update still follows the pick in the same cycle and was left as it is. By the same estimate on J9's global-routing database it misses by up to 29.0 ps (``entry_mask_clear``, 53 endpoints) and 21.6 ps (``tracker_mask_clear``, 26), and the write-data registers by up to 65.2 ps on 18 endpoints.
