@@ -546,5 +546,9 @@ Other runs:
      - 52a7930
      - ``make check-reset``
      - four-state simulation passes: no control output unknown after reset and one snoop
+   * - C16
+     - c66efe2
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside J9's stages from placement to the tree on a new machine
+     - ``ci: 10 passed, 0 failed`` in 20 min 9 s; utilization at global placement 58.0% on 8 threads, as J9 on 12
 
 Each run that decided something has a record of its own in this folder.
