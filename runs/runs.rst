@@ -279,21 +279,15 @@ Runs G1 and G2 reach a GDS. Their detailed routing was stopped after two rounds,
      - 107,841 in the final database
      - 16,840 cells, 4,213 macros
    * - J9
-     - 52a7930, ``make gds`` from synthesis in a folder of its own, 12 threads to global routing
-     - global routing, 0 overflow (53.50% of capacity used); detailed routing started
-     - -272.1 placed, -139.1 after the repair stage, -200.3 after the tree with 4,211 hold buffers, -79.9 on the global routes after repair (-208.0 on the same database with the placement stage's calibrated wire estimate)
+     - 52a7930, ``make gds`` from synthesis in the flow's own folder, 12 threads to global routing and 14 in detailed routing; run again from synthesis on a new machine after the first was shut down in routing round 2
+     - detailed routing, stopped in round 13 after 3 h 43 min, with 2,731 violations after round 10 and 1,690 after round 12 (``j9_routing.rst``); no routed database
+     - -272.1 placed, -139.1 after the repair stage, -200.3 after the tree with 4,211 hold buffers, -79.9 on the global routes after repair (-208.0 on the same database with the placement stage's calibrated wire estimate), the same on both machines
      - -3.9 on the global routes (J8: -168.9)
      - -34.0 on the global routes after 341 hold buffers
      - 0
-     - not run
+     - 1,690 after round 12, 2,731 after round 10 (router; J6: 462 after round 9)
      - 116,632 after global routing
      - 17,769 cells, 4,213 macros, 68.1%
-
-Other runs:
-
-.. list-table::
-   :header-rows: 1
-
    * - Run
      - Commit
      - What was run
@@ -550,5 +544,21 @@ Other runs:
      - c66efe2
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside J9's stages from placement to the tree on a new machine
      - ``ci: 10 passed, 0 failed`` in 20 min 9 s; utilization at global placement 58.0% on 8 threads, as J9 on 12
+   * - D2
+     - ``scripts/tile_density.tcl``, ``tile_growth.tcl`` and ``spot_cells.tcl``, committed with the record, on J9's databases of 52a7930
+     - cell density by 20 um tile and what the tree stage added
+     - the router's worst bins lie in the writeback table's and tracker's compare logic, 0.62 to 0.74 after detailed placement and 0.73 to 0.83 after the tree, which put 17 to 38 um2 of clock buffers into each of those tiles against about 1 elsewhere (``j9_routing.rst``)
+   * - T2
+     - the tree stage of f9911e3 with ``-tree_buf BUFx4f``, on J9's detailed placement in a scratch folder, 8 threads
+     - tree stage
+     - -213.4 ps (total -36.1 ns) and hold -2.1 ps after the tree, against -200.3 ps (-60.0 ns) and -0.6 ps; register arrivals 64 ps later; the same BUFx12f in the hot bins, so not adopted
+   * - T3
+     - the tree stage of f9911e3 with BUFx12f left out of ``-buf_list``, as T2
+     - tree stage
+     - -196.7 ps (total -40.3 ns) and hold +0.6 ps after the tree with 3,964 hold buffers, against -200.3 ps (-60.0 ns) and 4,211; register arrivals within 3 ps of J9's; the hot tiles unchanged, since their BUFx12f are the roots and first level of each gate's sub-tree
+   * - T4
+     - as T3, with ``-root_buf BUFx4f`` as well
+     - tree stage
+     - -196.2 ps (total -45.6 ns) and hold -4.8 ps with 3,366 hold buffers; 507 um2 of clock buffers added against 779, the hot tiles 0.02 to 0.04 lower; gated registers' arrivals at SS spread over 354.3 to 511.6 ps against 345.7 to 431.6 ps, so not adopted
 
 Each run that decided something has a record of its own in this folder.

@@ -134,3 +134,5 @@ The worst classes are now:
 The core chains grow to 433 and 434 flops.
 ``make check-scan`` needs a final netlist and has not been run on this one.
 The ``mask_clear`` update still follows the pick in the same cycle and was left as it is. By the same estimate on J9's global-routing database it misses by up to 29.0 ps (``entry_mask_clear``, 53 endpoints) and 21.6 ps (``tracker_mask_clear``, 26), and the write-data registers by up to 65.2 ps on 18 endpoints.
+
+J9's detailed routing, which was stopped in round 13, and the cause of its slow convergence are recorded in ``j9_routing.rst``.
