@@ -193,10 +193,10 @@ The other hot bins hold 20 to 53 BUFx12f each, against 4 in an equally flop-heav
 Under each of the entries' clock gates and their 406 clones, which drive 16 to 24 registers, the tree builder puts a root buffer and two first-level buffers, all BUFx12f, that drive 2 to 9 pins each.
 They stand at their registers, in the address compare logic that the placer had packed most.
 
-Trials on the tree stage (T2 to T4)
+Trials on the tree stage (T2 to T5)
 -----------------------------------
 
-The trials ran the tree stage on J9's detailed placement in a scratch folder on 8 threads, with one setting changed:
+The trials ran the tree stage on J9's detailed placement in a scratch folder, on 8 threads (T5 on 12), with one change each:
 
 .. list-table::
    :header-rows: 1
@@ -236,11 +236,25 @@ The trials ran the tree stage on J9's detailed placement in a scratch folder on 
      - 441.5
      - 0.80
      - 0
+   * - T5
+     - J9's settings, then BUFx4f for the buffers below the gates that drive at most 12 pins
+     - -189.4, -25.0
+     - -2.1
+     - 411.7
+     - 0.80
+     - 2
 
 T2 changed no buffer in the hot bins but made the arrivals 64 ps later.
 T3 changed 16 um2 of the 779 um2 of clock buffers, and the hot bins kept their BUFx12f, because the roots and first-level buffers of the gates' sub-trees are the buffer that ``-root_buf`` names.
 T4 made that buffer a BUFx4f.
 The tree stage then added 507 um2 of clock buffers instead of 779 and 3,366 hold buffers instead of 4,211, and the hot tiles fell by 0.02 to 0.04 (0.80 to 0.76 at (60, 0) um, 0.74 to 0.70 at (60, 40) um), no more than that, since detailed placement had left them at 0.62 to 0.74.
 It also drives the top of the main tree with a BUFx4f, and the gated registers' arrivals at SS spread from 345.7 to 431.6 ps in J9 to 354.3 to 511.6 ps, so it was not adopted as it stands.
+
+T5 keeps the tree builder's settings and, once the tree is built, makes every BUFx12f below a clock gate that drives at most 12 pins a BUFx4f (1,563 buffers).
+The main tree keeps its buffers, so the arrivals at SS stay near J9's (free registers 381.9 to 454.8 ps, gated 348.7 to 444.7 ps, against 382.0 to 455.0 and 345.7 to 431.6).
+After the tree, setup is -189.4 ps (total -25.0 ns) and hold -2.1 ps with 3,248 hold buffers, the clock buffers take 551 um2 instead of 779, and 11 tiles are over 0.70 instead of 17, the hot ones 0.02 to 0.04 lower as in T4.
+On its fresh global routes, before their repair, setup is -148.2 ps (total -4.3 ns) against J9's -161.3 ps (-37.3 ns), with 51.76% of the capacity used and no overflow, but hold at FF is -66.2 ps (total -20.7 ns, 1,446 endpoints) against -27.4 ps (-0.8 ns).
+The stage's repair on the global routes had not finished its hold repair when the run was stopped at the end of the session, so its repaired figures are not known.
+T5 is not in the flow: it lowers the hot tiles by no more than T4, and its hold at FF on the global routes has to be understood first.
 
 The next run puts the cure into the flow and is judged at global routing by these tiles' density before the router is started again: leaf buffers sized for their load, and room for the tree in the compare logic, by cloning the entries' clock gates ahead of global placement so that the placer spreads them and their buffers with their registers.
