@@ -288,6 +288,12 @@ Runs G1 and G2 reach a GDS. Their detailed routing was stopped after two rounds,
      - 1,690 after round 12, 2,731 after round 10 (router; J6: 462 after round 9)
      - 116,632 after global routing
      - 17,769 cells, 4,213 macros, 68.1%
+
+Other runs:
+
+.. list-table::
+   :header-rows: 1
+
    * - Run
      - Commit
      - What was run
