@@ -254,7 +254,7 @@ T5 keeps the tree builder's settings and, once the tree is built, makes every BU
 The main tree keeps its buffers, so the arrivals at SS stay near J9's (free registers 381.9 to 454.8 ps, gated 348.7 to 444.7 ps, against 382.0 to 455.0 and 345.7 to 431.6).
 After the tree, setup is -189.4 ps (total -25.0 ns) and hold -2.1 ps with 3,248 hold buffers, the clock buffers take 551 um2 instead of 779, and 11 tiles are over 0.70 instead of 17, the hot ones 0.02 to 0.04 lower as in T4.
 On its fresh global routes, before their repair, setup is -148.2 ps (total -4.3 ns) against J9's -161.3 ps (-37.3 ns), with 51.76% of the capacity used and no overflow, but hold at FF is -66.2 ps (total -20.7 ns, 1,446 endpoints) against -27.4 ps (-0.8 ns).
-The stage's repair on the global routes had not finished its hold repair when the run was stopped at the end of the session, so its repaired figures are not known.
+The stage's repair on the global routes inserted 2,530 hold buffers (J9: 341) and was stopped in the legalization after them at the end of the session, so its repaired figures are not known.
 T5 is not in the flow: it lowers the hot tiles by no more than T4, and its hold at FF on the global routes has to be understood first.
 
 The next run puts the cure into the flow and is judged at global routing by these tiles' density before the router is started again: leaf buffers sized for their load, and room for the tree in the compare logic, by cloning the entries' clock gates ahead of global placement so that the placer spreads them and their buffers with their registers.

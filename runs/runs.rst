@@ -568,7 +568,7 @@ Other runs:
      - -196.2 ps (total -45.6 ns) and hold -4.8 ps with 3,366 hold buffers; 507 um2 of clock buffers added against 779, the hot tiles 0.02 to 0.04 lower; gated registers' arrivals at SS spread over 354.3 to 511.6 ps against 345.7 to 431.6 ps, so not adopted
    * - T5
      - the tree stage of f9911e3 with every BUFx12f below a clock gate that drives at most 12 pins made BUFx4f after the tree is built, then the global-routing stage, on J9's detailed placement in a scratch folder, 12 threads
-     - global routing, stopped in its hold repair
+     - global routing, stopped after its hold repair had inserted 2,530 buffers (J9: 341)
      - after the tree -189.4 ps (total -25.0 ns), hold -2.1 ps with 3,248 hold buffers, 551 um2 of clock buffers against 779, arrivals as J9's; on the fresh global routes -148.2 ps (-4.3 ns, J9: -161.3 ps and -37.3 ns) but hold -66.2 ps on 1,446 endpoints (J9: -27.4 ps), 0 overflow at 51.76%; not adopted
 
 Each run that decided something has a record of its own in this folder.

@@ -62,7 +62,7 @@ Done: the specification, the interface, the review table, both protocol models, 
 Open:
 - Detailed routing leaves one violation after its 35 rounds (J6, as in J5 from round 32): M3 spacing between a signal wire and the M3 landing of a via stack from a VSS rail to an M5 strap. Global routing clears since the capacity kept back is set by layer (H4, after 3,387, 2,060 and 2,356 tracks over at 0.25 on every layer in H1 to H3), placement judged by the global router gives the lookup logic's western corner more room (J3), and the trunk rule no longer draws double width on M2 to M5 (J4). The repair stage no longer routes, since the router's rounds on a routed database do not fit the machine (R4); the via stacks' M3 landings beside the signal tracks are the next fix.
 - Setup on the routed database is -178.3 ps at SS (total -59.7 ns) after the repair stage's Vt swaps, from -290.4 ps before them (R8 on J6's database, by the final stage's own extraction; TT and FF met setup before the swaps), worst from the writeback admission register to the lookup's match registers, and hold is -11.3 ps at FF on 6 endpoints. Repair that adds or moves cells after detailed routing needs the router again, and its first round on the 16,153 changed nets grew to 38.5 GB at 20% and was killed out of memory (R4, 8 threads; 49 GB at 14 threads in J6), so the stage swaps Vt only, which changes no wire, and stops if any other change remains: the resizer's last phase sized cells up (R5) and it swapped hold buffers for BUFx4 cells of another layout (R6), both now left out or undone; and the resizer destroys the wires of the nets at each cell that it swaps (8,158 nets in R7), so the stage applies its swaps to a fresh copy of the routed database and stops if any signal net lacks wires. Setup must therefore close before detailed routing, with margin for the 120 ps that J6 lost between its global routes and its extraction.
-- The register stage on the buffer write path (S4) takes the write arbitration and the 8-way data select apart, which held 863 of SR8's 1,525 failing endpoints. Through the flow (J9) it takes setup on the global routes after repair from -192.2 ps (total -168.9 ns, J8) to -79.9 ps (total -3.9 ns), with no overflow, 116,632 cells and 68.1%; the placement stage's calibrated wire estimate reads -208.0 ps on the same database, worst now on the writeback admission select from cluster 3 and on the cluster data pins behind hold buffers at the pins. It adds 1,232 flops, and the utilization at global placement is 58.0%, at the edge of the floorplan check's 56 +- 2% on the fixed outline (the check passes). The tree stage inserted 4,211 hold buffers (J8: 1,255). Its detailed routing converged far more slowly than J6's (2,731 violations after round 10, against 462 after round 9) and was stopped in round 13 after 3 h 43 min with 1,690 left, without a database, so nothing after it has run on the frozen RTL. The router's worst bins lie in the writeback table's and tracker's address compare logic, which detailed placement left at 0.62 to 0.74 of the free area in 20 um tiles and into which the tree stage put 17 to 38 um2 of clock buffers a tile, mostly the BUFx12f root and first-level buffers of the sub-trees under the entries' clock gates and their clones, raising them to 0.73 to 0.83 (D2). Those buffers are the tree builder's root buffer: with a BUFx4f there, the stage adds 507 um2 of clock buffers instead of 779 and lowers the hot tiles by 0.02 to 0.04, but it also weakens the main tree's root and spreads the gated registers' arrivals from 86 to 157 ps (T4), so it was not adopted. Making only the buffers below the gates BUFx4f once the tree is built keeps the arrivals and lowers the tiles as much, with setup after the tree at -189.4 ps (total -25.0 ns, from -200.3 ps and -60.0 ns), but hold on its fresh global routes is -66.2 ps against J9's -27.4 ps (T5), and its repaired figures were not reached. The next run sizes the tree's leaf buffers for their load and clones the entries' clock gates ahead of global placement, and is judged by these tiles at global routing before the router starts (`runs/j9_routing.rst`).
+- The register stage on the buffer write path (S4) takes the write arbitration and the 8-way data select apart, which held 863 of SR8's 1,525 failing endpoints. Through the flow (J9) it takes setup on the global routes after repair from -192.2 ps (total -168.9 ns, J8) to -79.9 ps (total -3.9 ns), with no overflow, 116,632 cells and 68.1%; the placement stage's calibrated wire estimate reads -208.0 ps on the same database, worst now on the writeback admission select from cluster 3 and on the cluster data pins behind hold buffers at the pins. It adds 1,232 flops, and the utilization at global placement is 58.0%, at the edge of the floorplan check's 56 +- 2% on the fixed outline (the check passes). The tree stage inserted 4,211 hold buffers (J8: 1,255). Its detailed routing converged far more slowly than J6's (2,731 violations after round 10, against 462 after round 9) and was stopped in round 13 after 3 h 43 min with 1,690 left, without a database, so nothing after it has run on the frozen RTL. The router's worst bins lie in the writeback table's and tracker's address compare logic, which detailed placement left at 0.62 to 0.74 of the free area in 20 um tiles and into which the tree stage put 17 to 38 um2 of clock buffers a tile, mostly the BUFx12f root and first-level buffers of the sub-trees under the entries' clock gates and their clones, raising them to 0.73 to 0.83 (D2). Those buffers are the tree builder's root buffer: with a BUFx4f there, the stage adds 507 um2 of clock buffers instead of 779 and lowers the hot tiles by 0.02 to 0.04, but it also weakens the main tree's root and spreads the gated registers' arrivals from 86 to 157 ps (T4), so it was not adopted. Making only the buffers below the gates BUFx4f once the tree is built keeps the arrivals and lowers the tiles as much, with setup after the tree at -189.4 ps (total -25.0 ns, from -200.3 ps and -60.0 ns), but hold on its fresh global routes is -66.2 ps against J9's -27.4 ps and its repair there inserted 2,530 hold buffers against 341 (T5), so it was not adopted either. The next run sizes the tree's leaf buffers for their load and clones the entries' clock gates ahead of global placement, and is judged by these tiles at global routing before the router starts (`runs/j9_routing.rst`).
 - Setup on the global routes is -192.2 ps after repair in J8 (total -168.9 ns, hold -61.0 ps), with the scan-enable repair after the gates' cloning and 20% of slew kept in hand, against -168.2 ps in J5 (total -78.1 ns, hold -41.3 ps); -107.6 ps in H4, and -166.1 ps on J3's fresh global route, 25 ps worse than H4's, since its placement had one timing-driven round. The worst classes after the tree are the cluster ingress to write-data paths, `host_dat_ready` to the host data registers behind a hold buffer, and the clock-gate enables, whose gates see their clock 150 to 170 ps before their registers because each gated net gets a subtree of its own (review row P-3). A tighter ABC target does not rebuild the free-entry search (S3). Gates driving their registers directly gained 12 ps of setup, 2,777 cells and 873 hold buffers but broke the clock slew limit at 24 registers a gate (C1).
 - The clock tree meets the port registers' skew bar (35.7 ps at SS against 50 ps, J6), but clock slew at TT is 311.6 ps on 81 register clock pins against 60 ps. They hang on clock gate clones whose 16 to 18 registers spread over up to 64 by 82 um, since the tree stage splits a gate's registers by count alone; at the worst, one leaf buffer drives 52.3 fF. Bounding the clones at 40 um took them from 350 to 904 and cost 4,064 cells and 22 ps of setup after the tree without narrowing the arrivals (T1), so it was not adopted. The trunk was drawn 64 nm wide on M6 and M7, which the deck forbids (M6.W.3 and M7.W.3: no even multiple of the minimum width; the LEF's width table allows 32 and 160 nm), and J6's GDS shows two such markers; the tree stage now draws the trunk at the minimum width with double spacing, which has not been run.
 - Static IR drop is 3.77% on VSS and 3.67% on VDD (J6), at the writeback row's macros, which draw 0.121 W of the block's 0.169 W in the sign-off's power run; every supply branch over 1 mA lies above the two macro rows, nearly all of them on the M5-to-M6 vias, the M6 and M7 straps and the vias between those two. M7 straps above the macros lowered the own probe's drop by 6 to 12% but cost 110 to 150 ps of setup after the repair stage in each of three sizes (J7, Q2), since they take M7 tracks across the macro rows; the grid is back to J6's. The own probe puts its worst in the short rows between the macros, not at the macros, so it does not stand in for the sign-off figure.
