@@ -112,10 +112,10 @@ Snoop to requests:
      - compare, decide and allocate in the lookup
    * - 3
      - broadcast register
-     - broadcast queue picks the oldest released tracker whose clusters all have credits
+     - broadcast queue picks the oldest released tracker
    * - 4
      - request registers of the west and east strips (port registers)
-     - wire to both side edges
+     - credit check of every cluster in the broadcast register's mask, wire to both side edges
 
 Last reply or data beat to first host data beat:
 

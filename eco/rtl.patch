@@ -8,7 +8,7 @@
    logic [7:0]                      write_commit;
    logic [7:0]                      write_grant;
    logic [7:0]                      reply_valid;
-@@ -263,6 +264,7 @@
+@@ -265,6 +266,7 @@
        .write_enables (write_enables[c]),
        .write_last    (write_last[c]),
        .write_mask    (write_mask[c]),
@@ -16,7 +16,7 @@
        .write_commit  (write_commit[c]),
        .write_grant   (write_grant[c]),
        .reply_valid   (reply_valid[c]),
-@@ -510,6 +512,8 @@
+@@ -512,6 +514,8 @@
    // buffer writes
    logic [TRACKER_DEPTH-1:0]  tracker_mask_clear;
    logic [WB_DEPTH-1:0]       entry_mask_clear;
@@ -25,7 +25,7 @@
    logic [1:0][3:0]           pair_write;
    logic [1:0][3:0][5:0]      pair_index;
    logic [1:0][3:0][127:0]    pair_data;
-@@ -534,12 +538,15 @@
+@@ -536,12 +540,15 @@
      .write_enables      (write_enables),
      .write_last         (write_last),
      .write_mask         (write_mask),
@@ -41,7 +41,7 @@
      .pair_write         (pair_write),
      .pair_index         (pair_index),
      .pair_data          (pair_data),
-@@ -594,7 +601,7 @@
+@@ -596,7 +603,7 @@
    logic         header_room;
    logic         data_room;
    logic         header_push;
@@ -50,7 +50,7 @@
    logic         data_push;
    logic [256:0] data_payload;
    logic         rsp_sent;
-@@ -611,9 +618,11 @@
+@@ -613,9 +620,11 @@
      .tracker_tag        (tracker_tag),
      .tracker_line       (tracker_line),
      .tracker_mask_clear (tracker_mask_clear),
@@ -172,7 +172,7 @@
    /* verilator lint_off UNUSEDSIGNAL */
    input  logic [79:0]              up_hdr,
    /* verilator lint_on UNUSEDSIGNAL */
-@@ -28,6 +28,7 @@
+@@ -29,6 +29,7 @@
    output logic [15:0]              write_enables,
    output logic                     write_last,
    output logic [47:0]              write_mask,
@@ -180,7 +180,7 @@
    output logic                     write_commit,
    input  logic                     write_grant,
    output logic                     reply_valid,
-@@ -66,10 +67,10 @@
+@@ -67,10 +68,10 @@
    logic                   consume;
    logic                   taken;
  
@@ -193,7 +193,7 @@
    end
  
    // two-entry skid behind the capture register
-@@ -133,6 +134,7 @@
+@@ -134,6 +135,7 @@
    logic [5:0]   head_index;
    logic [1:0]   head_beat;
    logic [15:0]  head_enables;
@@ -201,7 +201,7 @@
    logic         head_last;
    logic         head_second;
    logic [5:0]   head_second_index;
-@@ -143,6 +145,7 @@
+@@ -144,6 +146,7 @@
    assign head_index = head_control[dsb_pkg::UP_LINE_LSB +: dsb_pkg::INDEX_WIDTH];
    assign head_beat = head_control[dsb_pkg::UP_BEAT_LSB +: 2];
    assign head_enables = head[dsb_pkg::UP_ENABLES_LSB +: dsb_pkg::BEAT_BYTES];
@@ -209,7 +209,7 @@
    assign head_last = head_control[dsb_pkg::UP_LAST_BIT];
    assign head_second = head_control[dsb_pkg::UP_SECOND_VALID_BIT];
    assign head_second_index = head_control[dsb_pkg::UP_SECOND_INDEX_LSB +: dsb_pkg::INDEX_WIDTH];
-@@ -155,6 +158,7 @@
+@@ -156,6 +159,7 @@
    logic        message_buffer;
    logic [5:0]  message_index;
    logic [47:0] message_mask;
@@ -217,7 +217,7 @@
    logic [1:0]  wb_state;
  
    // decode
-@@ -216,6 +220,7 @@
+@@ -217,6 +221,7 @@
    assign write_enables = head_enables;
    assign write_last = !first && (message_beat == 2'd3);
    assign write_mask = message_mask;
@@ -225,7 +225,7 @@
  
    // writeback admission
    assign admit_request = head_valid && is_wb && (wb_state == WB_IDLE);
-@@ -324,7 +329,7 @@
+@@ -325,7 +330,7 @@
      end
    end
  
@@ -234,7 +234,7 @@
    always_ff @(posedge clk) begin
      if (head_valid && !unknown && (first || (message_beat != 2'd3))) begin
        case (write_beat)
-@@ -332,6 +337,7 @@
+@@ -333,6 +338,7 @@
          2'd1: message_mask[31:16] <= head_enables;
          default: message_mask[47:32] <= head_enables;
        endcase

@@ -234,6 +234,7 @@ module dsb #(
   logic [7:0][5:0]                 done_index;
   logic [7:0][1:0]                 reply_count;
   logic [7:0][3:0]                 cluster_error;
+  logic [7:0]                      cluster_enable;
 
   for (genvar c = 0; c < 8; c++) begin : g_cluster
     dsb_cluster_in #(
@@ -255,6 +256,7 @@ module dsb #(
       .dest_index    (dest_index),
       .tracker_open  (tracker_open[c]),
       .tracker_taken (tracker_taken[c]),
+      .enabled       (cluster_enable[c]),
       .write_request (write_request[c]),
       .write_buffer  (write_buffer[c]),
       .write_beat    (write_beat[c]),
@@ -388,7 +390,6 @@ module dsb #(
   );
 
   // snoop trackers
-  logic [7:0] cluster_enable;
   logic [7:0] cluster_alloc_mask;
   logic       sent_valid;
   logic [5:0] sent_index;
@@ -500,6 +501,7 @@ module dsb #(
     .tracker_opcode   (tracker_opcode),
     .tracker_line     (tracker_line),
     .tracker_expected (tracker_expected),
+    .cluster_enable   (cluster_enable),
     .request_credit   (request_credit),
     .request_valid    (request_valid),
     .request_data     (request_data),

@@ -11,6 +11,7 @@ module dsb_bcast #(
   input  logic [TRACKER_DEPTH-1:0][1:0]  tracker_opcode,
   input  logic [TRACKER_DEPTH-1:0][45:0] tracker_line,
   input  logic [TRACKER_DEPTH-1:0][7:0]  tracker_expected,
+  input  logic [7:0]                     cluster_enable,
   input  logic [7:0]                     request_credit,
   output logic [7:0]                     request_valid,
   output logic [7:0][71:0]               request_data,
@@ -79,48 +80,17 @@ module dsb_bcast #(
     end
   end
 
-  // every cluster in the mask needs a credit, and then all requests leave together. each
-  // tracker's wait is found from the credits first, and the three head candidates pick theirs
-  // from registered indices, which keeps the head choice off the send path
-  logic [7:0][3:0]          credits;
-  logic [7:0]               credit_return;
-  logic [7:0]               credit_present;
-  logic [TRACKER_DEPTH-1:0] blocked;
-  logic                     queue_blocked;
-  logic                     released_blocked;
-  logic                     new_blocked;
-  logic                     send;
-
-  always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      credit_present[c] = credits[c] != 4'd0;
-    end
-    for (int t = 0; t < TRACKER_DEPTH; t++) begin
-      blocked[t] = (tracker_expected[t] & ~credit_present) != 8'd0;
-    end
-    queue_blocked = 1'b0;
-    released_blocked = 1'b0;
-    new_blocked = 1'b0;
-    for (int t = 0; t < TRACKER_DEPTH; t++) begin
-      queue_blocked = queue_blocked | (blocked[t] && (queue[0] == 6'(t)));
-      released_blocked = released_blocked | (blocked[t] && (released_index == 6'(t)));
-      new_blocked = new_blocked | (blocked[t] && (new_index == 6'(t)));
-    end
-  end
-
-  always_comb begin
-    if (!queue_empty) begin
-      send = !queue_blocked;
-    end else if (released_valid) begin
-      send = !released_blocked;
-    end else begin
-      send = new_valid && !new_blocked;
-    end
-  end
-
   // queue update
-  // the slot contents with and without a send are prepared from the count, and the late send
-  // only selects between them
+  // the broadcast register takes the head whenever it is empty or sends. the slot contents with and
+  // without a load are prepared from the count, and the late load only selects between them
+  logic                   head_present;
+  logic                   broadcast_valid;
+  logic                   send;
+  logic                   load;
+
+  assign head_present = !queue_empty || released_valid || new_valid;
+  assign load = head_present && (!broadcast_valid || send);
+
   logic [COUNT_WIDTH-1:0] count_less;
   logic [COUNT_WIDTH-1:0] count_kept;
   logic [COUNT_WIDTH-1:0] count_sent;
@@ -164,7 +134,7 @@ module dsb_bcast #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < TRACKER_DEPTH; i++) begin
-      queue[i] <= send ? slot_sent[i] : slot_kept[i];
+      queue[i] <= load ? slot_sent[i] : slot_kept[i];
     end
   end
 
@@ -173,59 +143,78 @@ module dsb_bcast #(
       queue_count <= '0;
       queue_filled <= 1'b0;
     end else begin
-      queue_count <= send ? count_sent : count_kept;
-      queue_filled <= send ? (count_sent != '0) : (count_kept != '0);
+      queue_count <= load ? count_sent : count_kept;
+      queue_filled <= load ? (count_sent != '0) : (count_kept != '0);
     end
   end
 
   // broadcast register
-  logic        broadcast_valid;
+  // its mask follows the tracker's expected mask, which loses a cluster when its enable is cleared
   logic [7:0]  broadcast_mask;
   logic [1:0]  broadcast_opcode;
   logic [5:0]  broadcast_index;
   logic [45:0] broadcast_line;
+  logic [7:0]  send_mask;
 
   always_ff @(posedge clk) begin
-    broadcast_mask <= head_mask;
-    broadcast_opcode <= head_opcode;
-    broadcast_index <= head_index;
-    broadcast_line <= head_line;
+    if (load) begin
+      broadcast_mask <= head_mask & cluster_enable;
+      broadcast_opcode <= head_opcode;
+      broadcast_index <= head_index;
+      broadcast_line <= head_line;
+    end else begin
+      broadcast_mask <= broadcast_mask & cluster_enable;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       broadcast_valid <= 1'b0;
     end else begin
-      broadcast_valid <= send;
+      broadcast_valid <= load || (broadcast_valid && !send);
     end
   end
 
-  assign sent_valid = broadcast_valid;
-  assign sent_index = broadcast_index;
-
   // request credits
+  // a credit is usable in the cycle after its capture, so the loop holds only the request
+  // register and the capture register of the bridge
+  logic [7:0][3:0] credits;
+  logic [7:0]      credit_return;
+  logic [7:0]      credit_present;
+
   always_ff @(posedge clk) begin
     credit_return <= request_credit;
   end
 
-  // both next counts are ready before the send
-  logic [7:0][3:0] credits_kept;
-  logic [7:0][3:0] credits_used;
-
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      credits_kept[c] = credits[c] + 4'(credit_return[c]);
-      credits_used[c] = credits[c] - 4'(!credit_return[c]);
+      credit_present[c] = (credits[c] != 4'd0) || credit_return[c];
     end
   end
+
+  // every cluster in the mask needs a credit, and then all requests leave together
+  assign send_mask = broadcast_mask & cluster_enable;
+  assign send = broadcast_valid && ((send_mask & ~credit_present) == 8'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       credits <= {8{4'(CLUSTER_CREDITS)}};
     end else begin
       for (int c = 0; c < 8; c++) begin
-        credits[c] <= (send && head_mask[c]) ? credits_used[c] : credits_kept[c];
+        credits[c] <= credits[c] + 4'(credit_return[c]) - 4'(send && send_mask[c]);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_index <= broadcast_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      sent_valid <= 1'b0;
+    end else begin
+      sent_valid <= send;
     end
   end
 
@@ -234,7 +223,7 @@ module dsb_bcast #(
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
-      if (broadcast_valid && broadcast_mask[c]) begin
+      if (send && send_mask[c]) begin
         request_fields[c] <= {broadcast_line, broadcast_index, broadcast_opcode};
       end
     end
@@ -250,7 +239,7 @@ module dsb_bcast #(
     if (!rst_n_sync) begin
       request_valid <= 8'd0;
     end else begin
-      request_valid <= broadcast_valid ? broadcast_mask : 8'd0;
+      request_valid <= send ? send_mask : 8'd0;
     end
   end
 

@@ -20,6 +20,7 @@ module dsb_cluster_in #(
   input  logic [5:0]               dest_index,
   input  logic [TRACKER_DEPTH-1:0] tracker_open,
   input  logic [TRACKER_DEPTH-1:0] tracker_taken,
+  input  logic                     enabled,
   output logic                     write_request,
   output logic                     write_buffer,
   output logic [1:0]               write_beat,
@@ -196,13 +197,13 @@ module dsb_cluster_in #(
 
   assign own_pending = (reply_valid && (reply_index == head_index)) || (second_valid && (second_index == head_index));
   assign own_open = open_lines[head_index] && !own_pending;
-  assign own_taken = taken_lines[head_index] || own_pending;
+  assign own_taken = taken_lines[head_index] || (own_pending && enabled);
   assign own_accept = own_reply && own_open;
 
   assign second_pending = (reply_valid && (reply_index == head_second_index)) || (second_valid && (second_index == head_second_index));
   assign second_same = own_accept && (head_second_index == head_index);
   assign second_open = open_lines[head_second_index] && !second_pending && !second_same;
-  assign second_taken = taken_lines[head_second_index] || second_pending || second_same;
+  assign second_taken = taken_lines[head_second_index] || ((second_pending || second_same) && enabled);
 
   // buffer write request
   // a first reply beat asks for its port before the tracker check is known and commits

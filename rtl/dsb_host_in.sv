@@ -54,7 +54,9 @@ module dsb_host_in #(
     snoop_line <= capture_data[dsb_pkg::SNOOP_LINE_LSB +: dsb_pkg::LINE_WIDTH];
   end
 
-  // a dropped snoop that held a credit returns it, and one sent without a credit returns nothing
+  // a dropped snoop that held a credit returns it, and one sent without a credit returns nothing.
+  // a returned credit counts from the cycle in which host_snp_credit is high, since a snoop
+  // captured at the edge on which it rises was sent before the host could see it
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       snoop_valid <= 1'b0;
@@ -66,7 +68,7 @@ module dsb_host_in #(
       snoop_valid <= accept;
       snoop_error <= {credit_error, opcode_error};
       host_snp_credit <= credit_issue;
-      host_credits <= host_credits + 7'(credit_issue) - 7'(credit_used);
+      host_credits <= host_credits + 7'(host_snp_credit) - 7'(credit_used);
       pending_credits <= pending_credits - 7'(credit_issue) + 7'(tracker_freed) + 7'(credit_used && !known_opcode);
     end
   end

@@ -205,11 +205,11 @@ module dsb_tracker #(
     assign wb_index[t] = entry_wb_index;
   end
 
-  // reply check for each cluster
+  // reply check for each cluster, with the enables that the completion sees in this cycle
   for (genvar c = 0; c < 8; c++) begin : g_check
     for (genvar t = 0; t < TRACKER_DEPTH; t++) begin : g_entry
-      assign open[c][t] = valid[t] && expected[t][c] && !answered[t][c];
-      assign taken[c][t] = valid[t] && expected[t][c] && answered[t][c];
+      assign open[c][t] = valid[t] && expected[t][c] && cluster_enable[c] && !answered[t][c];
+      assign taken[c][t] = valid[t] && expected[t][c] && cluster_enable[c] && answered[t][c];
     end
   end
 
