@@ -418,6 +418,7 @@ Resets
 Both resets are asserted asynchronously and pass three-stage synchronizers, so the internal reset of a domain begins and ends up to 3 cycles of its clock after the pin changes.
 
 While the core is in reset, ``cl<c>_up_ready``, ``host_snp_credit``, ``cl<c>_req_valid``, ``host_rsp_valid`` and ``host_dat_valid`` are low.
+They are low from the fourth rising edge of ``clk`` after ``rst_n`` falls at the latest, until the internal reset has ended.
 Once the internal reset has ended, the bridge returns 32 snoop credits (``TRACKER_DEPTH``) on ``host_snp_credit``, one a cycle, the first no later than 8 cycles after ``rst_n`` rises.
 The request credit counters start at 8 (``CLUSTER_CREDITS``) for every cluster, so the clusters return no credit for the reset.
 A snoop or upstream transfer offered in the first cycle in which the host holds a credit or ``cl<c>_up_ready`` is high is taken normally.
@@ -425,6 +426,7 @@ A snoop or upstream transfer offered in the first cycle in which the host holds 
 By the specification a core reset also resets the snoop interface state on the far side of every port of the quadrant, so the top must reset that state with the copy's ``rst_n``. The host drops its credits and starts from zero, and each cluster discards its queued requests and unfinished replies, restores its queue space of 8 without returning credits, keeps its unsent writebacks and sends a partly sent one again from beat 0.
 Writebacks that the bridge had taken in full but not yet sent are lost, which is why a core reset is meant for recovery together with the quadrant's caches (see the interface, section Resets).
 The APB port stays in operation during a core reset. An access that starts after ``rst_n`` falls and before the APB side has seen the end of the core reset ends with ``apb_pslverr`` high and is not performed.
+An access can end this way until the eighth rising edge of ``pclk`` after ``rst_n`` rises, and an access that ends later is performed.
 
 ``presetn`` alone resets the APB side and nothing else. The core keeps working, its registers keep their values, and the host and cluster ports are not disturbed.
 A write that ``presetn`` interrupts may or may not be performed, and the first access after ``presetn`` rises waits with ``apb_pready`` low until the crossing is idle and is then performed normally.

@@ -77,7 +77,7 @@ Every input is captured in a flip-flop before it is used, except ``host_rsp_read
    * - ``host_snp_credit``
      - out
      - 1
-     - one snoop credit is returned to the host in each cycle in which this is high
+     - one snoop credit is returned to the host in each cycle in which this is high. A snoop sent in a cycle in which ``host_snp_credit`` is high may use the credit that it returns; a snoop sent earlier does not hold it.
    * - ``host_rsp_valid``
      - out
      - 1
@@ -367,7 +367,7 @@ In the table, a tracker is ready once it meets the conditions above for sending 
    * - writeback W and snoop S accepted in the same cycle for one line with no older not-ready tracker
      - W is merged into S's tracker
    * - writeback W for a line with a writeback entry W1 that is not ready and no not-ready tracker
-     - W is coalesced into W1: one ``HWB`` carries both, with W's bytes written after W1's
+     - W is coalesced into W1: one ``HWB`` carries both. Where both write a byte, W's value wins if both come from one cluster, and either value may be returned if they come from different clusters.
    * - writeback W for a line that has only ready or sending entries
      - W gets its own entry, and its ``HWB`` is sent after the responses of those entries
    * - a tracker or writeback entry and a later writeback W1 whose entry depends on it
@@ -415,7 +415,7 @@ Cluster c is fenced when its enable bit is cleared while it has outstanding requ
 Requests sent count up and every reply from that cluster, taken or dropped, counts down, stopping at zero.
 A fenced cluster is left out of new trackers, so an old reply can never be taken by a reused tracker.
 A cluster that never answers stays fenced until a core reset.
-Software should disable a cluster only once ``CL_STATUS`` shows it idle and the cluster has no writeback under way, and uses the disable to release a cluster that has stopped replying.
+Software should disable a cluster only once it holds no dirty line, ``CL_STATUS`` shows it idle, and it has no reply or writeback under way, except to release a cluster that has stopped replying.
 A writeback that a disabled cluster still sends is taken, but a response to a later snoop of its line can then leave ahead of it.
 The host grants no line to a fenced cluster, even when its enable bit is set again.
 
@@ -455,6 +455,8 @@ Each error sets its bit in ``ERR_STATUS``. ``ERR_COUNT`` counts the cycles in wh
      - ``UP_BEAT``
      - a beat number or last flag that differs from the bridge's own count of the message's beats
      - counted; the message is taken by the bridge's own count, four transfers for a message with data
+
+A snoop with both errors sets both bits and returns no credit.
 
 Registers
 ---------
@@ -541,11 +543,14 @@ By the specification it also resets the snoop interface state on the other side 
 - each cluster keeps its unsent writebacks, and sends a writeback that was partly transferred again from beat 0 after the reset. Writebacks that the bridge had taken in full and not yet sent to the host are lost, so a core reset is meant for recovery together with the quadrant's caches.
 
 While the core is in reset, ``cl<c>_up_ready``, ``host_snp_credit``, ``cl<c>_req_valid``, ``host_rsp_valid`` and ``host_dat_valid`` are low.
+They are low from the fourth rising edge of ``clk`` after ``rst_n`` falls at the latest, until the internal reset has ended.
 The first credit is returned no later than 8 cycles after ``rst_n`` rises, and a snoop or upstream transfer sent in the first cycle in which the host holds a credit or ``cl<c>_up_ready`` is high is taken normally.
 
 An APB reset (``presetn``) resets the APB side alone. The core keeps working and its registers keep their values.
 A write that ``presetn`` interrupts may or may not be performed. The first access after ``presetn`` rises waits, with ``apb_pready`` low, until the crossing is idle, and is then performed normally.
 
 An APB access that starts after ``rst_n`` has fallen and before the APB side has seen the end of the core reset ends with ``apb_pslverr`` high and is not performed.
+An access can end this way until the eighth rising edge of ``pclk`` after ``rst_n`` rises, and an access that ends later is performed.
+That bound holds for a core reset of the minimum length, with one cycle of each synchronizer lost to an input that changes close to its sampling edge, and with an access open when the APB side sees the reset flag. A longer core reset ends the recovery sooner after the rise.
 An access already under way when ``rst_n`` falls may end with either response. A write in it leaves no effect, because the reset returns every register to its reset value.
 The core performs no access while its reset flag is set, and the APB side has the flag cleared only after it has ended any open access.

@@ -474,11 +474,10 @@ A core reset also sets a reset flag in the core domain, which is synchronized to
 
 - While the flag is set, the core serves no request.
 - The APB side, on seeing the flag, ends any open access with ``apb_pslverr`` high, lowers its request, and then raises its flag acknowledge.
-- The core clears the flag on an acknowledge that it has seen rise since its own reset.
+- The core clears the flag while the synchronized acknowledge is high and the synchronized request is low. This level rule is safe, because the APB side starts no request while its acknowledge is high.
 - The APB side lowers the acknowledge when it sees the flag clear, and starts no request until then.
 
 An access is therefore either performed and ended without error, or not performed and ended with ``apb_pslverr``.
-The rising-edge rule on the acknowledge matters when a second core reset comes while the acknowledge of the first is still high.
 
 ``presetn`` resets the APB side alone, and the core keeps working.
 The request and the flag acknowledge fall with it, and the first access after it waits until the core's acknowledge is low.
