@@ -26,7 +26,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 RUN = /usr/bin/time -f '%e s, %M kB' -o $(BUILD)/logs/$(1).time
 
 .PHONY: synth floorplan place dplace reports check-floorplan check-floorplan-fault model ci clean FORCE
-.PHONY: cts groute route route-repair final gds layout signoff groute-probe eco-rtl eco-synth
+.PHONY: cts groute route route-repair final gds layout signoff groute-probe eco-rtl eco-synth macro-lib
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
@@ -153,6 +153,16 @@ layout: $(BUILD)/final.odb
 	IMAGE_DB=$(BUILD)/final.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/layout_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui flow/image.tcl > $(BUILD)/logs/layout_image.log 2>&1
 	convert $(BUILD)/layout_full.png -resize 600x -colors 64 PNG8:$(BUILD)/layout.png
+
+# The macro's view for sign-off, without power of its own, so that the power analysis counts each macro at the
+# specification's 1.2 mW alone. Made from the kit's Liberty at build time and not committed.
+MACRO_LIB := build/kit/fakeregfile_64x64.lib
+
+macro-lib: $(MACRO_LIB)
+
+$(MACRO_LIB): scripts/macro_lib_without_power.py
+	mkdir -p $(dir $@)
+	python3 scripts/macro_lib_without_power.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $@
 
 # every stage to GDS, the sign-off command and the project's own checks; hours, outside CI
 signoff:

@@ -18,12 +18,12 @@ report_checks -path_delay max -fields {fanout} > $build/reports/synth_path.txt
 # buffers that ABC put in for fanout; placement and repair buffer again where the wires are known
 remove_buffers
 
-# Outline. At global placement the scan netlist at a tracker depth of 32 holds 13,958 um2 of standard cells,
-# port buffers and taps (run F8), and the macros 4,213 um2. At 56% that is a core of 32,448 um2. The core is
-# 3,035 sites by 730 rows (163.89 x 197.10 um, 56.3%), the nearest size at which the die with its 1.08 um
-# margin is exactly 1.2 to 1 (166.05 x 199.26 um, 33,087 um2).
-set core_width 163.89
-set core_height 197.10
+# Outline. At global placement the scan netlist with the write register stage holds 14,516 um2 of standard
+# cells, port buffers and taps (run J9), and the macros 4,213 um2. At 56% that is a core of 33,445 um2. The core
+# is 3,085 sites by 742 rows (166.59 x 200.34 um, 56.1%), the nearest size at which the die with its 1.08 um
+# margin is exactly 1.2 to 1 (168.75 x 202.50 um, 34,172 um2).
+set core_width 166.59
+set core_height 200.34
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

@@ -4,6 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+make macro-lib > build/ci/macro_lib.log 2>&1 || { cat build/ci/macro_lib.log; exit 1; }
 
 passed=0
 failed=0

@@ -4,6 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff-logs
+make macro-lib > build/signoff-logs/macro_lib.log 2>&1 || { cat build/signoff-logs/macro_lib.log; exit 1; }
 
 passed=0
 failed=0
