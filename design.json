@@ -62,6 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=miss_stream",
+      "+test=credit_loop",
       "+test=latency",
       "+test=backpressure +seed=1",
       "+test=races",
@@ -70,8 +71,7 @@
       "+test=enables",
       "+test=errors",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=registers"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

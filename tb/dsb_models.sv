@@ -20,8 +20,10 @@ package dsb_models_pkg;
     int gap_percent = 0;
     bit pause = 0;
     bit send_without_credit = 0;
+    bit spent_ahead = 0;
     bit junk = 0;
     longint sent = 0;
+    longint sent_at = -1;
 
     function new(Ref sb);
       this.sb = sb;
@@ -52,16 +54,23 @@ package dsb_models_pkg;
       dat_ready = chance(dat_ready_percent);
       if (rst_low) begin
         credits = 0;
+        spent_ahead = 0;
         return;
       end
-      if (credit)
+
+      // a snoop sent without a credit in the cycle in which one was returned has spent it
+      if (credit && !spent_ahead)
         credits++;
+      spent_ahead = 0;
+
       if (pending_op.size() == 0 || pause || chance(gap_percent))
         return;
       if (credits > 0) begin
         credits--;
       end else if (send_without_credit) begin
         send_without_credit = 0;
+        spent_ahead = 1;
+        sb.unfunded = 1;
       end else begin
         return;
       end
@@ -70,6 +79,7 @@ package dsb_models_pkg;
         snp_data[95:60] = {random_word(), random_word()};
       snp_valid = 1;
       sent++;
+      sent_at = now;
     endfunction
   endclass
 
@@ -81,6 +91,7 @@ package dsb_models_pkg;
     logic [63:0] dirty[line_t];
     line_t store_lines[$];
     logic [71:0] requests[$];
+    longint request_cycle[$];
     longint credit_due[$];
     longint last_credit_due = 0;
     Message out[$];
@@ -99,6 +110,8 @@ package dsb_models_pkg;
     int gap_percent = 0;
     int take_percent = 100;
     int credit_delay = 0;
+    int credit_after = -1;
+    int reply_after = 0;
     int second_percent = 100;
     int store_percent = 0;
     int evict_percent = 0;
@@ -168,6 +181,7 @@ package dsb_models_pkg;
 
     function void step(bit rst_low, bit req_valid, logic [71:0] req_data, bit up_ready);
       longint due;
+      longint arrived;
       if (rst_low) begin
         reset_step();
         return;
@@ -196,14 +210,20 @@ package dsb_models_pkg;
       // a request taken out of the queue holds its place until its credit has been returned
       if (req_valid) begin
         requests.push_back(req_data);
+        request_cycle.push_back(now - 1);
         if (requests.size() + credit_due.size() > CLUSTER_CREDITS)
           fail($sformatf("cluster %0d got a request with its queue full (%0d queued, %0d credits not yet returned)", id,
                          requests.size() - 1, credit_due.size()));
       end
 
+      // credit_after and reply_after count from the cycle in which the request was on the port
       if (!hold_requests && requests.size() != 0 && out.size() < out_limit && chance(take_percent)) begin
-        take_request(requests.pop_front());
-        due = now + below(credit_delay + 1);
+        arrived = request_cycle.pop_front();
+        take_request(requests.pop_front(), arrived + reply_after);
+        if (credit_after >= 0)
+          due = arrived + credit_after > now ? arrived + credit_after : now;
+        else
+          due = now + below(credit_delay + 1);
         if (due <= last_credit_due)
           due = last_credit_due + 1;
         credit_due.push_back(due);
@@ -221,11 +241,12 @@ package dsb_models_pkg;
       if (store_lines.size() != 0 && chance(evict_percent))
         write_back(store_lines[below(store_lines.size())]);
 
-      if (!up_valid && !hold_output && out.size() != 0 && beat != hold_at_beat && !chance(gap_percent))
+      if (!up_valid && !hold_output && out.size() != 0 && out[0].not_before <= now && beat != hold_at_beat
+          && !chance(gap_percent))
         present();
     endfunction
 
-    function void take_request(logic [71:0] request);
+    function void take_request(logic [71:0] request, longint not_before);
       line_t line = request[53:8];
       int tracker = int'(request[7:2]);
       Message m;
@@ -235,6 +256,7 @@ package dsb_models_pkg;
       end else begin
         m = sb.new_message(UP_RSP, id, line, tracker, '0);
       end
+      m.not_before = not_before;
       out.push_back(m);
       answers.push_back(m);
     endfunction
@@ -280,7 +302,8 @@ package dsb_models_pkg;
       // carry_at is the beat that carries the next reply, -1 for any beat by chance and -2 for none
       if (out.size() > 1 && m.kind != UP_BAD) begin
         Message next = out[1];
-        if (next.kind == UP_RSP && next.wrong_beat < 0 && next.wrong_last < 0 && (last || next.line != m.line)
+        if (next.kind == UP_RSP && next.not_before <= now && next.wrong_beat < 0 && next.wrong_last < 0
+            && (last || next.line != m.line)
             && (m.carry_at == -1 ? chance(second_percent) : m.carry_at == beat)) begin
           second = next;
           up_hdr[68] = 1'b1;
@@ -299,6 +322,7 @@ package dsb_models_pkg;
       if (reset_age == 0) begin
         Message kept[$];
         requests.delete();
+        request_cycle.delete();
         credit_due.delete();
         answers.delete();
         last_credit_due = 0;

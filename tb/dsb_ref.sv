@@ -19,6 +19,7 @@ package dsb_ref_pkg;
     int wrong_beat = -1;
     int wrong_last = -1;
     int carry_at = -1;
+    longint not_before = 0;
     message_state_e state = QUEUED;
     longint first_taken = -1;
     longint last_taken = -1;
@@ -106,6 +107,8 @@ package dsb_ref_pkg;
     // events this close together may be ordered either way by the pipeline alignment of the two inputs.
     int guard = 3;
     bit allow_errors = 0;
+    bit unfunded = 0;
+    int credit_drops = 0;
 
     bit in_reset = 1;
     int reset_age = 0;
@@ -182,12 +185,12 @@ package dsb_ref_pkg;
       return lines[line];
     endfunction
 
-    function void error(int bit_number, string text);
+    function void error(int bit_number, string text, bit intended = 0);
       error_bits[bit_number] = 1'b1;
       if (error_cycles.size() == 0 || error_cycles[$] != now)
         error_cycles.push_back(now);
       trace($sformatf("protocol error %0d: %s", bit_number, text));
-      if (!allow_errors)
+      if (!allow_errors && !intended)
         fail($sformatf("unexpected protocol error: %s", text));
     endfunction
 
@@ -378,13 +381,17 @@ package dsb_ref_pkg;
         fail($sformatf("%0d credits returned while %0d trackers still wait for replies", host_credits, busy_trackers()));
     endfunction
 
+    // the host model marks a snoop that it sends without a credit on purpose
     function void host_snoop(bit valid, logic [95:0] data);
       Snoop s;
       LineState state;
+      bit intended = unfunded;
+      unfunded = 0;
       if (in_reset || !valid)
         return;
       if (host_credits <= 0) begin
-        error(ERR_HOST_CREDIT, "snoop sent without a credit");
+        error(ERR_HOST_CREDIT, "snoop sent without a credit", intended);
+        credit_drops++;
         return;
       end
       host_credits--;

@@ -517,6 +517,14 @@ module dsb_tb;
     set_clusters(0, 100, 0, 100, 0, 0, 50);
   endfunction
 
+  // request credits and replies at fixed distances from their requests
+  function automatic void exact_clusters(int credit_after, int reply_after);
+    foreach (clusters[c]) begin
+      clusters[c].credit_after = credit_after;
+      clusters[c].reply_after = reply_after;
+    end
+  endfunction
+
   // sends snoops to the pool, and now and then holds a host ready low for a while.
   task automatic random_traffic(int length, int snoop_percent, int stall_percent = 0);
     int stall = 0;
@@ -606,6 +614,8 @@ module dsb_tb;
     int last;
     start();
     quiet_clusters();
+    // six cycles is the clusters' share of the eight-cycle request credit loop
+    exact_clusters(6, 0);
     for (int i = 0; i < count; i++) begin
       line_t line = base + line_t'(i * 7);
       if (i % 2 == 1)
@@ -644,6 +654,7 @@ module dsb_tb;
     real snoops_per_cycle;
     start();
     quiet_clusters();
+    exact_clusters(6, 0);
     for (int i = 0; i < count; i++)
       host.push(any_op(), base + line_t'(i * 3));
     drain();
@@ -651,6 +662,39 @@ module dsb_tb;
     $display("FIGURE snoops_per_cycle %.3f", snoops_per_cycle);
     if (snoops_per_cycle < 0.9)
       fail($sformatf("%.3f snoops a cycle", snoops_per_cycle));
+    check_registers();
+  endtask
+
+  // Snoops every cycle, every second one dirty in clusters 0 and 1 in turn, with each reply six cycles after its
+  // request and each request credit a fixed number of cycles after it. A cluster takes a request at the edge that
+  // ends the request's cycle, so a credit comes one cycle later at the earliest.
+  task automatic test_credit_loop();
+    int count = 800;
+    int edge_count = 250;
+    line_t base = random_line();
+    real snoops_per_cycle;
+    start();
+    quiet_clusters();
+    for (int after = 1; after <= 6; after++) begin
+      int first = sb.accept_times.size();
+      exact_clusters(after, 6);
+      for (int i = 0; i < count; i++) begin
+        line_t line = base + line_t'((after * count + i) * 5);
+        if (i % 2 == 1)
+          clusters[(i / 2) % 2].store(line, random_mask(70));
+        host.push(any_op(), line);
+      end
+      drain();
+      if (sb.accept_times.size() != first + count) begin
+        fail($sformatf("%0d of %0d snoops accepted with credits %0d cycles after their requests",
+                       sb.accept_times.size() - first, count, after));
+        continue;
+      end
+      snoops_per_cycle = ratio(sb.accept_times, first + edge_count, first + count - edge_count);
+      $display("credit_loop credit %0d cycles after its request: %.3f snoops a cycle", after, snoops_per_cycle);
+      if (snoops_per_cycle < 1.0)
+        fail($sformatf("%.3f snoops a cycle with request credits %0d cycles after their requests", snoops_per_cycle, after));
+    end
     check_registers();
   endtask
 
@@ -2074,6 +2118,7 @@ module dsb_tb;
     start();
     make_pool(6);
     quiet_clusters();
+    host_credit_edge();
     sb.allow_errors = 1;
 
     // unknown host opcodes: dropped, credit returned
@@ -2206,6 +2251,84 @@ module dsb_tb;
     check_registers();
   endtask
 
+  // Every tracker is busy and the host holds no credit. Each cluster answers the oldest snoop, so one tracker frees,
+  // and the host sends a snoop without a credit some cycles before that tracker's credit is returned. Sent in the
+  // credit's own cycle the snoop spends it and is served, and sent earlier it is dropped as HOST_CREDIT. The first
+  // round sends nothing and measures how long the credit takes.
+  task automatic host_credit_edge();
+    logic [31:0] value;
+    longint delay = 0;
+    for (int ahead = -1; ahead <= 4; ahead++) begin
+      line_t line = random_line();
+      int drops = sb.credit_drops;
+      longint released;
+      longint send_at;
+      longint credit_at = -1;
+      Snoop s;
+
+      // every tracker busy
+      foreach (clusters[c])
+        clusters[c].hold_requests = 1;
+      for (int k = 0; k < TRACKER_DEPTH; k++)
+        host.push(any_op(), random_line());
+      while (host.pending_op.size() != 0)
+        cycles(1);
+      cycles(20);
+      if (host.credits != 0 || sb.open_tags.size() != TRACKER_DEPTH)
+        fail($sformatf("bench: %0d snoops open and %0d credits held before the release", sb.open_tags.size(), host.credits));
+
+      // one answer from every cluster
+      foreach (clusters[c])
+        clusters[c].hold_requests = 0;
+      released = cycle;
+      cycles(1);
+      foreach (clusters[c])
+        clusters[c].hold_requests = 1;
+
+      send_at = released + delay - ahead;
+      for (int waited = 0; waited < 300 && (credit_at < 0 || cycle <= send_at + 1); waited++) begin
+        if (host_snp_credit && credit_at < 0)
+          credit_at = cycle;
+        if (ahead >= 0 && cycle == send_at - 1) begin
+          host.send_without_credit = 1;
+          host.push(any_op(), line);
+        end
+        cycles(1);
+      end
+      if (credit_at < 0) begin
+        fail("no snoop credit came back after a tracker was freed");
+      end else if (ahead < 0) begin
+        delay = credit_at - released;
+        trace($sformatf("the freed tracker's credit came %0d cycles after the release", delay));
+      end else begin
+        s = newest_snoop(line);
+        if (host.sent_at != credit_at - ahead)
+          fail($sformatf("bench: the snoop was sent %0d cycles before host_snp_credit rose, not %0d", credit_at - host.sent_at, ahead));
+        else if (ahead == 0 && (s == null || sb.credit_drops != drops))
+          fail("bench: a snoop sent in the cycle in which host_snp_credit is high was not counted as spending that credit");
+        else if (ahead > 0 && (s != null || sb.credit_drops != drops + 1))
+          fail($sformatf("bench: a snoop sent %0d cycles before host_snp_credit rose was not counted as dropped", ahead));
+      end
+
+      foreach (clusters[c])
+        clusters[c].hold_requests = 0;
+      drain();
+      if (host.credits != TRACKER_DEPTH)
+        fail($sformatf("the host holds %0d credits at rest, not %0d", host.credits, TRACKER_DEPTH));
+      reg_read(REG_ERR_STATUS, value);
+      reg_read(REG_ERR_COUNT, value);
+      reg_read(REG_SNOOP_COUNT, value);
+      reg_write(REG_ERR_STATUS, 32'h2);
+    end
+  endtask
+
+  task automatic test_host_credit_edge();
+    start();
+    quiet_clusters();
+    host_credit_edge();
+    check_registers();
+  endtask
+
   // mixed random traffic on few lines
   task automatic test_random();
     start();
@@ -2293,13 +2416,15 @@ module dsb_tb;
     case (test_name)
       "workload": begin cycle_limit = 40000; test_workload(); end
       "miss_stream": begin cycle_limit = 20000; test_miss_stream(); end
+      "credit_loop": begin cycle_limit = 40000; test_credit_loop(); end
       "latency": begin cycle_limit = 20000; test_latency(); end
       "backpressure": begin cycle_limit = 40000; test_backpressure(); end
       "races": begin cycle_limit = 40000; test_races(); end
       "reset_core": begin cycle_limit = 40000; test_reset_core(); end
-      "reset_apb": begin cycle_limit = 40000; test_reset_apb(); end
+      "reset_apb": begin cycle_limit = 80000; test_reset_apb(); test_registers(); end
       "enables": begin cycle_limit = 80000; test_enables(); end
       "errors": begin cycle_limit = 80000; test_errors(); end
+      "host_credit_edge": begin cycle_limit = 20000; test_host_credit_edge(); end
       "random": begin cycle_limit = 60000; test_random(); end
       "registers": begin cycle_limit = 40000; test_registers(); end
       default: fail($sformatf("unknown test %s", test_name));
