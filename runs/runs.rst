@@ -288,6 +288,16 @@ Runs G1 and G2 reach a GDS. Their detailed routing was stopped after two rounds,
      - 1,690 after round 12, 2,731 after round 10 (router; J6: 462 after round 9)
      - 116,632 after global routing
      - 17,769 cells, 4,213 macros, 68.1%
+   * - J10
+     - a3f3951 (the mended RTL, outline 168.75 x 202.50 um), ``make groute`` from synthesis in the flow's own folder, 12 threads
+     - global routing; detailed routing not started
+     - -469.9 placed, -159.8 after the repair stage, -166.8 after the tree with 3,462 hold buffers, -60.0 on the global routes after repair with 553 hold buffers (-160.7 on the fresh global routes)
+     - -0.68 on the global routes (J9: -3.9)
+     - -33.6 on the global routes after repair (-12.8 on the fresh routes)
+     - 0, 50.24% of the capacity used (J9: 53.50%)
+     - not routed in detail
+     - 115,395 after global routing
+     - 17,629 cells, 4,213 macros, 65.4%
 
 Other runs:
 
@@ -570,5 +580,17 @@ Other runs:
      - the tree stage of f9911e3 with every BUFx12f below a clock gate that drives at most 12 pins made BUFx4f after the tree is built, then the global-routing stage, on J9's detailed placement in a scratch folder, 12 threads
      - global routing, stopped after its hold repair had inserted 2,530 buffers (J9: 341)
      - after the tree -189.4 ps (total -25.0 ns), hold -2.1 ps with 3,248 hold buffers, 551 um2 of clock buffers against 779, arrivals as J9's; on the fresh global routes -148.2 ps (-4.3 ns, J9: -161.3 ps and -37.3 ns) but hold -66.2 ps on 1,446 endpoints (J9: -27.4 ps), 0 overflow at 51.76%; not adopted
+   * - D3
+     - ``scripts/tile_density.tcl`` on J9's and J10's detailed placement and J10's tree stage
+     - cell density by 20 um tile
+     - the densest tile after detailed placement 0.69 in J10 against 0.74 in J9, and 0.76 after the tree against 0.83 (D2), still in the writeback table's and tracker's compare logic
+   * - B12
+     - 43ea11f
+     - ``signoff run signoff/dsb.toml --only lock,design,bench,coverage,mutants``
+     - RESULT_B12
+   * - C17
+     - a3f3951
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the sign-off function run B12
+     - RESULT_C17
 
 Each run that decided something has a record of its own in this folder.
