@@ -1,6 +1,6 @@
 --- a/tb/dsb_models.sv
 +++ b/tb/dsb_models.sv
-@@ -270,11 +270,11 @@
+@@ -292,11 +292,11 @@
          up_hdr[47:2] = {random_word(), random_word()};
        up_hdr[49:48] = 2'(m.wrong_beat == beat ? beat + 1 : beat);
        up_hdr[65:50] = m.mask[16*beat +: 16];
@@ -24,7 +24,7 @@
      int wrong_beat = -1;
      int wrong_last = -1;
      int carry_at = -1;
-@@ -69,6 +70,7 @@
+@@ -70,6 +71,7 @@
      logic [1:0] op = '0;
      line_t line = '0;
      logic [63:0] mask = '0;
@@ -32,7 +32,7 @@
      logic [511:0] data = '0;
      longint presented = 0;
      longint first_beat = -1;
-@@ -88,6 +90,7 @@
+@@ -89,6 +91,7 @@
      Snoop snoops[$];
      Message writebacks[$];
      Entry history[$];
@@ -40,16 +40,16 @@
      int next_order = 0;
      int next_color = 0;
    endclass
-@@ -106,6 +109,8 @@
-     // events this close together may be ordered either way by the pipeline alignment of the two inputs.
-     int guard = 3;
+@@ -109,6 +112,8 @@
      bit allow_errors = 0;
+     bit unfunded = 0;
+     int credit_drops = 0;
 +    // each beat of a new message carries the data-error bit at this rate
 +    int error_percent = 0;
  
      bit in_reset = 1;
      int reset_age = 0;
-@@ -128,6 +133,10 @@
+@@ -131,6 +136,10 @@
      int rsp_count = 0;
      int hwb_count = 0;
  
@@ -60,7 +60,7 @@
      // host side
      int host_credits = 0;
      Snoop open_tags[int];
-@@ -220,6 +229,8 @@
+@@ -223,6 +232,8 @@
          for (int i = 0; i < 64; i++)
            m.data[8*i +: 8] = mask[i] ? (color ^ byte_key(i)) : 8'(random_word());
        end
@@ -69,7 +69,7 @@
        return m;
      endfunction
  
-@@ -308,15 +319,16 @@
+@@ -311,15 +322,16 @@
            if (state.writebacks[i].state == PARTIAL)
              state.writebacks[i].state = QUEUED;
            else if (state.writebacks[i].state == TAKEN)
@@ -88,7 +88,7 @@
        end
        for (int c = 0; c < CLUSTERS; c++) begin
          ingress[c].left = 0;
-@@ -352,6 +364,12 @@
+@@ -355,6 +367,12 @@
        open_writebacks = 0;
      endfunction
  
@@ -101,7 +101,7 @@
      // outputs that stay low while the core is in reset, checked once the port reset has passed its
      // three-stage synchronizer and the output register
      function void reset_outputs(bit active);
-@@ -686,10 +704,13 @@
+@@ -693,10 +711,13 @@
        e.op = header[1:0];
        e.line = header[59:14];
        e.mask = header[123:60];
@@ -117,7 +117,7 @@
        if (e.op == HOST_HWB) begin
          if (header[13:2] != 0)
            fail("HWB header carries a tag");
-@@ -844,6 +865,7 @@
+@@ -851,6 +872,7 @@
        Message all[$];
        Message late[$];
        logic [63:0] union_mask = '0;
@@ -125,7 +125,7 @@
        bit is_snoop = e.snoop != null;
        string what;
        longint last_input;
-@@ -938,6 +960,46 @@
+@@ -945,6 +967,46 @@
          end
        end
  
@@ -172,7 +172,7 @@
        if (union_mask != e.mask) begin
          string writers = "";
          foreach (all[k])
-@@ -1014,6 +1076,7 @@
+@@ -1021,6 +1083,7 @@
            left[k].state = DELIVERED;
            left[k].seq = e.seq;
            remove_writeback(state, left[k]);
@@ -180,7 +180,7 @@
          end
      endfunction
  
-@@ -1022,6 +1085,8 @@
+@@ -1029,6 +1092,8 @@
      function bit placement_allowed(Entry e, Message w);
        if (e.presented <= w.last_taken || e.seq > w.latest_seq || e.op == HOST_SRSP)
          return 0;
@@ -189,7 +189,7 @@
        if (order_of(e.snoop) > order_of(w.must_snoop))
          return 0;
        if (e.snoop == null && e.oldest_open <= w.first_taken - guard)
-@@ -1052,6 +1117,7 @@
+@@ -1059,6 +1124,7 @@
            w.state = DELIVERED;
            w.seq = e.seq;
            remove_writeback(state, w);
@@ -199,8 +199,8 @@
          end
 --- a/tb/dsb_tb.sv
 +++ b/tb/dsb_tb.sv
-@@ -517,6 +517,10 @@
-     set_clusters(0, 100, 0, 100, 0, 0, 50);
+@@ -525,6 +525,10 @@
+     end
    endfunction
  
 +  function automatic void set_errors(int percent);
@@ -210,7 +210,7 @@
    // sends snoops to the pool, and now and then holds a host ready low for a while.
    task automatic random_traffic(int length, int snoop_percent, int stall_percent = 0);
      int stall = 0;
-@@ -861,6 +865,7 @@
+@@ -905,6 +909,7 @@
      start();
      make_pool(10);
      set_clusters(35, 60, 12, 50, 4, 3, 50);
@@ -218,7 +218,7 @@
      host.rsp_ready_percent = 45;
      host.dat_ready_percent = 35;
      host.gap_percent = 20;
-@@ -1457,6 +1462,184 @@
+@@ -1501,6 +1506,184 @@
      settle(3000);
    endtask
  
@@ -403,7 +403,7 @@
    task automatic test_races();
      start();
      quiet_clusters();
-@@ -1483,6 +1666,7 @@
+@@ -1527,6 +1710,7 @@
      case_no_fencing();
      case_reuse_when_freeing();
      case_second_reply_ahead();
@@ -411,7 +411,7 @@
      drain();
      check_registers();
    endtask
-@@ -1495,10 +1679,11 @@
+@@ -1539,10 +1723,11 @@
      start();
      make_pool(8);
      set_clusters(20, 80, 4, 50, 6, 4, 50);
@@ -424,7 +424,7 @@
      host.rsp_ready_percent = 0;
      random_traffic(40, 90);
      for (int k = 0; k < 4; k++)
-@@ -1506,12 +1691,18 @@
+@@ -1550,12 +1735,18 @@
      @(negedge clk);
      rst_n = 1'b0;
      cycles(10);
@@ -443,7 +443,7 @@
  
      // Reset while a writeback is half sent, with a fenced cluster, an enable cleared and an error counted,
      // so that every register has to return to its reset value.
-@@ -1572,6 +1763,7 @@
+@@ -1616,6 +1807,7 @@
      start();
      make_pool(8);
      set_clusters(10, 90, 2, 50, 5, 3, 50);
@@ -451,7 +451,7 @@
      clusters[6].store_percent = 0;
      clusters[6].evict_percent = 0;
      reg_write(REG_CL_ENABLE, 32'h0000_00bf);
-@@ -1580,14 +1772,18 @@
+@@ -1624,14 +1816,18 @@
      fork
        random_traffic(4000, 60);
        begin
@@ -471,7 +471,7 @@
  
          // presetn during a write: it may or may not be performed
          sb.enable_write_open(8'hff);
-@@ -2215,6 +2411,7 @@
+@@ -2338,6 +2534,7 @@
        clusters[c].junk = 1;
      for (int phase = 0; phase < 4; phase++) begin
        set_clusters(below(40), 50 + below(51), below(9), below(101), 2 + below(9), 1 + below(6), 10 + below(81));

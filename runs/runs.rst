@@ -587,7 +587,7 @@ Other runs:
    * - B12
      - 43ea11f
      - ``signoff run signoff/dsb.toml --only lock,design,bench,coverage,mutants``
-     - RESULT_B12
+     - bench 16 of 16 with the new runs ``credit_loop`` and ``host_credit_edge`` (in ``errors``) and request credits returned 6 cycles after each request in ``workload`` and ``miss_stream``; lines 99.519%, branches 98.738%, mutants 29 of 30 and 20 of 20 (survivor 6 as in B6); ``snoops_per_cycle`` 1.000, ``merged_gbps`` 32.0, ``snoop_to_request_cycles`` 4, ``reply_to_data_cycles`` 5
    * - C17
      - a3f3951
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the sign-off function run B12
