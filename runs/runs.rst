@@ -591,6 +591,6 @@ Other runs:
    * - C17
      - a3f3951
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the sign-off function run B12
-     - RESULT_C17
+     - ``ci: 10 passed, 0 failed`` in 23 min 12 s; utilization at global placement 56.0% on 8 threads, as J10 on 12
 
 Each run that decided something has a record of its own in this folder.
