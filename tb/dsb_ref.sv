@@ -5,6 +5,9 @@ package dsb_ref_pkg;
 
   typedef enum int {QUEUED, PARTIAL, TAKEN, DROPPED, DELIVERED, LOST, DISCARDED} message_state_e;
 
+  // a reply that meets the clearing of its cluster's enable may be taken or dropped
+  typedef enum int {CERTAIN, DOUBT_OPEN, DOUBT_TAKEN, DOUBT_DROPPED, DOUBT_HIDDEN} doubt_e;
+
   typedef class Snoop;
 
   class Message;
@@ -28,6 +31,9 @@ package dsb_ref_pkg;
     int latest_seq = 32'h7fff_ffff;
     Snoop must_snoop;
     int seq = -1;
+    doubt_e doubt = CERTAIN;
+    int window = -1;
+    bit flag_cleared = 0;
 
     function int beats();
       return (kind == UP_RSPD || kind == UP_WB) ? 4 : 1;
@@ -117,6 +123,8 @@ package dsb_ref_pkg;
     bit enable_open = 0;
     logic [7:0] enable_before = '0;
     logic [7:0] enable_after = '0;
+    int window_id = 0;
+    Message doubtful[$];
     logic [7:0] fenced = '0;
     longint released[CLUSTERS] = '{default: 0};
     int outstanding[CLUSTERS] = '{default: 0};
@@ -189,6 +197,21 @@ package dsb_ref_pkg;
       trace($sformatf("protocol error %0d: %s", bit_number, text));
       if (!allow_errors)
         fail($sformatf("unexpected protocol error: %s", text));
+    endfunction
+
+    // a dropped reply whose outcome is known only later, recorded at the cycle in which it was taken
+    function void error_at(int bit_number, longint at, bit flag_cleared, string text);
+      int position = error_cycles.size();
+      if (!flag_cleared)
+        error_bits[bit_number] = 1'b1;
+      for (int i = 0; i < error_cycles.size(); i++)
+        if (error_cycles[i] >= at) begin
+          position = i;
+          break;
+        end
+      if (position == error_cycles.size() || error_cycles[position] != at)
+        error_cycles.insert(position, at);
+      trace($sformatf("protocol error %0d at %0d: %s", bit_number, at, text));
     endfunction
 
     function bit settled(Message m);
@@ -271,7 +294,7 @@ package dsb_ref_pkg;
       if ((s.replied & due) != due)
         return 0;
       foreach (s.data_replies[i])
-        if (s.data_replies[i].state == PARTIAL)
+        if (s.data_replies[i].state == PARTIAL && s.data_replies[i].doubt == CERTAIN)
           return 0;
       return 1;
     endfunction
@@ -344,6 +367,7 @@ package dsb_ref_pkg;
       fenced = '0;
       error_bits = '0;
       error_cycles.delete();
+      doubtful.delete();
       snoop_count = 0;
       wb_count = 0;
       rsp_count = 0;
@@ -547,7 +571,7 @@ package dsb_ref_pkg;
         error(ERR_UP_BEAT, $sformatf("cluster %0d beat %0d sent as beat %0d last %0d", c, ing.beat, header[49:48], header[67]));
       if (ing.kind != UP_RSP && header[65:50] != ing.message.mask[16*ing.beat +: 16])
         fail($sformatf("bench: cluster %0d byte enables do not match its message", c));
-      if (ing.kind == UP_RSPD && ing.snoop != null) begin
+      if (ing.kind == UP_RSPD && ing.snoop != null && ing.message.doubt == CERTAIN) begin
         ing.snoop.last_input = now;
         input_activity(ing.snoop, c, ing.message.order);
       end
@@ -619,11 +643,23 @@ package dsb_ref_pkg;
         m.state = DROPPED;
         return null;
       end
-      if (pending_clear() & (8'h01 << c))
-        fail($sformatf("bench: cluster %0d replied while its enable was being cleared", c));
+      m.snoop = s;
+      if (pending_clear() & (8'h01 << c)) begin
+        m.doubt = DOUBT_OPEN;
+        m.window = window_id;
+        doubtful.push_back(m);
+        if (with_data) begin
+          s.data_replies.push_back(m);
+          m.state = PARTIAL;
+        end else begin
+          m.state = TAKEN;
+          m.last_taken = now;
+        end
+        trace($sformatf("%s for %s may be taken or dropped", m.name(), s.name()));
+        return s;
+      end
       s.replied[c] = 1'b1;
       s.last_input = now;
-      m.snoop = s;
       if (with_data) begin
         s.data_replies.push_back(m);
         m.state = PARTIAL;
@@ -639,16 +675,84 @@ package dsb_ref_pkg;
     // a snoop that still takes input at this edge was not ready when an older writeback was admitted: either the
     // writeback came first on the same channel, or it was taken long enough ago. that writeback belongs to this
     // snoop's response or to that of an older snoop of its line.
-    function void input_activity(Snoop s, int c, int order);
+    function void input_activity(Snoop s, int c, int order, longint at = -1);
       LineState state = line_state(s.line);
+      if (at < 0)
+        at = now;
       foreach (state.writebacks[i]) begin
         Message w = state.writebacks[i];
         if (s.accepted > w.first_taken - guard)
           continue;
-        if ((w.cluster == c && w.order < order) || (w.bounded && now >= w.first_taken + margin))
+        if ((w.cluster == c && w.order < order) || (w.bounded && at >= w.first_taken + margin))
           if (s.line_order < order_of(w.must_snoop))
             w.must_snoop = s;
       end
+    endfunction
+
+    // outcome of a reply that met the clearing of its enable. the bridge sees one enable value in each cycle and
+    // takes the replies of one cluster in channel order, so those taken all precede those dropped.
+    function void resolve(Message m, bit taken);
+      Snoop s = m.snoop;
+      if (taken) begin
+        m.doubt = DOUBT_TAKEN;
+        s.replied[m.cluster] = 1'b1;
+        if (m.kind == UP_RSPD) begin
+          if (s.last_input < m.last_taken)
+            s.last_input = m.last_taken;
+          input_activity(s, m.cluster, m.order, m.last_taken);
+        end
+      end else begin
+        m.doubt = DOUBT_DROPPED;
+        m.state = DROPPED;
+        foreach (s.data_replies[i])
+          if (s.data_replies[i] == m) begin
+            s.data_replies.delete(i);
+            break;
+          end
+        error_at(ERR_REPLY_IDLE, m.first_taken, m.flag_cleared, $sformatf("%s dropped", m.name()));
+      end
+      trace($sformatf("%s for %s %s", m.name(), s.name(), taken ? "taken" : "dropped"));
+      check_view(m.cluster, m.window);
+    endfunction
+
+    function void check_view(int c, int window);
+      int last_taken = -1;
+      int first_dropped = 32'h7fff_ffff;
+      Message inferred[$];
+      foreach (doubtful[i]) begin
+        Message d = doubtful[i];
+        if (d.cluster != c || d.window != window)
+          continue;
+        if (d.doubt == DOUBT_TAKEN && d.order > last_taken)
+          last_taken = d.order;
+        if (d.doubt == DOUBT_DROPPED && d.order < first_dropped)
+          first_dropped = d.order;
+      end
+      if (last_taken > first_dropped)
+        fail($sformatf("cluster %0d had a reply taken after an earlier one was dropped while its enable was being cleared", c));
+      foreach (doubtful[i]) begin
+        Message d = doubtful[i];
+        if (d.cluster == c && d.window == window && d.kind == UP_RSP && d.doubt == DOUBT_OPEN
+            && (d.order < last_taken || d.order > first_dropped))
+          inferred.push_back(d);
+      end
+      foreach (inferred[i])
+        resolve(inferred[i], inferred[i].order < last_taken);
+    endfunction
+
+    function bit idle_unknown();
+      foreach (doubtful[i])
+        if ((doubtful[i].doubt == DOUBT_OPEN || doubtful[i].doubt == DOUBT_HIDDEN) && !doubtful[i].flag_cleared)
+          return 1;
+      return 0;
+    endfunction
+
+    function int idle_possible();
+      int count = 0;
+      foreach (doubtful[i])
+        if (doubtful[i].doubt == DOUBT_OPEN || doubtful[i].doubt == DOUBT_HIDDEN)
+          count++;
+      return count;
     endfunction
 
     // host response header channel
@@ -730,6 +834,16 @@ package dsb_ref_pkg;
             unrequested.delete(i);
             break;
           end
+      end
+      // a reply with data that was taken holds the response until its last beat
+      begin
+        Message open_replies[$];
+        foreach (s.data_replies[i])
+          if (s.data_replies[i].doubt == DOUBT_OPEN)
+            open_replies.push_back(s.data_replies[i]);
+        foreach (open_replies[i])
+          if (e.op == HOST_SRSP || open_replies[i].state != TAKEN || open_replies[i].last_taken >= presented)
+            resolve(open_replies[i], 0);
       end
       due = s.expected & ~s.cleared & ~pending_clear();
       if ((s.replied & due) != due)
@@ -880,6 +994,31 @@ package dsb_ref_pkg;
         e.writer[i] = m;
         if (!contains(members, m))
           members.push_back(m);
+      end
+
+      // a doubtful reply shows in its bytes, or in mask bits that only it can explain. one whose bytes were all
+      // overwritten by other clusters can have gone either way.
+      if (is_snoop) begin
+        Message open_replies[$];
+        foreach (e.snoop.data_replies[k])
+          if (e.snoop.data_replies[k].doubt == DOUBT_OPEN)
+            open_replies.push_back(e.snoop.data_replies[k]);
+        foreach (open_replies[k]) begin
+          Message m = open_replies[k];
+          if (contains(members, m))
+            resolve(m, 1);
+          else if ((m.mask & ~e.mask) != 0)
+            resolve(m, 0);
+          else begin
+            m.doubt = DOUBT_HIDDEN;
+            m.state = DROPPED;
+            foreach (e.snoop.data_replies[i])
+              if (e.snoop.data_replies[i] == m) begin
+                e.snoop.data_replies.delete(i);
+                break;
+              end
+          end
+        end
       end
 
       if (is_snoop)
@@ -1091,7 +1230,7 @@ package dsb_ref_pkg;
     function void error_count_range(output int low, output int high);
       longint group_end = -100;
       low = 0;
-      high = error_cycles.size();
+      high = error_cycles.size() + idle_possible();
       foreach (error_cycles[i]) begin
         if (error_cycles[i] > group_end + 5)
           low++;
@@ -1126,7 +1265,12 @@ package dsb_ref_pkg;
             end
           end
         end
-        REG_ERR_STATUS: begin name = "ERR_STATUS"; expect_value = {26'h0, error_bits}; end
+        REG_ERR_STATUS: begin
+          name = "ERR_STATUS";
+          expect_value = {26'h0, error_bits};
+          if (!error_bits[ERR_REPLY_IDLE] && idle_unknown())
+            care[ERR_REPLY_IDLE] = 0;
+        end
         REG_SNOOP_COUNT: begin name = "SNOOP_COUNT"; expect_value = snoop_count; end
         REG_WB_COUNT: begin name = "WB_COUNT"; expect_value = wb_count; end
         REG_RSP_COUNT: begin name = "RSP_COUNT"; expect_value = rsp_count; end
@@ -1165,6 +1309,7 @@ package dsb_ref_pkg;
     endfunction
 
     function void enable_write_open(logic [7:0] value);
+      window_id++;
       enable_open = 1;
       enable_before = enable;
       enable_after = value;
@@ -1172,8 +1317,29 @@ package dsb_ref_pkg;
 
     function void enable_write_close(bit performed);
       enable_open = 0;
-      if (performed)
+      if (performed) begin
         apply_enable(enable_after);
+        return;
+      end
+      // the enable never changed, so every reply of the window counts as usual
+      foreach (doubtful[i]) begin
+        Message m = doubtful[i];
+        if (m.window != window_id)
+          continue;
+        if (m.doubt == DOUBT_DROPPED)
+          fail($sformatf("%s was dropped, but the enable write was not performed", m.name()));
+        if (m.doubt != DOUBT_OPEN)
+          continue;
+        m.doubt = CERTAIN;
+        m.snoop.replied[m.cluster] = 1'b1;
+        if (m.kind == UP_RSPD && m.state == PARTIAL)
+          m.snoop.last_input = now;
+        else if (m.kind == UP_RSPD) begin
+          if (m.snoop.last_input < m.last_taken)
+            m.snoop.last_input = m.last_taken;
+          input_activity(m.snoop, m.cluster, m.order, m.last_taken);
+        end
+      end
     endfunction
 
     function void apply_enable(logic [7:0] value);
@@ -1213,8 +1379,12 @@ package dsb_ref_pkg;
         fail($sformatf("write to %h ended with an error", address));
         return;
       end
-      if (word == REG_ERR_STATUS)
+      if (word == REG_ERR_STATUS) begin
         error_bits &= ~value[5:0];
+        if (value[ERR_REPLY_IDLE])
+          foreach (doubtful[i])
+            doubtful[i].flag_cleared = 1;
+      end
     endfunction
   endclass
 

@@ -338,14 +338,14 @@ module dsb_tb;
       sb.check_read(address, value, slverr);
   endtask
 
-  task automatic reg_write(logic [11:0] address, logic [31:0] value);
+  task automatic reg_write(logic [11:0] address, logic [31:0] value, input bit immediate = 0);
     bit slverr;
     bit aborted;
     logic [31:0] unused;
     bit to_enable = {address[11:2], 2'b00} == REG_CL_ENABLE;
     if (to_enable)
       sb.enable_write_open(value[7:0]);
-    apb_access(1, address, value, unused, slverr, aborted, 0);
+    apb_access(1, address, value, unused, slverr, aborted, immediate);
     if (to_enable)
       sb.enable_write_close(!slverr && !aborted);
     if (!aborted)
@@ -1944,6 +1944,189 @@ module dsb_tb;
       credits_back_in_stream(depth);
     drain();
     check_registers();
+
+    // Enables written during busy traffic. Cluster 5 sends no writebacks, so none of its replies waits at its input
+    // long enough to be taken at the port before the write begins and meet the change inside.
+    make_pool(8);
+    set_clusters(10, 90, 2, 60, 6, 3, 50);
+    clusters[5].gap_percent = 30;
+    clusters[5].store_percent = 30;
+    clusters[5].evict_percent = 0;
+    sb.allow_errors = 1;
+    fork
+      random_traffic(8000, 70);
+      repeat (40) begin
+        cycles(below(60));
+        reg_write(REG_CL_ENABLE, 32'hdf);
+        cycles(below(60));
+        reg_write(REG_CL_ENABLE, 32'hff);
+      end
+    join
+    drain();
+    check_registers();
+    reg_write(REG_ERR_STATUS, 32'h3f);
+
+    enable_races();
+    drain();
+    check_registers();
+  endtask
+
+  // replies at the clearing of an enable
+
+  // holds cluster c until its next transfer can be taken at the given cycle, and then leaves the given number of
+  // idle cycles before each later transfer
+  task automatic paced_output(int c, longint first, int idle[$]);
+    int taken = clusters[c].transfers;
+    clusters[c].hold_output = 1;
+    while (cycle + 2 < first)
+      cycles(1);
+    clusters[c].hold_output = 0;
+    foreach (idle[k]) begin
+      while (!(clusters[c].up_valid && clusters[c].transfers == taken + k))
+        cycles(1);
+      if (idle[k] > 0) begin
+        clusters[c].hold_output = 1;
+        while (clusters[c].transfers == taken + k)
+          cycles(1);
+        cycles(idle[k] - 1);
+        clusters[c].hold_output = 0;
+      end
+    end
+  endtask
+
+  // Snoops S and Q hold every reply but that of cluster 7 when CL_ENABLE is written to 0x7f. The first beat of
+  // cluster 7's dirty reply to S is taken the given number of cycles after the write's setup phase begins, and its
+  // beats follow with the given spacing. The reply to Q follows it after the given delay, or rides on beat carry.
+  // Meanwhile one snoop a cycle arrives, so that requests leave around the change and a snoop takes S's tracker
+  // as soon as it frees. The outcome is 1 if the dirty reply was taken and 0 if it was dropped.
+  task automatic enable_race(int offset, int spacing, int delay, int carry, output int outcome);
+    line_t line = random_line();
+    line_t other = random_line();
+    logic [31:0] value;
+    Snoop s;
+    Snoop q;
+    Message data;
+    int idle[$];
+    longint base;
+    int waited = 0;
+    outcome = -1;
+
+    clusters[7].hold_output = 1;
+    clusters[7].store(line, random_mask(60));
+    host.push(any_op(), line);
+    host.push(any_op(), other);
+    wait_requested(line, s);
+    wait_requested(other, q);
+    if (s == null || q == null)
+      return;
+    while ((s.replied & 8'h7f) != 8'h7f || (q.replied & 8'h7f) != 8'h7f || clusters[7].out.size() < 2) begin
+      cycles(1);
+      if (++waited > 500) begin
+        fail("bench: clusters 0 to 6 did not answer both snoops");
+        return;
+      end
+    end
+    data = clusters[7].out[0];
+    if (data.kind != UP_RSPD || data.tracker != s.tracker || clusters[7].out[1].tracker != q.tracker) begin
+      fail("bench: cluster 7 did not queue its replies to both snoops");
+      return;
+    end
+    data.carry_at = carry;
+    for (int k = 1; k < 4; k++)
+      idle.push_back(spacing);
+    if (carry < 0)
+      idle.push_back(delay);
+    clusters[7].must_flow = 1;
+
+    @(negedge pclk);
+    base = cycle;
+    fork
+      reg_write(REG_CL_ENABLE, 32'h7f, 1);
+      paced_output(7, base + offset, idle);
+      begin
+        while (cycle + 2 < base + offset - 6)
+          cycles(1);
+        for (int k = 0; k < 16; k++) begin
+          host.push(any_op(), random_line());
+          cycles(1);
+        end
+      end
+    join
+    wait_answered(s);
+    wait_answered(q);
+    settle();
+    clusters[7].must_flow = 0;
+    if (data.first_taken != base + offset)
+      fail($sformatf("bench: the first beat of %s was taken in cycle %0d, not %0d", data.name(), data.first_taken, base + offset));
+    if (data.doubt == DOUBT_TAKEN)
+      outcome = 1;
+    else if (data.doubt == DOUBT_DROPPED || (data.doubt == CERTAIN && data.state == DROPPED))
+      outcome = 0;
+    else
+      fail($sformatf("%s left no trace of being taken or dropped", data.name()));
+    trace($sformatf("enable race at %0d, spacing %0d, delay %0d, carry %0d: %s", offset, spacing, delay, carry,
+                    outcome == 1 ? "taken" : "dropped"));
+
+    reg_read(REG_ERR_STATUS, value);
+    reg_read(REG_CL_STATUS, value);
+    reg_read(REG_CL_OUTSTANDING + 12'd28, value);
+    reg_write(REG_ERR_STATUS, 32'h3f);
+    reg_write(REG_CL_ENABLE, 32'hff);
+  endtask
+
+  // The dirty reply is taken up to some cycle after the write and dropped from the next on, with every way of
+  // sending it, since the bridge judges all of a cluster's replies against one enable value in each cycle.
+  task automatic enable_races();
+    int outcome;
+    int change = -1;
+    quiet_clusters();
+    foreach (clusters[c])
+      clusters[c].second_percent = 0;
+    sb.allow_errors = 1;
+
+    // the cycle of the change
+    for (int offset = 4; offset <= 40; offset++) begin
+      enable_race(offset, 0, offset % 5, -2, outcome);
+      if (outcome == 0 && change < 0)
+        change = offset;
+      else if (outcome == 1 && change >= 0)
+        fail($sformatf("the reply at offset %0d was taken, after the one at offset %0d was dropped", offset, change));
+    end
+    if (change < 0) begin
+      fail("no reply was dropped after the enable write");
+      return;
+    end
+    if (change == 4) begin
+      fail("no reply was taken before the enable changed");
+      return;
+    end
+
+    // the cycles around it, with spaced beats, late replies to Q and second replies
+    for (int offset = change - 2; offset <= change + 2; offset++)
+      for (int spacing = 0; spacing <= 1; spacing++) begin
+        for (int delay = 0; delay <= 4; delay++) begin
+          enable_race(offset, spacing, delay, -2, outcome);
+          if (outcome != (offset < change))
+            fail($sformatf("the reply at offset %0d, spacing %0d, delay %0d was %s", offset, spacing, delay,
+                           outcome == 1 ? "taken" : "dropped"));
+        end
+        for (int carry = 0; carry <= 3; carry += 3) begin
+          clusters[7].second_percent = 100;
+          enable_race(offset, spacing, 0, carry, outcome);
+          clusters[7].second_percent = 0;
+          if (outcome != (offset < change))
+            fail($sformatf("the reply at offset %0d, spacing %0d, carrying a second reply on beat %0d, was %s", offset,
+                           spacing, carry, outcome == 1 ? "taken" : "dropped"));
+        end
+      end
+    sb.allow_errors = 0;
+  endtask
+
+  task automatic test_enable_race();
+    start();
+    enable_races();
+    drain();
+    check_registers();
   endtask
 
   // one error from one cluster at a time, so that ERR_STATUS shows that cluster's detection alone
@@ -2298,7 +2481,8 @@ module dsb_tb;
       "races": begin cycle_limit = 40000; test_races(); end
       "reset_core": begin cycle_limit = 40000; test_reset_core(); end
       "reset_apb": begin cycle_limit = 40000; test_reset_apb(); end
-      "enables": begin cycle_limit = 80000; test_enables(); end
+      "enables": begin cycle_limit = 150000; test_enables(); end
+      "enable_race": begin cycle_limit = 150000; test_enable_race(); end
       "errors": begin cycle_limit = 80000; test_errors(); end
       "random": begin cycle_limit = 60000; test_random(); end
       "registers": begin cycle_limit = 40000; test_registers(); end
