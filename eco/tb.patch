@@ -16,7 +16,7 @@
        // carry_at is the beat that carries the next reply, -1 for any beat by chance and -2 for none
 --- a/tb/dsb_ref.sv
 +++ b/tb/dsb_ref.sv
-@@ -16,6 +16,7 @@
+@@ -19,6 +19,7 @@
      logic [63:0] mask = '0;
      logic [7:0] color = '0;
      logic [511:0] data = '0;
@@ -24,7 +24,7 @@
      int wrong_beat = -1;
      int wrong_last = -1;
      int carry_at = -1;
-@@ -70,6 +71,7 @@
+@@ -76,6 +77,7 @@
      logic [1:0] op = '0;
      line_t line = '0;
      logic [63:0] mask = '0;
@@ -32,7 +32,7 @@
      logic [511:0] data = '0;
      longint presented = 0;
      longint first_beat = -1;
-@@ -89,6 +91,7 @@
+@@ -95,6 +97,7 @@
      Snoop snoops[$];
      Message writebacks[$];
      Entry history[$];
@@ -40,7 +40,7 @@
      int next_order = 0;
      int next_color = 0;
    endclass
-@@ -109,6 +112,8 @@
+@@ -115,6 +118,8 @@
      bit allow_errors = 0;
      bit unfunded = 0;
      int credit_drops = 0;
@@ -49,7 +49,7 @@
  
      bit in_reset = 1;
      int reset_age = 0;
-@@ -131,6 +136,10 @@
+@@ -139,6 +144,10 @@
      int rsp_count = 0;
      int hwb_count = 0;
  
@@ -60,7 +60,7 @@
      // host side
      int host_credits = 0;
      Snoop open_tags[int];
-@@ -223,6 +232,8 @@
+@@ -246,6 +255,8 @@
          for (int i = 0; i < 64; i++)
            m.data[8*i +: 8] = mask[i] ? (color ^ byte_key(i)) : 8'(random_word());
        end
@@ -69,7 +69,7 @@
        return m;
      endfunction
  
-@@ -311,15 +322,16 @@
+@@ -334,15 +345,16 @@
            if (state.writebacks[i].state == PARTIAL)
              state.writebacks[i].state = QUEUED;
            else if (state.writebacks[i].state == TAKEN)
@@ -88,7 +88,7 @@
        end
        for (int c = 0; c < CLUSTERS; c++) begin
          ingress[c].left = 0;
-@@ -355,6 +367,12 @@
+@@ -379,6 +391,12 @@
        open_writebacks = 0;
      endfunction
  
@@ -101,7 +101,7 @@
      // outputs that stay low while the core is in reset, checked once the port reset has passed its
      // three-stage synchronizer and the output register
      function void reset_outputs(bit active);
-@@ -693,10 +711,13 @@
+@@ -797,10 +815,13 @@
        e.op = header[1:0];
        e.line = header[59:14];
        e.mask = header[123:60];
@@ -117,7 +117,7 @@
        if (e.op == HOST_HWB) begin
          if (header[13:2] != 0)
            fail("HWB header carries a tag");
-@@ -851,6 +872,7 @@
+@@ -965,6 +986,7 @@
        Message all[$];
        Message late[$];
        logic [63:0] union_mask = '0;
@@ -125,7 +125,7 @@
        bit is_snoop = e.snoop != null;
        string what;
        longint last_input;
-@@ -945,6 +967,46 @@
+@@ -1084,6 +1106,46 @@
          end
        end
  
@@ -172,7 +172,7 @@
        if (union_mask != e.mask) begin
          string writers = "";
          foreach (all[k])
-@@ -1021,6 +1083,7 @@
+@@ -1160,6 +1222,7 @@
            left[k].state = DELIVERED;
            left[k].seq = e.seq;
            remove_writeback(state, left[k]);
@@ -180,7 +180,7 @@
          end
      endfunction
  
-@@ -1029,6 +1092,8 @@
+@@ -1168,6 +1231,8 @@
      function bit placement_allowed(Entry e, Message w);
        if (e.presented <= w.last_taken || e.seq > w.latest_seq || e.op == HOST_SRSP)
          return 0;
@@ -189,7 +189,7 @@
        if (order_of(e.snoop) > order_of(w.must_snoop))
          return 0;
        if (e.snoop == null && e.oldest_open <= w.first_taken - guard)
-@@ -1059,6 +1124,7 @@
+@@ -1198,6 +1263,7 @@
            w.state = DELIVERED;
            w.seq = e.seq;
            remove_writeback(state, w);
@@ -471,7 +471,7 @@
  
          // presetn during a write: it may or may not be performed
          sb.enable_write_open(8'hff);
-@@ -2338,6 +2534,7 @@
+@@ -2521,6 +2717,7 @@
        clusters[c].junk = 1;
      for (int phase = 0; phase < 4; phase++) begin
        set_clusters(below(40), 50 + below(51), below(9), below(101), 2 + below(9), 1 + below(6), 10 + below(81));
