@@ -25,13 +25,13 @@ Figures of H1 to H4 come from their stage reports, on placement estimates with t
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Snoop to requests | at most 5 cycles | 4 | B12, 43ea11f |
-| Last reply to first data beat | at most 6 cycles | 5 | B12, 43ea11f |
-| Snoops accepted | 1.0 a cycle | 1.000 with every request credit returned 6 cycles after its request, the cluster's share of the credit loop | B12, 43ea11f |
-| Merged data | 32.0 GB/s | 32.0, with request credits as above | B12, 43ea11f |
-| Bench | every run passes | 16 of 16 items | B12, 43ea11f |
-| Coverage | 90% of lines and branches | 99.52% of lines, 98.74% of branches | B12, 43ea11f |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20; survivor 6 changes no output, as the record of B1 says | B12, 43ea11f |
+| Snoop to requests | at most 5 cycles | 4 | B13, d9d3d03 |
+| Last reply to first data beat | at most 6 cycles | 5 | B13, d9d3d03 |
+| Snoops accepted | 1.0 a cycle | 1.000 with every request credit returned 6 cycles after its request, the cluster's share of the credit loop | B13, d9d3d03 |
+| Merged data | 32.0 GB/s | 32.0, with request credits as above | B13, d9d3d03 |
+| Bench | every run passes | 16 of 16 items | B13, d9d3d03 |
+| Coverage | 90% of lines and branches | 99.52% of lines, 98.74% of branches | B13, d9d3d03 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20; survivor 6 changes no output, as the record of B1 says | B13, d9d3d03 |
 | Protocol models | no error, each rejected variant fails | pass (the models keep their own small sizes) | M1, 3cc42a4 |
 | Cells | about 50,000 planned, 100,000 ceiling | 95,447 synthesized (18,717 flops) from the mended RTL (J10, a3f3951); 96,329 (18,711 flops) at 52a7930 with the write register stage, 93,242 (17,479 flops) without it; 111,056 after the tree, without it | S4, 52a7930; S2, 94674d5; H1, db05991 |
 | Utilization at global placement | 56% with the scan netlist | 56.0%; 64.7% after the tree | J10, a3f3951 |
