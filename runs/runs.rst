@@ -596,4 +596,5 @@ Other runs:
      - d9d3d03
      - ``signoff run signoff/dsb.toml --only lock,design,bench,coverage,mutants``, and ``--only design,bench`` with the RTL of 9b92f60 in its place
      - bench 16 of 16 with the enable-race sweep and random ``CL_ENABLE`` writes in ``enables``; lines 99.519%, branches 98.738%, mutants 29 of 30 and 20 of 20 (survivor 6 as in B6). On the old RTL 11 of 16: ``enables`` returns the bytes of a delivered ``RSPD`` in another line's response, ``errors`` accepts the snoop sent without a credit, ``credit_loop`` measures 0.890 at 5 cycles, and ``workload`` and ``miss_stream`` measure 25.6 GB/s and 0.800 snoops a cycle
+
 Each run that decided something has a record of its own in this folder.
