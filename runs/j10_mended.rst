@@ -1,5 +1,5 @@
 J10: the mended RTL on an outline derived again at 56%
-=====================================================
+======================================================
 
 Three defects of the frozen RTL were mended at commit 7c26195: the cluster enables seen differently by the reply check and the completion, the host credit counted one cycle early, and a request credit loop of four bridge registers.
 The bench's new runs show each fault on the old RTL and pass on the mended one (run B12).
