@@ -40,12 +40,12 @@ The top adds its own margin for that or times the block flat from the netlist an
 Outline
 -------
 
-The block is a rectangle of 166.05 x 199.26 um (33,087 um2), 1.2 tall to 1 wide, fixed at the RTL freeze.
-The core lies 1.08 um inside every edge and measures 163.89 x 197.10 um.
+The block is a rectangle of 168.75 x 202.50 um (34,172 um2), 1.2 tall to 1 wide, fixed with the outline of the mended RTL.
+The core lies 1.08 um inside every edge and measures 166.59 x 200.34 um.
 Coordinates in this document are in um from the lower-left corner of the outline in orientation N (R0), in which the host edge faces north.
 
 Signals are routed on M2 to M7 and the supply mesh takes M8 and M9, so the top routes its signals around the outline rather than across it.
-The cluster ingress and request registers sit in strips of about 17 um beside the macro rows, along the west and east edges.
+The cluster ingress and request registers sit in strips of about 19 um beside the macro rows, along the west and east edges.
 
 .. list-table::
    :header-rows: 1
@@ -55,16 +55,16 @@ The cluster ingress and request registers sit in strips of about 17 um beside th
      - y
      - Contents
    * - north band
-     - 1.08 to 164.97
-     - 186.16 to 198.18
+     - 1.08 to 167.67
+     - 189.42 to 201.42
      - host registers and skid buffers, response scheduler
    * - upper macro row
-     - 18.36 to 147.60
-     - 158.16 to 186.16
+     - 19.66 to 148.90
+     - 161.42 to 189.42
      - snoop-data buffer, eight data macros and the mask macro
    * - lower macro row
-     - 18.36 to 147.60
-     - 124.18 to 152.18
+     - 19.66 to 148.90
+     - 127.44 to 155.44
      - writeback buffer, eight data macros and the mask macro
 
 Signal pins
@@ -125,52 +125,52 @@ Within a group of ``host_*``, ``cl<c>_*`` or ``apb_*`` ports the ports follow in
      - Pitch
    * - north
      - ``host_snp_credit``, ``host_snp_data``, ``host_snp_valid``
-     - x 1.08 to 34.06
-     - 0.337
+     - x 1.08 to 34.60
+     - 0.342
    * - north
      - ``host_dat_data``, ``host_dat_last``, ``host_dat_ready``, ``host_dat_valid``
-     - x 34.06 to 121.22
-     - 0.337
+     - x 34.60 to 123.20
+     - 0.342
    * - north
      - ``host_rsp_hdr``, ``host_rsp_ready``, ``host_rsp_valid``
-     - x 121.22 to 164.97
-     - 0.337
+     - x 123.20 to 167.67
+     - 0.342
    * - west and east
      - cluster 0 on the west, 4 on the east
-     - y 198.18 to 148.91
-     - 0.174
+     - y 201.42 to 151.33
+     - 0.176
    * - west and east
      - cluster 1 and 5
-     - y 148.91 to 99.63
-     - 0.174
+     - y 151.33 to 101.25
+     - 0.176
    * - west and east
      - cluster 2 and 6
-     - y 99.63 to 50.36
-     - 0.174
+     - y 101.25 to 51.16
+     - 0.176
    * - west and east
      - cluster 3 and 7
-     - y 50.36 to 1.08
-     - 0.174
+     - y 51.16 to 1.08
+     - 0.176
    * - south
      - ``scan_in[0]``, ``scan_out[0]`` and so on to ``scan_out[21]``
-     - x 1.08 to 81.03
-     - 1.817
+     - x 1.08 to 82.38
+     - 1.848
    * - south
      - ``clk``, ``rst_n``
-     - x 82.55 to 83.51
+     - x 83.90 to 84.86
      - 0.48
    * - south
      - ``pclk``, ``presetn``, ``apb_*``
-     - x 85.03 to 136.86
-     - 0.625
+     - x 86.38 to 139.09
+     - 0.635
    * - south
      - ``scan_in[43]``, ``scan_out[43]``, ``scan_en``
-     - x 136.86 to 138.74
-     - 0.625
+     - x 139.09 to 141.00
+     - 0.635
    * - south
      - ``scan_in[22]``, ``scan_out[22]`` and so on to ``scan_out[42]``
-     - x 138.74 to 164.97
-     - 0.625
+     - x 141.00 to 167.67
+     - 0.635
 
 A cluster's 284 pins run from the north end of its span as ``req_credit``, ``req_data``, ``req_valid``, ``up_data``, ``up_hdr``, ``up_ready`` and ``up_valid``, alternately on M4 and M6 starting with M4.
 The APB pins run as ``paddr``, ``penable``, ``prdata``, ``pready``, ``psel``, ``pslverr``, ``pwdata`` and ``pwrite``.
@@ -223,14 +223,14 @@ They are the top layer of a mesh that runs M8 and M9 at a 10 um pitch, with M7 s
      - y extent
    * - ``VSS``
      - 1.6
-     - x 6.08 + 10k, k = 0 to 15
-     - 16
-     - 1.07 to 198.19
+     - x 6.08 + 10k, k = 0 to 16
+     - 17
+     - 1.07 to 201.43
    * - ``VDD``
      - 1.6
      - x 9.28 + 10k, k = 0 to 15
      - 16
-     - 1.07 to 198.19
+     - 1.07 to 201.43
 
 The grid script sets the M9 straps at a pitch of 10.0 um, a width of 1.6 um and a spacing of 1.6 um, with the first centre 5.0 um from the core's west edge.
 The positions in the table follow from those settings on this outline. The LEF abstract carries the drawn shapes, and where the two differ it governs.
@@ -470,18 +470,18 @@ The two edges that a mirror does not swap carry their pins in reverse order.
      - APB, scan, clocks, resets
      - clusters 4 to 7, cluster 4 at the north end
      - clusters 0 to 3
-     - ``VDD`` 6.77 + 10k, ``VSS`` 9.97 + 10k
+     - ``VSS`` 2.67 + 10k, ``VDD`` 9.47 + 10k
    * - S (R180)
      - APB, scan, clocks, resets
      - host
      - clusters 4 to 7, cluster 4 at the south end
      - clusters 0 to 3
-     - ``VDD`` 6.77 + 10k, ``VSS`` 9.97 + 10k
+     - ``VSS`` 2.67 + 10k, ``VDD`` 9.47 + 10k
 
 Copies that share a strap column of the table (N with FS, or FN with S) have their straps on one 10 um grid when their west edges lie a multiple of 10 um apart.
-The outline is 166.05 um wide, so copies side by side keep that grid only at a step that is a multiple of 10 um, 170 um or more.
+The outline is 168.75 um wide, so copies side by side keep that grid only at a step that is a multiple of 10 um, 170 um or more.
 Between N and FN the order of ``VSS`` and ``VDD`` within a pair is reversed.
-An FN copy whose west edge lies 2.51 um east of the N grid, modulo 10 um, puts its ``VDD`` straps on those of the N copies, and its ``VSS`` straps then lie 3.2 um east of ``VDD`` where the N copies have them 3.2 um west, so no step aligns both rails.
+An FN copy whose west edge lies 9.81 um east of the N grid, modulo 10 um, puts its ``VDD`` straps on those of the N copies, and its ``VSS`` straps then lie 3.2 um east of ``VDD`` where the N copies have them 3.2 um west, so no step aligns both rails.
 A top grid on a horizontal layer above M9 crosses every strap of every copy, whatever the orientation and the step.
 The straps stop 1.07 um short of the north and south edges, so copies stacked north to south are not joined through their straps either.
 

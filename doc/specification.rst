@@ -576,9 +576,9 @@ Outline
 
 The outline is a rectangle 1.2 tall to 1 wide, sized so that standard cells, taps and macros fill 56% of the core at global placement with the scan netlist.
 The 18 macros take 18 x 8.36 x 28.0 = 4,213 um2.
-At global placement the scan netlist of the frozen RTL holds 13,958 um2 of standard cells, port buffers and taps (run F8), so the core needs (13,958 + 4,213) / 0.56 = 32,448 um2.
-It is 3,035 sites by 730 rows (site 0.054 um, row 0.27 um), or 163.89 x 197.10 um, which the cells and macros fill to 56.3%.
-With a 1.08 um margin on each side the die is 166.05 x 199.26 um, exactly 1.2 to 1, and its 33,087 um2 are within the die-area target.
+At global placement the scan netlist with the write register stage holds 14,516 um2 of standard cells, port buffers and taps (run J9), so the core needs (14,516 + 4,213) / 0.56 = 33,445 um2.
+It is 3,085 sites by 742 rows (site 0.054 um, row 0.27 um), or 166.59 x 200.34 um, which the cells and macros fill to 56.1%, the nearest size at which the die is exactly 1.2 to 1.
+With a 1.08 um margin on each side the die is 168.75 x 202.50 um, and its 34,172 um2 are within the die-area target. The scan netlist of the mended RTL fills the core to 56.0% at global placement (run J10).
 Clock tree, hold and repair buffers come on top of the 56%.
 
 Regions
@@ -605,9 +605,9 @@ Regions
 Each macro row holds eight data macros and the mask macro.
 The data macros stand in mirrored pairs (MY and R0) that face a shared pin channel, pair b holding macros 2b and 2b+1, with the mask macro and one more channel in the middle.
 The write register of beat b sits in the channel of pair b, and read data leaves the channels northward to the north band.
-A row is 9 x 8.36 = 75.2 um of macros and five channels of 10.8 um, 129.2 um in all, and it is centred in the 163.9 um core with strips of about 17 um on each side.
-The north band is 12 um deep and the rows are 6 um apart, so the band, the rows and the gap take 74 um of the 197.1 um height.
-That leaves about 123 um below the rows for the centre logic, the write arbitration and the south band.
+A row is 9 x 8.36 = 75.2 um of macros and five channels of 10.8 um, 129.2 um in all, and it is centred in the 166.6 um core with strips of about 19 um on each side.
+The north band is 12 um deep and the rows are 6 um apart, so the band, the rows and the gap take 74 um of the 200.3 um height.
+That leaves about 126 um below the rows for the centre logic, the write arbitration and the south band.
 The north band holds about 1,300 flops of host registers and skid buffers. At 16 um it was a fifth full in run G2, while the logic below the macro rows reached 55 to 62%.
 
 Pins
@@ -637,8 +637,8 @@ Pins
      - 174
      - M5
 
-Each side edge spreads its 1,136 pins over the 197.1 um of the core, which offers about 4,100 M4 tracks and 3,080 M6 tracks.
-The north edge spreads its 487 pins over the 163.9 um of the core, about 3,410 M5 tracks.
+Each side edge spreads its 1,136 pins over the 200.3 um of the core, which offers about 4,170 M4 tracks and 3,130 M6 tracks.
+The north edge spreads its 487 pins over the 166.6 um of the core, about 3,470 M5 tracks.
 Signals route on M1 to M7 (nets on M2 to M7), and M8 and M9 carry power only.
 
 Power grid
