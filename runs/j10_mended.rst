@@ -56,9 +56,82 @@ Results
 
 The densest tiles are still in the writeback table's and tracker's compare logic, and the tree stage still adds its sub-tree buffers there, but 0.07 less full than in J9.
 
-Not run
--------
+Detailed routing
+----------------
 
-Detailed routing did not start in this session, because it takes three to four hours on 14 threads with nothing else on the machine and could not end before the work had to land.
-Nothing after global routing has run on the mended RTL, so the routed figures in the README are still J6's, on a netlist without the write register stage.
-The static IR drop has not been judged with the new macro view, which counts each macro at the specification's 1.2 mW alone, because that needs the final database.
+``make route`` then ran ``flow/droute.tcl`` on J10's global routes in the same folder, on 14 threads with nothing else large on the machine.
+The router ended after round 23 with no violation, having stopped on its own before the stage's limit of 35 rounds, and wrote its database 4 h 24 min after it started (15,892 s), with a peak of 44.5 GB.
+Its antenna check found no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Violations after it
+     - Time (min)
+   * - 0
+     - 85,607
+     - 24.6
+   * - 1
+     - 35,576
+     - 35.6
+   * - 2
+     - 37,855
+     - 28.4
+   * - 3
+     - 7,964
+     - 19.3
+   * - 4
+     - 3,695
+     - 10.8
+   * - 5 to 9
+     - 1,742, 1,130, 842, 694, 469
+     - 8.5, 7.0, 6.2, 6.5, 7.0
+   * - 10 to 14
+     - 332, 280, 224, 114, 111
+     - 8.7, 9.3, 10.0, 8.1, 13.0
+   * - 15 to 19
+     - 97, 54, 50, 25, 18
+     - 14.1, 12.4, 10.4, 5.9, 2.5
+   * - 20 to 23
+     - 18, 11, 1, 0
+     - 1.6, 12.2, 0.2, 0.1
+
+After round 10 the violations lay in the writeback table's and tracker's compare logic, 283 of 332 in the 10 um bins from x 60 to 80 um and y 40 to 60 um (``scripts/drc_summary.py`` on the router's report of round 10), where rounds 10 to 17 took 8 to 14 minutes each.
+J6 had 462 violations after round 9 and J9 2,731 after round 10; J10 had 469 and 332.
+
+The routes use 1,473,748 um of wire (M2 200,952, M3 429,035, M4 294,455, M5 262,088, M6 190,089, M7 97,127) and 1,718,016 vias.
+
+Repair, final stage and GDS
+---------------------------
+
+``make route-repair final gds`` followed in the same folder on 12 threads.
+On the extracted routed database the setup slack at SS was -176.5 ps (total -7.98 ns) and hold -36.4 ps at FF.
+The repair stage swapped 304 cells for another Vt, undid one swap to a cell of another layout, and left every signal net wired with no violation (308 s, 5.9 GB).
+The final stage's own extraction then gives setup -44.5 ps (total -0.55 ns) and hold -36.4 ps (total -0.28 ns), in 387 s, and ``flow/gds.py`` wrote the GDS with no error in 35 s.
+The worst setup endpoints are cluster 1's ingress registers (``done_valid``, ``message_write``), the enables of writeback entry 40's clock gate clones and the writeback admission's ``admitted_line``; the worst hold endpoints are a scan input in tracker entry 27, cluster 2's capture registers and the data pins of writeback macro 1.
+
+Register clock arrivals from the final stage, in ps:
+
+::
+
+   clk arrival     count      min     mean   median      max
+   free slow       10212    354.7    378.5    372.3    421.3
+   gated slow       8422    329.5    379.9    379.6    432.7
+   macro slow         18    299.0    319.7    321.1    333.5
+   free fast       10212    175.7    190.9    185.4    220.9
+   gated fast       8422    160.3    185.3    184.9    250.2
+   macro fast         18    146.1    162.2    164.0    172.6
+
+Own checks on the final database
+---------------------------------
+
+``make check-scan`` on the final stage's netlist traced and shifted all 44 chains, 18,717 flops, the longest 435, in 563 cycles with no failure.
+``make check-implementation`` passed: SLVT cells are 7.0% of 109,904 cells; the utilization is 56.4% without the buffers that the flow inserted and 65.4% with them; the clock tree has 3,526 buffers and 522 clock gates over 18,670 sinks, with a register skew of 98.2 ps (latencies 313.8 to 412.1 ps) and a macro skew of 32.9 ps.
+
+A whole sign-off run started on this database ended with the machine before it finished, so J10 has no sign-off record.
+
+The picture of the routed block is ``layout_j10.png``.
+
+.. image:: layout_j10.png
+
