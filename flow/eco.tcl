@@ -107,6 +107,10 @@ foreach inst [$block getInsts] {
 }
 set frozen_before [flop_slack $frozen_flops]
 
+# Fillers go before the frozen cells are listed: the database gives their ids to the cells that the patch
+# creates, which would then pass for frozen ones (on J10's final database no new cell was found as added).
+remove_fillers
+
 # frozen cells
 set frozen {}
 foreach inst [$block getInsts] {
@@ -156,8 +160,7 @@ close $file
 exec python3 scripts/eco_patch.py $build/lib/slow $dump $build/synth.v $build/eco.patch $reports/eco_patch.txt \
   $critical >@ stdout 2>@ stderr
 
-# fillers out, incremental routing
-remove_fillers
+# incremental routing
 source $::env(FLOW_DIR)/routing.tcl
 global_route -start_incremental
 
