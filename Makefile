@@ -141,6 +141,19 @@ $(BUILD)/route_repair.odb: $(BUILD)/route_repair.key $(BUILD)/route.odb
 	$(call RUN,route_repair) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/logs/route_repair.log
 	cat $(BUILD)/reports/route_repair_drc.txt
 
+# The timing ECO on the routed database: hold buffers and sizing on the extracted parasitics, the new and
+# resized cells legalized with every other cell held, and the nets at them routed again. Not yet a stage of
+# the chain to the final database, which still reads the repair stage's.
+ROUTE_ECO_INPUTS := $(ROUTE_REPAIR_INPUTS) flow/route_retry.tcl flow/route_eco.tcl
+KEY_route_eco := $(call key,$(ROUTE_ECO_INPUTS))
+.PHONY: route-eco
+route-eco: $(BUILD)/route_eco.odb
+
+$(BUILD)/route_eco.odb: $(BUILD)/route_eco.key $(BUILD)/route_repair.odb
+	$(call RUN,route_eco) env NUM_CORES=$(ROUTE_CORES) $(OPENROAD) flow/route_eco.tcl 2>&1 | tee $(BUILD)/logs/route_eco.log
+	$(call unmatched,route_eco)
+	cat $(BUILD)/reports/route_eco_changes.txt $(BUILD)/reports/route_eco_drc.txt
+
 $(BUILD)/final.odb: $(BUILD)/final.key $(BUILD)/route_repair.odb
 	$(call RUN,final) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/final.log
 	$(call unmatched,final)
