@@ -244,7 +244,7 @@ The only recorded figure, 169.2 mW from the power check of run SG2, belongs to t
 The current of the frozen block will be taken from the final sign-off run's power report, which is not yet recorded.
 The IR analysis counts each macro at 1.2 mW, 21.6 mW for the 18, beside the logic's power on the sustained workload.
 It reads a copy of the macro's typical view without its internal power, made at build time, because the kit's view carries power of its own that the analysis would add to the 1.2 mW.
-The drop has not yet been judged on that basis. Run J6 gave 3.77% on ``VSS`` and 3.67% on ``VDD`` with each macro at 6.7 mW, its view's power included, on the netlist without the write register stage.
+The drop has not yet been judged on that basis, since the sign-off run on J10's routed database did not finish. Run J6 gave 3.77% on ``VSS`` and 3.67% on ``VDD`` with each macro at 6.7 mW, its view's power included, on the netlist without the write register stage.
 
 The specification's limit of 3% static drop on each rail applies to this level, from the M9 straps to the cells and macros.
 The top's drop from its supply to the straps comes on top of it, so the top must budget its own share and can count on no margin inside the block.
@@ -332,32 +332,34 @@ Clock latency at the ports
 Because the budgets count from the registers, the top clocks the neighbours of a copy one insertion delay of that copy after the edge reaches its ``clk`` pin.
 Whatever the top leaves between them comes out of the neighbour's share above.
 The port registers are meant to lie within 50 ps of the mean.
-No mean insertion delay of the frozen design is recorded, and the last figures are these:
+The frozen design's arrivals come from the final stage of run J10, on its own extraction:
 
 .. list-table::
    :header-rows: 1
 
-   * - ``clk`` arrival at the registers
-     - SS (ps)
-     - FF (ps)
-     - Run
-   * - depth 32, every register, after the tree, placement estimates
-     - 335.7 to 415.9
-     - not recorded
-     - H1
-   * - depth 48, extracted, mean of the registers without a clock gate
-     - 423.6
-     - 216.1
-     - G2
-   * - depth 48, extracted, mean of the gated registers
-     - 391.9
-     - 190.8
-     - G2
-   * - depth 48, extracted, mean of the macros
-     - 352.0
-     - 180.1
-     - G2
+   * - ``clk`` arrival
+     - SS, range (ps)
+     - SS, mean (ps)
+     - FF, range (ps)
+     - FF, mean (ps)
+   * - 10,212 registers without a clock gate
+     - 354.7 to 421.3
+     - 378.5
+     - 175.7 to 220.9
+     - 190.9
+   * - 8,422 gated registers
+     - 329.5 to 432.7
+     - 379.9
+     - 160.3 to 250.2
+     - 185.3
+   * - 18 macros
+     - 299.0 to 333.5
+     - 319.7
+     - 146.1 to 172.6
+     - 162.2
 
+The timing ECO and the final run can still move these.
+The port registers' spread about the mean has not been measured on J10.
 At a depth of 48, 37 port registers lay more than 50 ps from the mean, the worst at 52.9 ps (SG2).
 The ``pclk`` insertion delay has not been recorded in any run.
 
@@ -376,7 +378,7 @@ The block has 44 chains, and every flop is on one.
    * - 0 to 42
      - ``clk``
      - ``scan_in[k]``, ``scan_out[k]``
-     - at most 405 flops in H1, before the write register stage added 1,232 flops (about 29 a chain), and about three more with the late change
+     - at most 435 flops in J10, 18,717 flops on all 44 chains, and about three more a chain with the late change
    * - 43
      - ``pclk``
      - ``scan_in[43]``, ``scan_out[43]``
@@ -489,9 +491,9 @@ Open items
 ----------
 
 The block is not signed off while the rows below stand, and neither is the late change.
-The depth-32 netlist has been placed, taken through the clock tree and routed globally without overflow, but its detailed routing has not yet finished (run H4), so no final database, GDS or SPEF of the frozen design exists yet, and the views have been built only from a routed database of the depth-48 design.
+The frozen RTL has been routed in detail with no violation and taken to a GDS in run J10, but no whole sign-off run of that database has been recorded, and the views have been built only from a routed database of the depth-48 design.
 The outline and the pins are fixed with the RTL freeze, and the port budgets and reset behaviour are the specification's.
-The supply straps, the order and lengths of the scan chains, the clock latency, the power and the IR drop can still change with the work on routing and with the final run.
+The supply straps are those of J10. The order and lengths of the scan chains, the clock latency, the power and the IR drop can still change with the timing ECO and the final run.
 
 .. list-table::
    :header-rows: 1
@@ -499,26 +501,21 @@ The supply straps, the order and lengths of the scan chains, the clock latency, 
    * - Open check
      - State
    * - routing
-     - global routing clears (H4). Detailed routing had 4,483 violations left after ten rounds and was stopped (H4).
+     - the router ended with no violation after round 23 and found no antenna violation (J10); the sign-off command has not read the database
    * - drc, lvs
-     - no GDS of the depth-32 design. At a depth of 48 the unfinished routing broke 16 rules and gave 1,164 shorts (SG2).
+     - not run on J10's GDS
    * - ir
-     - not judged. At a depth of 48, 3.60% on ``VDD`` and 3.59% on ``VSS`` against 3% (SG2).
+     - not judged on J10, nor at 1.2 mW a macro. Run J6 gave 3.77% on ``VSS`` and 3.67% on ``VDD`` against 3% with each macro at 6.7 mW
    * - slack
-     - not judged on a routed netlist. On global routes after repair, setup is -107.6 ps at SS and hold +3.2 ps (H4).
+     - setup -44.5 ps at SS and hold -36.4 ps at FF after the repair stage's Vt swaps, by the flow's own extraction (J10)
    * - clocks
-     - not judged on a routed netlist. The registers' clock spreads over 98 ps at SS on placement estimates against the 50 ps aimed for (H4).
+     - not judged on J10. The registers' clock latency spreads over 98.2 ps at SS and the macros' over 32.9 ps (J10, own check)
    * - electrical
-     - not judged. At a depth of 48, 1,460 pins were over the slew limit at SS and two outputs over their capacitance limit (SG2).
-   * - gatesim, equiv, rtl, structure, crossings, macros, grid, antenna, power, corners, parasitics, goals
-     - each needs the final database or netlist of the depth-32 design
+     - not judged on J10. On J6's routed database 4,142 pins were over the slew limit at SS (SR8)
+   * - gatesim, equiv, structure, crossings, macros, grid, antenna, power, corners, parasitics, goals
+     - not reported on J10's database, since the sign-off run ended with the machine
    * - record
      - the recorded figures are those of SG2 at a depth of 48
-   * - the flow's own GDS stage
-     - not reached, since detailed routing has not finished (H4)
-   * - the own shift and implementation checks
-     - not run on the depth-32 design, which has no final netlist or database
 
-Two further items are open in the design.
-The late change has not been applied to the frozen database, which does not exist yet. Its stage ran up to incremental global routing on a tree-stage database of the same netlist (L2), where the new line bits' paths still miss setup.
-The block synthesizes to 96,329 cells (run S4) against the planned 50,000, under the ceiling of 100,000.
+The late change has not been applied to the frozen database: its stage stopped on J10's final database before placing its new cells (L4).
+The block synthesizes to 95,447 cells (J10) against the planned 50,000, under the ceiling of 100,000.

@@ -289,14 +289,14 @@ Runs G1 and G2 reach a GDS. Their detailed routing was stopped after two rounds,
      - 116,632 after global routing
      - 17,769 cells, 4,213 macros, 68.1%
    * - J10
-     - a3f3951 (the mended RTL, outline 168.75 x 202.50 um), ``make groute`` from synthesis in the flow's own folder, 12 threads
-     - global routing; detailed routing not started
-     - -469.9 placed, -159.8 after the repair stage, -166.8 after the tree with 3,462 hold buffers, -60.0 on the global routes after repair with 553 hold buffers (-160.7 on the fresh global routes)
-     - -0.68 on the global routes (J9: -3.9)
-     - -33.6 on the global routes after repair (-12.8 on the fresh routes)
+     - a3f3951 (the mended RTL, outline 168.75 x 202.50 um), ``make gds`` from synthesis in the flow's own folder, 12 threads and 14 in detailed routing
+     - GDS, with no violation after detailed routing round 23 (4 h 24 min, 44.5 GB) (``j10_mended.rst``)
+     - -469.9 placed, -159.8 after the repair stage, -166.8 after the tree with 3,462 hold buffers, -60.0 on the global routes after repair with 553 hold buffers (-160.7 on the fresh global routes), -176.5 extracted after detailed routing, -44.5 after 304 Vt swaps
+     - -0.68 on the global routes, -7.98 extracted, -0.55 after the swaps
+     - -33.6 on the global routes after repair, -36.4 extracted (total -0.28 ns)
      - 0, 50.24% of the capacity used (J9: 53.50%)
-     - not routed in detail
-     - 115,395 after global routing
+     - 0 (router), 0 antenna violations; DRC deck not run
+     - 115,395 after global routing, 109,904 counted by the implementation check in the final database
      - 17,629 cells, 4,213 macros, 65.4%
 
 Other runs:
@@ -596,5 +596,21 @@ Other runs:
      - d9d3d03
      - ``signoff run signoff/dsb.toml --only lock,design,bench,coverage,mutants``, and ``--only design,bench`` with the RTL of 9b92f60 in its place
      - bench 16 of 16 with the enable-race sweep and random ``CL_ENABLE`` writes in ``enables``; lines 99.519%, branches 98.738%, mutants 29 of 30 and 20 of 20 (survivor 6 as in B6). On the old RTL 11 of 16: ``enables`` returns the bytes of a delivered ``RSPD`` in another line's response, ``errors`` accepts the snoop sent without a credit, ``credit_loop`` measures 0.890 at 5 cycles, and ``workload`` and ``miss_stream`` measure 25.6 GB/s and 0.800 snoops a cycle
+   * - L4
+     - a3f3951
+     - ``make eco`` on J10's final database, with the patches applied to the mended RTL
+     - the patch: 140 registers added, 3,390 renamed, 1,058 cells copied; the stage stopped before placing the new line bits, having taken the new cells for frozen ones (``l4_eco_filled.rst``)
+   * - L5
+     - a3f3951's stage and the stage with the fillers removed first, in scratch folders on 3 threads
+     - ``flow/eco.tcl`` on J10's detailed-placement database with 430,839 fillers placed
+     - the old stage stops as in L4; the mended one reaches incremental global routing in 896 s: 1,930 cells added, none removed or moved, 2,684 nets routed again
+   * - B14
+     - 1173ccc
+     - ``signoff run signoff/dsb_eco.toml --only lock,design,bench,coverage,mutants -j 3``, the late change on the mended RTL
+     - bench 16 of 16; lines 99.530%, branches 98.746%; mutants 28 of 30 and 20 of 20, survivors 6 (as in B6) and 17, the clock gate enable of cluster 7's beat registers in the write stage with its reset term inverted
+   * - SJ10
+     - a3f3951
+     - ``signoff run signoff/dsb.toml -j 10`` on J10's final database
+     - ended with the machine before it finished: lock, size, structure, design, crossings, bench (16 of 16), placement, equiv and coverage had passed, and the other groups had not reported
 
 Each run that decided something has a record of its own in this folder.
