@@ -607,10 +607,14 @@ Other runs:
    * - B14
      - 1173ccc
      - ``signoff run signoff/dsb_eco.toml --only lock,design,bench,coverage,mutants -j 3``, the late change on the mended RTL
-     - bench 16 of 16; lines 99.530%, branches 98.746%; mutants 28 of 30 and 20 of 20, survivors 6 (as in B6) and 17, the clock gate enable of cluster 7's beat registers in the write stage with its reset term inverted
+     - bench 16 of 16; lines 99.530%, branches 98.746%; mutants 28 of 30 and 20 of 20, survivors 6 (as in B6) and 17, the clock gate enable of cluster 7's beat registers in the write stage with its reset term inverted, which no port sequence was found to expose (``b14_eco_mutants.rst``)
    * - SJ10
      - a3f3951
      - ``signoff run signoff/dsb.toml -j 10`` on J10's final database
      - ended with the machine before it finished: lock, size, structure, design, crossings, bench (16 of 16), placement, equiv and coverage had passed, and the other groups had not reported
+   * - C18
+     - 98b5f72
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the flow's clock tree and global routing stages and a module-level proof
+     - ``ci: 10 passed, 0 failed`` in 36 min 9 s; utilization at global placement 56.0%, longest chain 434
 
 Each run that decided something has a record of its own in this folder.

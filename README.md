@@ -42,7 +42,7 @@ J10's timing figures are the flow's own, from its stage reports; the sign-off co
 | DRC and LVS | clean | not run on J10's GDS | |
 | Static IR drop | 3% per rail, with 1.2 mW a macro | not judged on J10's database; the power analysis reads a macro view without internal power of its own, so that each macro counts at the 1.2 mW alone | |
 | SLVT cells | at most 32% | 7.0% of 109,904 cells (`make check-implementation`) | J10, a3f3951 |
-| Late change, function | the bench, coverage and mutants on the patched RTL | 16 of 16 items, 99.53% of lines, 98.75% of branches, mutants 28 of 30 and 20 of 20; survivors 6, as in the frozen design, and 17, a clock gate enable in the write stage | B14, 1173ccc |
+| Late change, function | the bench, coverage and mutants on the patched RTL | 16 of 16 items, 99.53% of lines, 98.75% of branches, mutants 28 of 30 and 20 of 20; survivors 6, as in the frozen design, and 17, a clock gate enable in the write stage that no port sequence was found to expose (`runs/b14_eco_mutants.rst`) | B14, 1173ccc |
 | Late change, database | signs off at the same limits | not applied: the stage stopped on J10's database before placing its new cells | L4, a3f3951 |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC for both designs | `make views` and `make eco-views` built on a routed database of the depth-48 design of the first freeze only | V1, af36fc3 |
 
@@ -61,6 +61,7 @@ Open:
 - Static IR drop has not been judged on the specification's basis: the sign-off configuration names a copy of the macro's typical view without its internal power (`make macro-lib`), so that each macro counts at the locked 1.2 mW alone, and the sign-off run that would judge it on J10's database did not finish. The last figure, 3.77% on `VSS` and 3.67% on `VDD`, was judged on an earlier layout (J6) with each macro at 6.7 mW, its view's own internal power on top of the 1.2 mW.
 - DRC, LVS, antennas by the sign-off command, the port registers' clock spread, clock and pin slew, and power have not been measured on J10's database.
 - The late change has not been applied to the frozen database. Its stage read J10's final database, made its patch (140 registers added, 3,390 renamed, 1,058 cells copied) and stopped before placing the new line bits, because it took every new cell for a frozen one: it listed the frozen cells by database id before it removed the fillers, whose ids the database then gave to the new cells. The stage now removes the fillers before it lists the frozen cells, and on a filled detailed-placement database of the frozen netlist it then runs to incremental global routing with 1,930 cells added and none moved (L5). It has not yet run on a routed database again.
+- On the late change's RTL, mutant 17 (the reset term of cluster 7's beat-register clock gate enable in the write stage, inverted) survives beside mutant 6. No port sequence was found that exposes it, and a module-level proof outside the repository found the two copies equal after reset with the gates modelled as enables (B14), so no bench run was added.
 - The hand-off views have been built only from the routed database of the depth-48 design of the first freeze (V1). The timing models leave out the port drivers and the derates, as `doc/integration.rst` states.
 - The cell count is 95,447 after synthesis, against the planned 50,000; the size check's ceiling is 100,000.
 - Release 1.0 has not been made: it needs one whole `make signoff` run from a clean checkout that passes.
@@ -81,6 +82,6 @@ Open:
 | `make eco-rtl`, `eco-synth` | the late change: the patches in `eco/` applied to copies of the frozen RTL and bench under `build/eco`, with the design file `build/eco/design.json` that `signoff/dsb_eco.toml` reads, and the synthesis of the patched RTL to `build/eco/synth.v` |
 | `make eco-groute`, `eco-final`, `eco` | the late change on the frozen database (`ECO_DB`, by default `build/flow/final.odb`): the patch made from the synthesized netlist with placement, repair and incremental global routing, then detailed routing and fill, and the GDS, in `build/eco`. `reports/eco_changes.txt` lists the cells added, removed and moved and the nets routed again. Run on J10's final database up to the placement of the new line bits, where it stopped (L4); with that mended, run to incremental global routing on a filled detailed-placement database of the frozen netlist (L5) |
 
-`make ci` took 23 min 12 s on a fresh clone with an empty HOME, beside a sign-off run of the bench, coverage and mutants (run C17). `build/` is a scratch folder. `NUM_CORES` (default 12) pins the OpenROAD thread count of every stage but detailed routing, which takes `ROUTE_CORES` (default 14). J10 took 77 minutes from synthesis to global routing on 12 threads and 4 h 24 min in detailed routing on 14, which peaked at 44.5 GB, so the router needs the machine to itself. The whole sign-off run SG2 took 1 h 58 min on 14 cores, most of it in the constraint audits of the two modes and then the routing check.
+`make ci` took 23 min 12 s on a fresh clone with an empty HOME, beside a sign-off run of the bench, coverage and mutants (run C17), and 36 min 9 s beside the flow's global routing stage (C18). `build/` is a scratch folder. `NUM_CORES` (default 12) pins the OpenROAD thread count of every stage but detailed routing, which takes `ROUTE_CORES` (default 14). J10 took 77 minutes from synthesis to global routing on 12 threads and 4 h 24 min in detailed routing on 14, which peaked at 44.5 GB, so the router needs the machine to itself. The whole sign-off run SG2 took 1 h 58 min on 14 cores, most of it in the constraint audits of the two modes and then the routing check.
 
 Tools that the project needs: the machine's `signoff` command, which is the project's sign-off; Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, KLayout's Python module (`$PYTHON_EXE`) for the GDS, ImageMagick for the picture, and rumur (Debian package) for `make model`.
