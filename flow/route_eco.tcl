@@ -77,11 +77,12 @@ global_route -start_incremental
 repair_timing -hold -hold_margin 5 -max_buffer_percent 1
 repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 
-# Cells that the repair left as they were are held while the new and resized ones are legalized.
+# Cells that the repair left in place and of the same layout are held, rewired ones too, while the new and
+# resized ones are legalized.
 set held {}
 foreach inst [$block getInsts] {
   set id [$inst getId]
-  if {[dict exists $before $id] && [lrange [dict get $before $id] 1 end] eq [lrange [instance_state $inst] 1 end]
+  if {[dict exists $before $id] && [lrange [dict get $before $id] 1 2] eq [lrange [instance_state $inst] 1 2]
       && [same_layout [lindex [dict get $before $id] 0] [[$inst getMaster] getName]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
