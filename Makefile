@@ -132,7 +132,7 @@ $(BUILD)/groute.odb: $(BUILD)/groute.key $(BUILD)/cts.odb
 	  END {printf "%s", table}' $(BUILD)/logs/groute.log > $(BUILD)/reports/groute_overflow.txt
 	cat $(BUILD)/reports/groute_overflow.txt
 
-# Detailed routing starts only from a global route without overflow, in two stages: the router's first three
+# Detailed routing starts only from a global route without overflow, in two stages: the router's first two
 # rounds, then its rounds again on their wires. The routed database is kept with any violations left, and
 # their count is printed.
 $(BUILD)/route_start.odb: $(BUILD)/route_start.key $(BUILD)/groute.odb
