@@ -298,6 +298,16 @@ Runs G1 and G2 reach a GDS. Their detailed routing was stopped after two rounds,
      - 0 (router), 0 antenna violations; DRC deck not run
      - 115,395 after global routing, 109,904 counted by the implementation check in the final database
      - 17,629 cells, 4,213 macros, 65.4%
+   * - J11
+     - df3de59 and 9c38ce6 (J10's inputs, detailed routing in two stages), ``make route-start`` from synthesis on a new machine, 12 threads and 14 for the router
+     - the first detailed-routing stage, rounds 0 and 1 (``j11_rebuild.rst``); the second stage not run
+     - as J10 up to global routing
+     - as J10 up to global routing
+     - as J10 up to global routing
+     - 0, 50.24% of the capacity used
+     - 35,576 after round 1 (router; J10: 35,576), 85,607 after round 0 as in J10
+     - 115,395 after global routing
+     - 17,629 cells, 4,213 macros, 65.4%
 
 Other runs:
 

@@ -7,7 +7,7 @@ The block is hand-written SystemVerilog, implemented flat on ASAP7 with 18 `fake
 
 The RTL is frozen at commit 7c26195, which mends three defects of the freeze at 52a7930: the cluster enables seen differently by the reply check and the tracker's completion, the host credit counted one cycle early, and a request credit loop of four bridge registers. The outline was derived again at a3f3951 from the placed scan netlist of run J9.
 Run J10 took the frozen RTL from synthesis to the GDS in the flow's own folder: detailed routing ended with no violation, and after the repair stage's Vt swaps the final stage's own extraction gives setup -44.5 ps at SS and hold -36.4 ps at FF.
-The design is not signed off: no whole sign-off run of J10's database has been recorded, since the one started on it ended with the machine before it finished, so its DRC, LVS, IR drop, clock and electrical figures have not been measured.
+The design is not signed off. The sign-off run started on J10's database ended with its machine before it finished, so the DRC, LVS, IR drop, clock and electrical figures have not been measured, and the database was lost. Its rebuild on a new machine (J11) has finished only the first of the two detailed-routing stages.
 The late change has not been applied to the frozen database: its stage stopped on J10's database before placing its new cells (run L4), a fault of the stage that has since been mended.
 
 ![Routed block of run J10](runs/layout_j10.png)
@@ -56,7 +56,7 @@ The die area comes from J9's placed scan netlist: 14,516 um2 of cells, port buff
 Done: the specification, the interface, the review table, both protocol models, the full RTL at 32 trackers, frozen with the three mends, the self-checking bench with its reference model and a run for each mended defect, constraints for `func` and `shift`, every flow stage from synthesis to GDS with the scan swap, stitching and restitching after the tree, a repair stage on the extracted routed database, the own checks of floorplan, scan, reset and implementation with their planted faults, and J10, the frozen RTL routed in detail with no violation. The late change has its RTL and bench patches, which apply with `--fuzz=0` to the frozen RTL, and its sign-off configuration with a `[frozen]` table. The hand-off views are built by make for both designs, and the integration notes are written.
 
 Open:
-- No whole sign-off run of J10's database has been recorded. The one started on it (SJ10, on 10 cores) had passed the lock, size, structure, design, crossing, bench, placement, equivalence and coverage groups when the machine was shut down, and the rest, the timing, routing, DRC, LVS, IR, clock and electrical groups among them, had not reported. The machine's build folder was lost with it, so J10 is being rebuilt from synthesis with the same thread counts.
+- No whole sign-off run of J10's database has been recorded. The one started on it (SJ10, on 10 cores) had passed the lock, size, structure, design, crossing, bench, placement, equivalence and coverage groups when the machine was shut down, and the rest, the timing, routing, DRC, LVS, IR, clock and electrical groups among them, had not reported. J10's database was lost with its machine. The rebuild on the new machine (J11) repeats J10 exactly up to global routing and through the router's first round (85,607 violations), but its router runs at about half J10's speed, so detailed routing is now split into two stages of which the first, the router's first two rounds, ended with 35,576 violations. The second stage, which takes about a session of its own, has not run, so every routed figure above is J10's.
 - Setup misses by 44.5 ps at SS (total 0.55 ns) and hold by 36.4 ps at FF (total 0.28 ns) on J10's routed database after the repair stage, by the final stage's own extraction. The worst setup endpoints are cluster 1's ingress registers (`done_valid`, `message_write`), the enables of writeback entry 40's clock gate clones and the writeback admission's `admitted_line`; the worst hold endpoints are a scan input in tracker entry 27, cluster 2's capture registers and the data pins of writeback macro 1. The repair stage swaps Vt only, which changes no wire; hold needs cells added. The timing ECO stage `make route-eco`, which adds hold buffers and sizes cells on the routed database and routes the changed nets again, is written and has not been run.
 - Static IR drop has not been judged on the specification's basis: the sign-off configuration names a copy of the macro's typical view without its internal power (`make macro-lib`), so that each macro counts at the locked 1.2 mW alone, and the sign-off run that would judge it on J10's database did not finish. The last figure, 3.77% on `VSS` and 3.67% on `VDD`, was judged on an earlier layout (J6) with each macro at 6.7 mW, its view's own internal power on top of the 1.2 mW.
 - DRC, LVS, antennas by the sign-off command, the port registers' clock spread, clock and pin slew, and power have not been measured on J10's database.
@@ -82,6 +82,6 @@ Open:
 | `make eco-rtl`, `eco-synth` | the late change: the patches in `eco/` applied to copies of the frozen RTL and bench under `build/eco`, with the design file `build/eco/design.json` that `signoff/dsb_eco.toml` reads, and the synthesis of the patched RTL to `build/eco/synth.v` |
 | `make eco-groute`, `eco-final`, `eco` | the late change on the frozen database (`ECO_DB`, by default `build/flow/final.odb`): the patch made from the synthesized netlist with placement, repair and incremental global routing, then detailed routing and fill, and the GDS, in `build/eco`. `reports/eco_changes.txt` lists the cells added, removed and moved and the nets routed again. Run on J10's final database up to the placement of the new line bits, where it stopped (L4); with that mended, run to incremental global routing on a filled detailed-placement database of the frozen netlist (L5) |
 
-`make ci` took 23 min 12 s on a fresh clone with an empty HOME, beside a sign-off run of the bench, coverage and mutants (run C17), and 36 min 9 s beside the flow's global routing stage (C18). `build/` is a scratch folder. `NUM_CORES` (default 12) pins the OpenROAD thread count of every stage but detailed routing, which takes `ROUTE_CORES` (default 14). J10 took 77 minutes from synthesis to global routing on 12 threads and 4 h 24 min in detailed routing on 14, which peaked at 44.5 GB, so the router needs the machine to itself. The whole sign-off run SG2 took 1 h 58 min on 14 cores, most of it in the constraint audits of the two modes and then the routing check.
+`make ci` took 23 min 12 s on a fresh clone with an empty HOME, beside a sign-off run of the bench, coverage and mutants (run C17), and 36 min 9 s beside the flow's global routing stage (C18). `build/` is a scratch folder. `NUM_CORES` (default 12) pins the OpenROAD thread count of every stage but detailed routing, which takes `ROUTE_CORES` (default 14). J10 took 77 minutes from synthesis to global routing on 12 threads and 4 h 24 min in detailed routing on 14, which peaked at 44.5 GB, so the router needs the machine to itself. On the machine of J11 the router's first two rounds took 126 minutes against J10's 60, at a peak of 45.7 GB. The whole sign-off run SG2 took 1 h 58 min on 14 cores, most of it in the constraint audits of the two modes and then the routing check.
 
 Tools that the project needs: the machine's `signoff` command, which is the project's sign-off; Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, KLayout's Python module (`$PYTHON_EXE`) for the GDS, ImageMagick for the picture, and rumur (Debian package) for `make model`.
