@@ -626,5 +626,9 @@ Other runs:
      - 98b5f72
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the flow's clock tree and global routing stages and a module-level proof
      - ``ci: 10 passed, 0 failed`` in 36 min 9 s; utilization at global placement 56.0%, longest chain 434
+   * - C19
+     - 55c5a0a
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, alone on the machine
+     - ``ci: 10 passed, 0 failed`` in 35 min 17 s
 
 Each run that decided something has a record of its own in this folder.
