@@ -176,13 +176,14 @@ layout: $(BUILD)/final.odb
 	  openroad -no_init -no_splash -gui flow/image.tcl > $(BUILD)/logs/layout_image.log 2>&1
 	convert $(BUILD)/layout_full.png -resize 600x -colors 64 PNG8:$(BUILD)/layout.png
 
-# The macro's view for sign-off, without power of its own, so that the power analysis counts each macro at the
-# specification's 1.2 mW alone. Made from the kit's Liberty at build time and not committed.
+# The macro's view for sign-off, without power of its own (no internal power, no leakage), so that the power
+# analysis counts each macro at the specification's 1.2 mW alone. Made from the kit's Liberty at build time and not
+# committed; made again on every call, since it takes well under a second.
 MACRO_LIB := build/kit/fakeregfile_64x64.lib
 
 macro-lib: $(MACRO_LIB)
 
-$(MACRO_LIB): scripts/macro_lib_without_power.py
+$(MACRO_LIB): scripts/macro_lib_without_power.py FORCE
 	mkdir -p $(dir $@)
 	python3 scripts/macro_lib_without_power.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $@
 

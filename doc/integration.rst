@@ -243,7 +243,7 @@ No run of the frozen design has recorded its power.
 The only recorded figure, 169.2 mW from the power check of run SG2, belongs to the depth-48 design of the first freeze on the layout of run G2, so no current is derived from it.
 The current of the frozen block will be taken from the final sign-off run's power report, which is not yet recorded.
 The IR analysis counts each macro at 1.2 mW, 21.6 mW for the 18, beside the logic's power on the sustained workload.
-It reads a copy of the macro's typical view without its internal power, made at build time, because the kit's view carries power of its own that the analysis would add to the 1.2 mW.
+It reads a copy of the macro's typical view with neither internal power nor leakage, made at build time, because the kit's view carries power of its own (its internal power and 128.9 uW of leakage) that the analysis would add to the 1.2 mW.
 The drop has not yet been judged on that basis, since the sign-off run on J10's routed database did not finish. Run J6 gave 3.77% on ``VSS`` and 3.67% on ``VDD`` with each macro at 6.7 mW, its view's power included, on the netlist without the write register stage.
 
 The specification's limit of 3% static drop on each rail applies to this level, from the M9 straps to the cells and macros.

@@ -18,6 +18,15 @@ record() {
   fi
 }
 
+# the power check of the macro copy's generator, on the kit's own view, which carries power
+if python3 scripts/macro_lib_without_power.py --check "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" \
+    > build/ci/macro_lib_fault.log 2>&1; then
+  record "macro view check fails on the kit's view" 1
+else
+  record "macro view check fails on the kit's view" 0
+fi
+cat build/ci/macro_lib_fault.log
+
 # bench, coverage and mutants run beside the flow
 signoff run signoff/dsb.toml --only lock,design,bench,coverage,mutants --out build/signoff-function \
   > build/ci/function.log 2>&1 &

@@ -1,14 +1,18 @@
 #!/usr/bin/env python3
-# The sign-off power analysis adds the specification's power of each macro to the instance's own Liberty
-# power, so this copy of the macro's view drops its internal_power groups and keeps every timing arc.
+# the sign-off power analysis adds the specification's power of each macro to the instance's own Liberty
+# power, so this copy of the macro's view keeps every timing arc and drops all power of its own
 import re
 import sys
 
+GROUPS = ("internal_power", "leakage_power")
+LEAKAGE_VALUE = re.compile(r"\bcell_leakage_power\s*:\s*([^;\s]+)\s*;")
+DEFAULT_VALUE = re.compile(r"\b(default_cell_leakage_power|default_leakage_power_density)\s*:\s*([^;\s]+)\s*;")
 
-def strip(text):
+
+def strip(text, group):
     out = []
     position = 0
-    for match in re.finditer(r"\binternal_power\s*\(\s*\)\s*\{", text):
+    for match in re.finditer(r"\b%s\s*\([^)]*\)\s*\{" % group, text):
         if match.start() < position:
             continue
         depth = 0
@@ -29,19 +33,51 @@ def strip(text):
     return "".join(out)
 
 
+def power_left(text):
+    problems = []
+    for group in GROUPS:
+        count = len(re.findall(r"\b%s\s*\(" % group, text))
+        if count:
+            problems.append(f"{count} {group} groups")
+    values = [("cell_leakage_power", value) for value in LEAKAGE_VALUE.findall(text)]
+    for name, value in values + DEFAULT_VALUE.findall(text):
+        try:
+            if float(value) != 0.0:
+                problems.append(f"{name} {value}")
+        except ValueError:
+            problems.append(f"{name} {value} unparsed")
+    if text.count("{") != text.count("}"):
+        problems.append("braces unbalanced")
+    return problems
+
+
 def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "--check":
+        with open(sys.argv[2]) as handle:
+            problems = power_left(handle.read())
+        if problems:
+            sys.exit(f"{sys.argv[2]}: power left: " + ", ".join(problems))
+        print(f"{sys.argv[2]}: no internal or leakage power")
+        return
+    if len(sys.argv) != 3:
+        sys.exit("usage: macro_lib_without_power.py SOURCE TARGET | --check FILE")
     source, target = sys.argv[1], sys.argv[2]
     with open(source) as handle:
         text = handle.read()
-    kept = strip(text)
+    kept = text
+    for group in GROUPS:
+        kept = strip(kept, group)
+    kept, zeroed = LEAKAGE_VALUE.subn("cell_leakage_power : 0;", kept)
     removed = text.count("internal_power") - kept.count("internal_power")
-    if removed == 0 or "internal_power" in kept:
-        sys.exit(f"{source}: {removed} internal_power groups removed, {kept.count('internal_power')} left")
-    if kept.count("{") != kept.count("}"):
-        sys.exit(f"{source}: braces unbalanced after the removal")
+    if removed == 0 or zeroed == 0:
+        sys.exit(f"{source}: {removed} internal_power groups removed and {zeroed} cell_leakage_power set to 0; "
+                 "the view no longer has the form this copy expects")
+    problems = power_left(kept)
+    if problems:
+        sys.exit(f"{source}: power left in the copy: " + ", ".join(problems))
     with open(target, "w") as handle:
         handle.write(kept)
-    print(f"{target}: {removed} internal_power groups removed")
+    print(f"{target}: {removed} internal_power groups removed, {zeroed} cell_leakage_power set to 0")
 
 
 if __name__ == "__main__":

@@ -17,8 +17,8 @@ sdc = ["constraints/dsb_func.sdc"]
 name = "shift"
 sdc = ["constraints/dsb_shift.sdc"]
 
-# the kit's typical view without its internal power (make macro-lib), so that the power analysis counts each
-# macro at the specification's power alone
+# the kit's typical view with neither internal power nor leakage (make macro-lib), so that the power
+# analysis counts each macro at the specification's power alone
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]

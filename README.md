@@ -40,7 +40,7 @@ J10's timing figures are the flow's own, from its stage reports; the sign-off co
 | Global routing | signals M2-M7, M8-M9 power, no overflow | 0 tracks over, 50.24% of the capacity used, with 0.25 kept back on M2-M4 and 0.10 on M5-M7 and the trunk rule kept | J10, a3f3951 |
 | Detailed routing | no violation | 0 after round 23 of at most 35 (85,607 after the first), 4 h 24 min on 14 threads at a peak of 44.5 GB; 0 antenna violations; 0 after the repair stage's swaps | J10, a3f3951 |
 | DRC and LVS | clean | not run on J10's GDS | |
-| Static IR drop | 3% per rail, with 1.2 mW a macro | not judged on J10's database; the power analysis reads a macro view without internal power of its own, so that each macro counts at the 1.2 mW alone | |
+| Static IR drop | 3% per rail, with 1.2 mW a macro | not judged on J10's database; the power analysis reads a macro view with neither internal power nor leakage, so that each macro counts at the 1.2 mW alone | |
 | SLVT cells | at most 32% | 7.0% of 109,904 cells (`make check-implementation`) | J10, a3f3951 |
 | Late change, function | the bench, coverage and mutants on the patched RTL | 16 of 16 items, 99.53% of lines, 98.75% of branches, mutants 28 of 30 and 20 of 20; survivors 6, as in the frozen design, and 17, a clock gate enable in the write stage that no port sequence was found to expose (`runs/b14_eco_mutants.rst`) | B14, 1173ccc |
 | Late change, database | signs off at the same limits | not applied: the stage stopped on J10's database before placing its new cells | L4, a3f3951 |
@@ -58,7 +58,7 @@ Done: the specification, the interface, the review table, both protocol models, 
 Open:
 - No whole sign-off run of J10's database has been recorded. The one started on it (SJ10, on 10 cores) had passed the lock, size, structure, design, crossing, bench, placement, equivalence and coverage groups when the machine was shut down, and the rest, the timing, routing, DRC, LVS, IR, clock and electrical groups among them, had not reported. J10's database was lost with its machine. The rebuild on the new machine (J11) repeats J10 exactly up to global routing and through the router's first round (85,607 violations), but its router runs at about half J10's speed, so detailed routing is now split into two stages of which the first, the router's first two rounds, ended with 35,576 violations. The second stage, which takes about a session of its own, has not run, so every routed figure above is J10's.
 - Setup misses by 44.5 ps at SS (total 0.55 ns) and hold by 36.4 ps at FF (total 0.28 ns) on J10's routed database after the repair stage, by the final stage's own extraction. The worst setup endpoints are cluster 1's ingress registers (`done_valid`, `message_write`), the enables of writeback entry 40's clock gate clones and the writeback admission's `admitted_line`; the worst hold endpoints are a scan input in tracker entry 27, cluster 2's capture registers and the data pins of writeback macro 1. The repair stage swaps Vt only, which changes no wire; hold needs cells added. The timing ECO stage `make route-eco`, which adds hold buffers and sizes cells on the routed database and routes the changed nets again, is written and has not been run.
-- Static IR drop has not been judged on the specification's basis: the sign-off configuration names a copy of the macro's typical view without its internal power (`make macro-lib`), so that each macro counts at the locked 1.2 mW alone, and the sign-off run that would judge it on J10's database did not finish. The last figure, 3.77% on `VSS` and 3.67% on `VDD`, was judged on an earlier layout (J6) with each macro at 6.7 mW, its view's own internal power on top of the 1.2 mW.
+- Static IR drop has not been judged on the specification's basis: the sign-off configuration names a copy of the macro's typical view with neither internal power nor leakage (`make macro-lib`), so that each macro counts at the locked 1.2 mW alone, and the sign-off run that would judge it on J10's database did not finish. The last figure, 3.77% on `VSS` and 3.67% on `VDD`, was judged on an earlier layout (J6) with each macro at 6.7 mW, its view's own power on top of the 1.2 mW.
 - DRC, LVS, antennas by the sign-off command, the port registers' clock spread, clock and pin slew, and power have not been measured on J10's database.
 - The late change has not been applied to the frozen database. Its stage read J10's final database, made its patch (140 registers added, 3,390 renamed, 1,058 cells copied) and stopped before placing the new line bits, because it took every new cell for a frozen one: it listed the frozen cells by database id before it removed the fillers, whose ids the database then gave to the new cells. The stage now removes the fillers before it lists the frozen cells, and on a filled detailed-placement database of the frozen netlist it then runs to incremental global routing with 1,930 cells added and none moved (L5). It has not yet run on a routed database again.
 - On the late change's RTL, mutant 17 (the reset term of cluster 7's beat-register clock gate enable in the write stage, inverted) survives beside mutant 6. No port sequence was found that exposes it, and a module-level proof outside the repository found the two copies equal after reset with the gates modelled as enables (B14), so no bench run was added.
@@ -70,7 +70,7 @@ Open:
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants by `signoff`, the flow through global placement, the floorplan and scan check with its planted-fault test, the reset check with its fault, the early sign-off run on the placed database, and the late change's bench and early sign-off run on its synthesized netlist |
+| `make ci` | the test command: the macro view's power check, which must fail on the kit's own view, bench, coverage and mutants by `signoff`, the flow through global placement, the floorplan and scan check with its planted-fault test, the reset check with its fault, the early sign-off run on the placed database, and the late change's bench and early sign-off run on its synthesized netlist |
 | `make synth`, `floorplan`, `place`, `dplace` | the flow stages, each saved as `build/flow/<stage>.odb`; a stage reruns when the content of its inputs changes |
 | `make cts`, `groute`, `route-start`, `route`, `route-repair`, `final`, `gds` | the stages from the clock tree to the GDS, saved the same way; detailed routing starts only from a global route without overflow and runs in two stages, the router's first two rounds (`route-start`) and its rounds again on their wires (`route`), so that it can be split between two sessions; `route-repair` repairs setup by Vt swaps on the extracted routed database, changing no wire |
 | `make route-eco` | the timing ECO on the repair stage's database: hold buffers and cell sizing on the extracted parasitics, the new and resized cells legalized with every other cell held, and the nets at them routed again, to `build/flow/route_eco.odb`. Written and not yet run; the final stage still reads the repair stage's database |
