@@ -239,12 +239,11 @@ The top must feed every strap along its length.
 The block's static drop is judged with each rail fed at all of its M9 pin shapes (as in run SG2), so a strap left unfed puts the drop outside what was analysed.
 The top can reach the straps from a horizontal layer above M9 with via arrays, or with M9 straps of its own laid over them.
 
-No run of the frozen design has recorded its power.
-The only recorded figure, 169.2 mW from the power check of run SG2, belongs to the depth-48 design of the first freeze on the layout of run G2, so no current is derived from it.
-The current of the frozen block will be taken from the final sign-off run's power report, which is not yet recorded.
+On the sustained workload at TT the block draws 67.65 mW (run SJ11, on J11's placement and first-stage wires), of which the 18 macros account for 21.61 mW.
+At 0.7 V that is about 97 mA on each rail. The figure can still change with the final database.
 The IR analysis counts each macro at 1.2 mW, 21.6 mW for the 18, beside the logic's power on the sustained workload.
 It reads a copy of the macro's typical view with neither internal power nor leakage, made at build time, because the kit's view carries power of its own (its internal power and 128.9 uW of leakage) that the analysis would add to the 1.2 mW.
-The drop has not yet been judged on that basis, since the sign-off run on J10's routed database did not finish. Run J6 gave 3.77% on ``VSS`` and 3.67% on ``VDD`` with each macro at 6.7 mW, its view's power included, on the netlist without the write register stage.
+On that basis the static drop is 2.12% on ``VSS`` and 1.91% on ``VDD`` (SJ11), worst in the north band at the end of a row beside a snoop-data macro, and no supply branch carries more than 0.83 mA.
 
 The specification's limit of 3% static drop on each rail applies to this level, from the M9 straps to the cells and macros.
 The top's drop from its supply to the straps comes on top of it, so the top must budget its own share and can count on no margin inside the block.
@@ -504,8 +503,6 @@ The supply straps are those of J10. The order and lengths of the scan chains, th
      - the router ended with no violation after round 23 and found no antenna violation (J10); the sign-off command has not read the database
    * - drc, lvs
      - not run on J10's GDS
-   * - ir
-     - not judged on J10, nor at 1.2 mW a macro. Run J6 gave 3.77% on ``VSS`` and 3.67% on ``VDD`` against 3% with each macro at 6.7 mW
    * - slack
      - setup -44.5 ps at SS and hold -36.4 ps at FF after the repair stage's Vt swaps, by the flow's own extraction (J10)
    * - clocks

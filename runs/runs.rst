@@ -630,5 +630,9 @@ Other runs:
      - 55c5a0a
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, alone on the machine
      - ``ci: 10 passed, 0 failed`` in 35 min 17 s
+   * - J12
+     - 01d04e8
+     - ``make gds`` from J11's first detailed-routing stage: the second stage, stopped at 50% of its round 0
+     - the router started its rounds again from round 0 on J11's wires, 17.6 min and 41.7 GB at 50% of round 0 against 16.5 min and 30.1 GB in J11's first stage, so the stage would have taken about as long as a whole run, about 9 hours here; no database written (``j12_second_stage.rst``)
 
 Each run that decided something has a record of its own in this folder.

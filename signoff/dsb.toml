@@ -4,9 +4,13 @@ design = "design.json"
 # A flat block of about 128,000 cells: the constraint audits took over 27 minutes each in run SG1.
 patience = 3
 
+# a database of an earlier stage can be judged in part with -D stage=NAME and --only
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/final.gds"
 
 [[mode]]

@@ -7,7 +7,7 @@ The block is hand-written SystemVerilog, implemented flat on ASAP7 with 18 `fake
 
 The RTL is frozen at commit 7c26195, which mends three defects of the freeze at 52a7930: the cluster enables seen differently by the reply check and the tracker's completion, the host credit counted one cycle early, and a request credit loop of four bridge registers. The outline was derived again at a3f3951 from the placed scan netlist of run J9.
 Run J10 took the frozen RTL from synthesis to the GDS in the flow's own folder: detailed routing ended with no violation, and after the repair stage's Vt swaps the final stage's own extraction gives setup -44.5 ps at SS and hold -36.4 ps at FF.
-The design is not signed off. The sign-off run started on J10's database ended with its machine before it finished, so the DRC, LVS, IR drop, clock and electrical figures have not been measured, and the database was lost. Its rebuild on a new machine (J11) has finished only the first of the two detailed-routing stages.
+The design is not signed off. The sign-off run started on J10's database ended with its machine before it finished, and the database was lost. Its rebuild on the present machine (J11) has finished only the first of the two detailed-routing stages, because the router runs at about half J10's speed here and one run takes about 9 hours, longer than a session (J12). The power, IR drop, slew and slack of the mended layout were judged on that first stage's database (SJ11). The DRC and LVS figures have not been measured.
 The late change has not been applied to the frozen database: its stage stopped on J10's database before placing its new cells (run L4), a fault of the stage that has since been mended.
 
 ![Routed block of run J10](runs/layout_j10.png)
@@ -40,7 +40,7 @@ J10's timing figures are the flow's own, from its stage reports; the sign-off co
 | Global routing | signals M2-M7, M8-M9 power, no overflow | 0 tracks over, 50.24% of the capacity used, with 0.25 kept back on M2-M4 and 0.10 on M5-M7 and the trunk rule kept | J10, a3f3951 |
 | Detailed routing | no violation | 0 after round 23 of at most 35 (85,607 after the first), 4 h 24 min on 14 threads at a peak of 44.5 GB; 0 antenna violations; 0 after the repair stage's swaps | J10, a3f3951 |
 | DRC and LVS | clean | not run on J10's GDS | |
-| Static IR drop | 3% per rail, with 1.2 mW a macro | not judged on J10's database; the power analysis reads a macro view with neither internal power nor leakage, so that each macro counts at the 1.2 mW alone | |
+| Static IR drop | 3% per rail, with 1.2 mW a macro | 2.12% on `VSS`, 1.91% on `VDD`, on J11's placement and first-stage wires, with a macro view that has neither internal power nor leakage, so that each macro counts at the 1.2 mW alone; 67.65 mW on the sustained workload, 21.61 mW of it in the macros | SJ11, 122328e |
 | SLVT cells | at most 32% | 7.0% of 109,904 cells (`make check-implementation`) | J10, a3f3951 |
 | Late change, function | the bench, coverage and mutants on the patched RTL | 16 of 16 items, 99.53% of lines, 98.75% of branches, mutants 28 of 30 and 20 of 20; survivors 6, as in the frozen design, and 17, a clock gate enable in the write stage that no port sequence was found to expose (`runs/b14_eco_mutants.rst`) | B14, 1173ccc |
 | Late change, database | signs off at the same limits | not applied: the stage stopped on J10's database before placing its new cells | L4, a3f3951 |
@@ -56,9 +56,8 @@ The die area comes from J9's placed scan netlist: 14,516 um2 of cells, port buff
 Done: the specification, the interface, the review table, both protocol models, the full RTL at 32 trackers, frozen with the three mends, the self-checking bench with its reference model and a run for each mended defect, constraints for `func` and `shift`, every flow stage from synthesis to GDS with the scan swap, stitching and restitching after the tree, a repair stage on the extracted routed database, the own checks of floorplan, scan, reset and implementation with their planted faults, and J10, the frozen RTL routed in detail with no violation. The late change has its RTL and bench patches, which apply with `--fuzz=0` to the frozen RTL, and its sign-off configuration with a `[frozen]` table. The hand-off views are built by make for both designs, and the integration notes are written.
 
 Open:
-- No whole sign-off run of J10's database has been recorded. The one started on it (SJ10, on 10 cores) had passed the lock, size, structure, design, crossing, bench, placement, equivalence and coverage groups when the machine was shut down, and the rest, the timing, routing, DRC, LVS, IR, clock and electrical groups among them, had not reported. J10's database was lost with its machine. The rebuild on the new machine (J11) repeats J10 exactly up to global routing and through the router's first round (85,607 violations), but its router runs at about half J10's speed, so detailed routing is now split into two stages of which the first, the router's first two rounds, ended with 35,576 violations. The second stage, which takes about a session of its own, has not run, so every routed figure above is J10's.
+- No whole sign-off run of J10's database has been recorded. The one started on it (SJ10, on 10 cores) had passed the lock, size, structure, design, crossing, bench, placement, equivalence and coverage groups when the machine was shut down, and the rest, the timing, routing, DRC, LVS, IR, clock and electrical groups among them, had not reported. J10's database was lost with its machine. The rebuild on the new machine (J11) repeats J10 exactly up to global routing and through the router's first round (85,607 violations), but its router runs at about half J10's speed, so detailed routing is now split into two stages of which the first, the router's first two rounds, ended with 35,576 violations. The second stage starts the router's rounds again from round 0 over the whole block: it ran 17.6 minutes into its round 0 at 41.7 GB, against 16.5 minutes and 30.1 GB for the same part of the first stage, and was stopped, since at that rate it takes about as long as a whole run, about 9 hours here (J12). A stopped run of the router cannot be continued at the round where it stopped (`runs/j12_second_stage.rst`). The router also started its rounds over the whole block when it routed a repair's changed nets on a routed database (R4), so on this machine no stage that routes in detail, the timing ECO's and the late change's included, is expected to end inside a session. Every routed figure above is J10's.
 - Setup misses by 44.5 ps at SS (total 0.55 ns) and hold by 36.4 ps at FF (total 0.28 ns) on J10's routed database after the repair stage, by the final stage's own extraction. The worst setup endpoints are cluster 1's ingress registers (`done_valid`, `message_write`), the enables of writeback entry 40's clock gate clones and the writeback admission's `admitted_line`; the worst hold endpoints are a scan input in tracker entry 27, cluster 2's capture registers and the data pins of writeback macro 1. The repair stage swaps Vt only, which changes no wire; hold needs cells added. The timing ECO stage `make route-eco`, which adds hold buffers and sizes cells on the routed database and routes the changed nets again, is written and has not been run.
-- Static IR drop has not been judged on the specification's basis: the sign-off configuration names a copy of the macro's typical view with neither internal power nor leakage (`make macro-lib`), so that each macro counts at the locked 1.2 mW alone, and the sign-off run that would judge it on J10's database did not finish. The last figure, 3.77% on `VSS` and 3.67% on `VDD`, was judged on an earlier layout (J6) with each macro at 6.7 mW, its view's own power on top of the 1.2 mW.
 - DRC, LVS, antennas by the sign-off command, the port registers' clock spread, clock and pin slew, and power have not been measured on J10's database.
 - The late change has not been applied to the frozen database. Its stage read J10's final database, made its patch (140 registers added, 3,390 renamed, 1,058 cells copied) and stopped before placing the new line bits, because it took every new cell for a frozen one: it listed the frozen cells by database id before it removed the fillers, whose ids the database then gave to the new cells. The stage now removes the fillers before it lists the frozen cells, and on a filled detailed-placement database of the frozen netlist it then runs to incremental global routing with 1,930 cells added and none moved (L5). It has not yet run on a routed database again.
 - On the late change's RTL, mutant 17 (the reset term of cluster 7's beat-register clock gate enable in the write stage, inverted) survives beside mutant 6. No port sequence was found that exposes it, and a module-level proof outside the repository found the two copies equal after reset with the gates modelled as enables (B14), so no bench run was added.
