@@ -504,13 +504,13 @@ The supply straps are those of J10. The order and lengths of the scan chains, th
    * - drc, lvs
      - not run on J10's GDS
    * - slack
-     - setup -44.5 ps at SS and hold -36.4 ps at FF after the repair stage's Vt swaps, by the flow's own extraction (J10)
+     - setup -44.5 ps at SS and hold -36.4 ps at FF after the repair stage's Vt swaps, by the flow's own extraction (J10); on J11's first-stage wires without the swaps, setup -161.1 ps at SS and hold -36.5 ps at FF (SJ11)
    * - clocks
-     - not judged on J10. The registers' clock latency spreads over 98.2 ps at SS and the macros' over 32.9 ps (J10, own check)
+     - clock slew at TT over 60 ps at 88 register clock pins, worst 297.5 ps, on J11's first-stage wires (SJ11); the port registers lie within 40.6 ps of their mean arrival at SS
    * - electrical
-     - not judged on J10. On J6's routed database 4,142 pins were over the slew limit at SS (SR8)
-   * - gatesim, equiv, structure, crossings, macros, grid, antenna, power, corners, parasitics, goals
-     - not reported on J10's database, since the sign-off run ended with the machine
+     - 1,402 pins over the slew limit at SS on J11's first-stage wires (SJ11)
+   * - gatesim, equiv, structure, crossings, macros, grid, antenna, corners, parasitics, goals
+     - not reported on a routed database of the mended RTL, since the sign-off run on J10's ended with the machine
    * - record
      - the recorded figures are those of SG2 at a depth of 48
 

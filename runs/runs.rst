@@ -634,5 +634,13 @@ Other runs:
      - 01d04e8
      - ``make gds`` from J11's first detailed-routing stage: the second stage, stopped at 50% of its round 0
      - the router started its rounds again from round 0 on J11's wires, 17.6 min and 41.7 GB at 50% of round 0 against 16.5 min and 30.1 GB in J11's first stage, so the stage would have taken about as long as a whole run, about 9 hours here; no database written (``j12_second_stage.rst``)
+   * - SJ11
+     - 122328e with the ``stage`` entry of 0b04666's configuration
+     - ``signoff run signoff/dsb.toml --only power,ir,clocks,electrical,slack -D stage=route_start -j 8`` on J11's database after the first detailed-routing stage
+     - power 67.65 mW (macros 21.61 mW at 1.2 mW each); IR drop 2.12% on VSS and 1.91% on VDD; 1,402 pins over the slew limit at SS; clock slew over 60 ps at TT at 88 register clock pins, port registers within 40.6 ps of their mean; setup -161.1 ps at SS without the repair stage's swaps, hold -36.5 ps at FF (``sj11_first_stage.rst``)
+   * - C20
+     - 122328e
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the sign-off run SJ11
+     - ``ci: 11 passed, 0 failed`` in 33 min 36 s, the macro view check failing on the kit's view as it must
 
 Each run that decided something has a record of its own in this folder.

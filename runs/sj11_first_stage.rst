@@ -44,6 +44,19 @@ The worst is the SE pin of a clock gate clone of writeback entry 12 (``clone_1_u
 At FF one flop output in tracker entry 16 drives 46.36 fF against its limit of 46.08.
 The global-routing stage repairs slew with 20% in hand on its own estimate of the wires; no stage repairs slew on the extracted wires.
 
+Clocks
+------
+
+The port registers lie within 40.6 ps of their mean arrival at SS (limit 50 ps), 35.8 ps at TT and FF.
+Clock slew at TT is over the 60 ps limit at 88 of 18,717 register clock pins, worst 297.5 ps at tracker entry 27's ``entry_line[22]``.
+Its leaf net, below the clock gate clone ``u_tracker.g_entry[27].u_gate.u_icg_clone3``, drives nine pins with 48.2 fF, where the same net of entry 19 carries 16.4 fF, and its wire adds 99 ps to that pin's arrival.
+J6's finished routes had shown 311.6 ps at 81 pins, so the first stage's unfinished wires are unlikely to be the whole cause.
+
+::
+
+   OPEN  clocks       14 of 16 items passed, 5204 s
+           fail slew/func/TT: 297.46 ps (at most 60), u_tracker.g_entry[27].entry_line[22]$_DFF_P_/CLK; 88 of 18717 pins over
+
 Slack
 -----
 
@@ -66,3 +79,4 @@ Not judged
 
 The figures above belong to a database whose wires still break the routing rules, so they stand for the mended layout only until a routed database is judged.
 The run judged no other group: routing, DRC, LVS, antennas and the rest were left out, since this database is not routed to the end.
+The clock group took 87 minutes, most of it in the constraint audits of both modes.

@@ -36,7 +36,7 @@ J10's timing figures are the flow's own, from its stage reports; the sign-off co
 | Core clock, global routes | no negative slack at SS and FF | -60.0 ps at SS (total -0.68 ns) and -33.6 ps hold after repair with 553 hold buffers; -160.7 ps and -12.8 ps on the fresh routes | J10, a3f3951 |
 | Core clock, routed | no negative slack at SS and FF | setup -44.5 ps (total -0.55 ns) after the repair stage's 304 Vt swaps, from -176.5 ps (total -7.98 ns); hold -36.4 ps (total -0.28 ns), by the final stage's own extraction | J10, a3f3951 |
 | Scan | chains of at most 500 flops | 44 chains of at most 435 flops, 18,717 in all, split by clock and stitched again after the tree; on the final netlist every chain shifts as traced, 563 cycles with no failure (`make check-scan`) | J10, a3f3951 |
-| Clock tree | one tree from `clk`, non-default rule on the trunk, 50 ps at the port registers | 3,526 clock buffers and 522 clock gates over 18,670 sinks; latency at SS 313.8 to 412.1 ps over the registers (skew 98.2 ps) and within 32.9 ps over the macros (`make check-implementation`); the port registers' spread and the clock slew have not been measured on J10 | J10, a3f3951 |
+| Clock tree | one tree from `clk`, non-default rule on the trunk, 50 ps at the port registers | 3,526 clock buffers and 522 clock gates over 18,670 sinks; latency at SS 313.8 to 412.1 ps over the registers (skew 98.2 ps) and within 32.9 ps over the macros (`make check-implementation`); on J11's first-stage wires the port registers lie within 40.6 ps of their mean arrival at SS, and 88 register clock pins are over the 60 ps clock slew limit at TT (SJ11) | J10, a3f3951; SJ11, 122328e |
 | Global routing | signals M2-M7, M8-M9 power, no overflow | 0 tracks over, 50.24% of the capacity used, with 0.25 kept back on M2-M4 and 0.10 on M5-M7 and the trunk rule kept | J10, a3f3951 |
 | Detailed routing | no violation | 0 after round 23 of at most 35 (85,607 after the first), 4 h 24 min on 14 threads at a peak of 44.5 GB; 0 antenna violations; 0 after the repair stage's swaps | J10, a3f3951 |
 | DRC and LVS | clean | not run on J10's GDS | |
@@ -57,8 +57,10 @@ Done: the specification, the interface, the review table, both protocol models, 
 
 Open:
 - No whole sign-off run of J10's database has been recorded. The one started on it (SJ10, on 10 cores) had passed the lock, size, structure, design, crossing, bench, placement, equivalence and coverage groups when the machine was shut down, and the rest, the timing, routing, DRC, LVS, IR, clock and electrical groups among them, had not reported. J10's database was lost with its machine. The rebuild on the new machine (J11) repeats J10 exactly up to global routing and through the router's first round (85,607 violations), but its router runs at about half J10's speed, so detailed routing is now split into two stages of which the first, the router's first two rounds, ended with 35,576 violations. The second stage starts the router's rounds again from round 0 over the whole block: it ran 17.6 minutes into its round 0 at 41.7 GB, against 16.5 minutes and 30.1 GB for the same part of the first stage, and was stopped, since at that rate it takes about as long as a whole run, about 9 hours here (J12). A stopped run of the router cannot be continued at the round where it stopped (`runs/j12_second_stage.rst`). The router also started its rounds over the whole block when it routed a repair's changed nets on a routed database (R4), so on this machine no stage that routes in detail, the timing ECO's and the late change's included, is expected to end inside a session. Every routed figure above is J10's.
-- Setup misses by 44.5 ps at SS (total 0.55 ns) and hold by 36.4 ps at FF (total 0.28 ns) on J10's routed database after the repair stage, by the final stage's own extraction. The worst setup endpoints are cluster 1's ingress registers (`done_valid`, `message_write`), the enables of writeback entry 40's clock gate clones and the writeback admission's `admitted_line`; the worst hold endpoints are a scan input in tracker entry 27, cluster 2's capture registers and the data pins of writeback macro 1. The repair stage swaps Vt only, which changes no wire; hold needs cells added. The timing ECO stage `make route-eco`, which adds hold buffers and sizes cells on the routed database and routes the changed nets again, is written and has not been run.
-- DRC, LVS, antennas by the sign-off command, the port registers' clock spread, clock and pin slew, and power have not been measured on J10's database.
+- Setup misses by 44.5 ps at SS (total 0.55 ns) and hold by 36.4 ps at FF (total 0.28 ns) on J10's routed database after the repair stage, by the final stage's own extraction. The worst setup endpoints are cluster 1's ingress registers (`done_valid`, `message_write`), the enables of writeback entry 40's clock gate clones and the writeback admission's `admitted_line`; the worst hold endpoints are a scan input in tracker entry 27, cluster 2's capture registers and the data pins of writeback macro 1. The repair stage swaps Vt only, which changes no wire; hold needs cells added. The timing ECO stage `make route-eco`, which adds hold buffers and sizes cells on the routed database and routes the changed nets again, is written and has not been run. On J11's database after the first routing stage, without the swaps, the sign-off command measured setup -161.1 ps at SS (302 endpoints) and hold -36.5 ps at FF (60 endpoints), and at SS -2.6 ps from the port `cl7_up_data[15]` (SJ11).
+- Slew misses on J11's first-stage wires: 1,402 pins over the 320 ps limit at SS, 371 at TT and 352 at FF, worst 646 ps at the SE pin of a writeback entry's clock gate clone, and one flop output 0.28 fF over its capacitance limit at FF (SJ11). No stage repairs slew on the extracted wires; the timing ECO stage sizes cells for setup and adds hold buffers only.
+- Clock slew at TT is over the 60 ps limit at 88 register clock pins on J11's first-stage wires, worst 297.5 ps in tracker entry 27, where one leaf net under a clock gate clone carries 48.2 fF against about 16 fF on its neighbours (SJ11). The port registers lie within 40.6 ps of their mean arrival at SS, inside the 50 ps limit.
+- DRC, LVS and antennas by the sign-off command have not been measured on a routed database of the mended RTL.
 - The late change has not been applied to the frozen database. Its stage read J10's final database, made its patch (140 registers added, 3,390 renamed, 1,058 cells copied) and stopped before placing the new line bits, because it took every new cell for a frozen one: it listed the frozen cells by database id before it removed the fillers, whose ids the database then gave to the new cells. The stage now removes the fillers before it lists the frozen cells, and on a filled detailed-placement database of the frozen netlist it then runs to incremental global routing with 1,930 cells added and none moved (L5). It has not yet run on a routed database again.
 - On the late change's RTL, mutant 17 (the reset term of cluster 7's beat-register clock gate enable in the write stage, inverted) survives beside mutant 6. No port sequence was found that exposes it, and a module-level proof outside the repository found the two copies equal after reset with the gates modelled as enables (B14), so no bench run was added.
 - The hand-off views have been built only from the routed database of the depth-48 design of the first freeze (V1). The timing models leave out the port drivers and the derates, as `doc/integration.rst` states.
@@ -75,7 +77,7 @@ Open:
 | `make route-eco` | the timing ECO on the repair stage's database: hold buffers and cell sizing on the extracted parasitics, the new and resized cells legalized with every other cell held, and the nets at them routed again, to `build/flow/route_eco.odb`. Written and not yet run; the final stage still reads the repair stage's database |
 | `make reports`, `layout` | timing by path group, utilization, the placement picture and the floorplan check; the picture of the routed block. `flow/unit_image.tcl` draws the placement with registers coloured by unit, and `scripts/congestion_image.py` the global router's overflow from its congestion report. `scripts/tile_density.tcl`, `tile_growth.tcl` and `spot_cells.tcl` give a database's cell density by 20 um tile, the cells that a stage added to each tile, and the cells of one box |
 | `make check-scan`, `check-reset`, `check-implementation` | the own checks: shift through every chain of the final netlist, four-state reset simulation in Icarus, and utilization, Vt mix, skew and insertion delay on the final database with its SPEF (`IMPL_DB=build/flow/place.odb IMPL_STAGE=place` for the placed one); each has a `-fault` target that must see it fail |
-| `make signoff` | every stage to GDS, `signoff run signoff/dsb.toml`, the late change to its GDS with `signoff run signoff/dsb_eco.toml`, both designs' views and the own checks (hours, outside CI); only SIGNOFF PASS counts |
+| `make signoff` | every stage to GDS, `signoff run signoff/dsb.toml`, the late change to its GDS with `signoff run signoff/dsb_eco.toml`, both designs' views and the own checks (hours, outside CI); only SIGNOFF PASS counts. `signoff run signoff/dsb.toml --only GROUPS -D stage=NAME --out DIR` judges some groups on the database of an earlier stage, such as `route_start` |
 | `make views`, `eco-views` | the hand-off views of the frozen design in `build/views/dsb/` and of the late change in `build/views/dsb_eco/`: GDS, LEF abstract, netlists, SPEF, the written SDC of each mode and Liberty at SS, TT and FF, each corner in a session of its own (`VIEWS_DB` and `ECO_VIEWS_DB` name other databases) |
 | `make model` | both Murphi models and their rejected variants (about 11 minutes, outside CI) |
 | `make eco-rtl`, `eco-synth` | the late change: the patches in `eco/` applied to copies of the frozen RTL and bench under `build/eco`, with the design file `build/eco/design.json` that `signoff/dsb_eco.toml` reads, and the synthesis of the patched RTL to `build/eco/synth.v` |
