@@ -642,5 +642,9 @@ Other runs:
      - 122328e
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the sign-off run SJ11
      - ``ci: 11 passed, 0 failed`` in 33 min 36 s, the macro view check failing on the kit's view as it must
+   * - C21
+     - 0b04666
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, alone on the machine
+     - ``ci: 11 passed, 0 failed`` in 28 min 35 s
 
 Each run that decided something has a record of its own in this folder.
