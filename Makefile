@@ -26,7 +26,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 RUN = /usr/bin/time -f '%e s, %M kB' -o $(BUILD)/logs/$(1).time
 
 .PHONY: synth floorplan place dplace reports check-floorplan check-floorplan-fault model ci clean FORCE
-.PHONY: cts groute route-start route route-repair final gds layout signoff groute-probe eco-rtl eco-synth macro-lib
+.PHONY: cts groute route route-repair final gds layout signoff groute-probe eco-rtl eco-synth macro-lib
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
@@ -34,7 +34,6 @@ place: $(BUILD)/place.odb
 dplace: $(BUILD)/dplace.odb
 cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
-route-start: $(BUILD)/route_start.odb
 route: $(BUILD)/route.odb
 route-repair: $(BUILD)/route_repair.odb
 final: $(BUILD)/final.odb
@@ -57,14 +56,12 @@ KEY_repair := $(call key,$(REPAIR_INPUTS))
 KEY_dplace := $(call key,$(DPLACE_INPUTS))
 CTS_INPUTS := $(DPLACE_INPUTS) flow/timing.tcl flow/scan_reorder.tcl flow/cts.tcl
 GROUTE_INPUTS := $(CTS_INPUTS) flow/routing.tcl flow/groute.tcl
-ROUTE_START_INPUTS := $(GROUTE_INPUTS) flow/droute_start.tcl
-ROUTE_INPUTS := $(ROUTE_START_INPUTS) flow/droute.tcl
+ROUTE_INPUTS := $(GROUTE_INPUTS) flow/droute.tcl
 ROUTE_REPAIR_INPUTS := $(ROUTE_INPUTS) flow/route_repair.tcl
 FINAL_INPUTS := $(ROUTE_REPAIR_INPUTS) flow/finish.tcl
 GDS_INPUTS := $(FINAL_INPUTS) flow/gds.py
 KEY_cts := $(call key,$(CTS_INPUTS))
 KEY_groute := $(call key,$(GROUTE_INPUTS))
-KEY_route_start := $(call key,$(ROUTE_START_INPUTS))
 KEY_route := $(call key,$(ROUTE_INPUTS))
 KEY_route_repair := $(call key,$(ROUTE_REPAIR_INPUTS))
 KEY_final := $(call key,$(FINAL_INPUTS))
@@ -132,16 +129,11 @@ $(BUILD)/groute.odb: $(BUILD)/groute.key $(BUILD)/cts.odb
 	  END {printf "%s", table}' $(BUILD)/logs/groute.log > $(BUILD)/reports/groute_overflow.txt
 	cat $(BUILD)/reports/groute_overflow.txt
 
-# Detailed routing starts only from a global route without overflow, in two stages: the router's first two
-# rounds, then its rounds again on their wires. The routed database is kept with any violations left, and
-# their count is printed.
-$(BUILD)/route_start.odb: $(BUILD)/route_start.key $(BUILD)/groute.odb
+# Detailed routing starts only from a global route without overflow, in one run: a second run of the router on
+# routed wires spent three rounds to come back to the count it started from (run J13). The routed database is
+# kept with any violations left, and their count is printed.
+$(BUILD)/route.odb: $(BUILD)/route.key $(BUILD)/groute.odb
 	awk '/^Total/ {print; if ($$NF != 0) exit 1}' $(BUILD)/reports/groute_overflow.txt
-	$(call RUN,route_start) env NUM_CORES=$(ROUTE_CORES) $(OPENROAD) flow/droute_start.tcl 2>&1 | \
-	  tee $(BUILD)/logs/route_start.log
-	cat $(BUILD)/reports/route_start_drc.txt
-
-$(BUILD)/route.odb: $(BUILD)/route.key $(BUILD)/route_start.odb
 	$(call RUN,route) env NUM_CORES=$(ROUTE_CORES) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(BUILD)/logs/route.log
 	cat $(BUILD)/reports/route_drc.txt
 

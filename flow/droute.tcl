@@ -1,8 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_stage route_start
+read_stage groute
 set reports $::env(BUILD_DIR)/reports
-
-# The router reads the wires of the first stage and starts its rounds again from the first, over those wires.
 
 # The router takes its layers, M2 to M7, from set_routing_layers in the floorplan stage.
 # It stops after 35 of its 64 rounds. In run J5 the last violation, a signal wire beside the M3 landing of a

@@ -633,7 +633,11 @@ Other runs:
    * - J12
      - 01d04e8
      - ``make gds`` from J11's first detailed-routing stage: the second stage, stopped at 50% of its round 0
-     - the router started its rounds again from round 0 on J11's wires, 17.6 min and 41.7 GB at 50% of round 0 against 16.5 min and 30.1 GB in J11's first stage, so the stage would have taken about as long as a whole run, about 9 hours here; no database written (``j12_second_stage.rst``)
+     - 17.6 min and 41.7 GB at 50% of round 0, with small trials on the example design beside it; no database written (``j12_second_stage.rst``)
+   * - J13
+     - 7d33d8c
+     - ``make route`` from J11's first detailed-routing stage, alone on the machine, stopped 5 min into round 4
+     - rounds 0, 1 and 2 took 29.2, 32.8 and 29.2 min and each left 34,972 violations, against 35,576 after J11's round 1; round 3 took 40.8 min and left 6,917 (J10: 7,964 after its round 3); peak 45.6 GB; no database written (``j12_second_stage.rst``)
    * - SJ11
      - 122328e with the ``stage`` entry of 0b04666's configuration
      - ``signoff run signoff/dsb.toml --only power,ir,clocks,electrical,slack -D stage=route_start -j 8`` on J11's database after the first detailed-routing stage

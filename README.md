@@ -7,7 +7,7 @@ The block is hand-written SystemVerilog, implemented flat on ASAP7 with 18 `fake
 
 The RTL is frozen at commit 7c26195, which mends three defects of the freeze at 52a7930: the cluster enables seen differently by the reply check and the tracker's completion, the host credit counted one cycle early, and a request credit loop of four bridge registers. The outline was derived again at a3f3951 from the placed scan netlist of run J9.
 Run J10 took the frozen RTL from synthesis to the GDS in the flow's own folder: detailed routing ended with no violation, and after the repair stage's Vt swaps the final stage's own extraction gives setup -44.5 ps at SS and hold -36.4 ps at FF.
-The design is not signed off. The sign-off run started on J10's database ended with its machine before it finished, and the database was lost. Its rebuild on the present machine (J11) has finished only the first of the two detailed-routing stages, because the router runs at about half J10's speed here and one run takes about 9 hours, longer than a session (J12). The power, IR drop, slew and slack of the mended layout were judged on that first stage's database (SJ11). The DRC and LVS figures have not been measured.
+The design is not signed off. The sign-off run started on J10's database ended with its machine before it finished, and the database was lost. Its rebuild on the present machine (J11) has not been routed to the end, because the router runs at about half J10's speed here and one run takes about 9 hours, longer than a session; a second run of the router on J11's first two rounds spent its first three rounds coming back to the count it started from (J13), so detailed routing is one stage again. The power, IR drop, slew and slack of the mended layout were judged on that first stage's database (SJ11). The DRC and LVS figures have not been measured.
 The late change has not been applied to the frozen database: its stage stopped on J10's database before placing its new cells (run L4), a fault of the stage that has since been mended.
 
 ![Routed block of run J10](runs/layout_j10.png)
@@ -56,7 +56,7 @@ The die area comes from J9's placed scan netlist: 14,516 um2 of cells, port buff
 Done: the specification, the interface, the review table, both protocol models, the full RTL at 32 trackers, frozen with the three mends, the self-checking bench with its reference model and a run for each mended defect, constraints for `func` and `shift`, every flow stage from synthesis to GDS with the scan swap, stitching and restitching after the tree, a repair stage on the extracted routed database, the own checks of floorplan, scan, reset and implementation with their planted faults, and J10, the frozen RTL routed in detail with no violation. The late change has its RTL and bench patches, which apply with `--fuzz=0` to the frozen RTL, and its sign-off configuration with a `[frozen]` table. The hand-off views are built by make for both designs, and the integration notes are written.
 
 Open:
-- No whole sign-off run of J10's database has been recorded. The one started on it (SJ10, on 10 cores) had passed the lock, size, structure, design, crossing, bench, placement, equivalence and coverage groups when the machine was shut down, and the rest, the timing, routing, DRC, LVS, IR, clock and electrical groups among them, had not reported. J10's database was lost with its machine. The rebuild on the new machine (J11) repeats J10 exactly up to global routing and through the router's first round (85,607 violations), but its router runs at about half J10's speed, so detailed routing is now split into two stages of which the first, the router's first two rounds, ended with 35,576 violations. The second stage starts the router's rounds again from round 0 over the whole block: it ran 17.6 minutes into its round 0 at 41.7 GB, against 16.5 minutes and 30.1 GB for the same part of the first stage, and was stopped, since at that rate it takes about as long as a whole run, about 9 hours here (J12). A stopped run of the router cannot be continued at the round where it stopped (`runs/j12_second_stage.rst`). The router also started its rounds over the whole block when it routed a repair's changed nets on a routed database (R4), so on this machine no stage that routes in detail, the timing ECO's and the late change's included, is expected to end inside a session. Every routed figure above is J10's.
+- No whole sign-off run of J10's database has been recorded. The one started on it (SJ10, on 10 cores) had passed the lock, size, structure, design, crossing, bench, placement, equivalence and coverage groups when the machine was shut down, and the rest, the timing, routing, DRC, LVS, IR, clock and electrical groups among them, had not reported. J10's database was lost with its machine. The rebuild on the present machine (J11) repeats J10 exactly up to global routing and through the router's first two rounds (85,607 and 35,576 violations), which took 50.4 and 73.8 minutes against J10's 24.6 and 35.6, so a whole run takes about 9 hours here and cannot end inside a session. Detailed routing was split into two stages to spread it over two sessions, but a second run of the router on the first two rounds' wires starts its rounds again from round 0: its rounds 0, 1 and 2 took 29.2, 32.8 and 29.2 minutes and each left the same 34,972 violations, and only its round 3 lowered it, to 6,917 after 40.8 minutes (J13, `runs/j12_second_stage.rst`). A stopped run cannot be continued at the round where it stopped, so the split only added time, and detailed routing is one stage again. The router also started its rounds over the whole block when it routed a repair's changed nets on a routed database (R4), so on this machine no stage that routes in detail, the timing ECO's and the late change's included, is expected to end inside a session. Every routed figure above is J10's.
 - Setup misses by 44.5 ps at SS (total 0.55 ns) and hold by 36.4 ps at FF (total 0.28 ns) on J10's routed database after the repair stage, by the final stage's own extraction. The worst setup endpoints are cluster 1's ingress registers (`done_valid`, `message_write`), the enables of writeback entry 40's clock gate clones and the writeback admission's `admitted_line`; the worst hold endpoints are a scan input in tracker entry 27, cluster 2's capture registers and the data pins of writeback macro 1. The repair stage swaps Vt only, which changes no wire; hold needs cells added. The timing ECO stage `make route-eco`, which adds hold buffers and sizes cells on the routed database and routes the changed nets again, is written and has not been run. On J11's database after the first routing stage, without the swaps, the sign-off command measured setup -161.1 ps at SS (302 endpoints) and hold -36.5 ps at FF (60 endpoints), and at SS -2.6 ps from the port `cl7_up_data[15]` (SJ11).
 - Slew misses on J11's first-stage wires: 1,402 pins over the 320 ps limit at SS, 371 at TT and 352 at FF, worst 646 ps at the SE pin of a writeback entry's clock gate clone, and one flop output 0.28 fF over its capacitance limit at FF (SJ11). No stage repairs slew on the extracted wires; the timing ECO stage sizes cells for setup and adds hold buffers only.
 - Clock slew at TT is over the 60 ps limit at 88 register clock pins on J11's first-stage wires, worst 297.5 ps in tracker entry 27, where one leaf net under a clock gate clone carries 48.2 fF against about 16 fF on its neighbours (SJ11). The port registers lie within 40.6 ps of their mean arrival at SS, inside the 50 ps limit.
@@ -73,7 +73,7 @@ Open:
 | --- | --- |
 | `make ci` | the test command: the macro view's power check, which must fail on the kit's own view, bench, coverage and mutants by `signoff`, the flow through global placement, the floorplan and scan check with its planted-fault test, the reset check with its fault, the early sign-off run on the placed database, and the late change's bench and early sign-off run on its synthesized netlist |
 | `make synth`, `floorplan`, `place`, `dplace` | the flow stages, each saved as `build/flow/<stage>.odb`; a stage reruns when the content of its inputs changes |
-| `make cts`, `groute`, `route-start`, `route`, `route-repair`, `final`, `gds` | the stages from the clock tree to the GDS, saved the same way; detailed routing starts only from a global route without overflow and runs in two stages, the router's first two rounds (`route-start`) and its rounds again on their wires (`route`), so that it can be split between two sessions; `route-repair` repairs setup by Vt swaps on the extracted routed database, changing no wire |
+| `make cts`, `groute`, `route`, `route-repair`, `final`, `gds` | the stages from the clock tree to the GDS, saved the same way; detailed routing starts only from a global route without overflow and runs in one piece, about 4.5 hours on J10's machine and about 9 hours on the present one; `route-repair` repairs setup by Vt swaps on the extracted routed database, changing no wire |
 | `make route-eco` | the timing ECO on the repair stage's database: hold buffers and cell sizing on the extracted parasitics, the new and resized cells legalized with every other cell held, and the nets at them routed again, to `build/flow/route_eco.odb`. Written and not yet run; the final stage still reads the repair stage's database |
 | `make reports`, `layout` | timing by path group, utilization, the placement picture and the floorplan check; the picture of the routed block. `flow/unit_image.tcl` draws the placement with registers coloured by unit, and `scripts/congestion_image.py` the global router's overflow from its congestion report. `scripts/tile_density.tcl`, `tile_growth.tcl` and `spot_cells.tcl` give a database's cell density by 20 um tile, the cells that a stage added to each tile, and the cells of one box |
 | `make check-scan`, `check-reset`, `check-implementation` | the own checks: shift through every chain of the final netlist, four-state reset simulation in Icarus, and utilization, Vt mix, skew and insertion delay on the final database with its SPEF (`IMPL_DB=build/flow/place.odb IMPL_STAGE=place` for the placed one); each has a `-fault` target that must see it fail |
