@@ -650,5 +650,9 @@ Other runs:
      - 0b04666
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, alone on the machine
      - ``ci: 11 passed, 0 failed`` in 28 min 35 s
+   * - C22
+     - 6c22c89
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, alone on the machine
+     - ``ci: 11 passed, 0 failed`` in 32 min 0 s
 
 Each run that decided something has a record of its own in this folder.
