@@ -6,11 +6,16 @@ SHELL := /bin/bash
 # runs 14 with nothing large beside it (run H4 and its routing H6).
 NUM_CORES ?= 12
 ROUTE_CORES ?= 14
+
+# The router's rounds, in detailed routing and in every later stage that routes changed nets. It stops earlier
+# once no violation is left. A lower bound leaves violations in the database, which sign-off's routing check
+# fails on, and it enters the key of every stage from detailed routing on.
+ROUTE_ROUNDS ?= 35
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 BUILD := build/flow
 
-export NUM_CORES FLOW_HOME
+export NUM_CORES FLOW_HOME ROUTE_ROUNDS
 export TMPDIR := /tmp
 export BUILD_DIR := $(BUILD)
 export FLOW_DIR := flow
@@ -62,10 +67,11 @@ FINAL_INPUTS := $(ROUTE_REPAIR_INPUTS) flow/finish.tcl
 GDS_INPUTS := $(FINAL_INPUTS) flow/gds.py
 KEY_cts := $(call key,$(CTS_INPUTS))
 KEY_groute := $(call key,$(GROUTE_INPUTS))
-KEY_route := $(call key,$(ROUTE_INPUTS))
-KEY_route_repair := $(call key,$(ROUTE_REPAIR_INPUTS))
-KEY_final := $(call key,$(FINAL_INPUTS))
-KEY_gds := $(call key,$(GDS_INPUTS))
+route_key = $(shell (cat $(sort $(1)); echo "router rounds $(ROUTE_ROUNDS)") | sha256sum | cut -c1-32)
+KEY_route := $(call route_key,$(ROUTE_INPUTS))
+KEY_route_repair := $(call route_key,$(ROUTE_REPAIR_INPUTS))
+KEY_final := $(call route_key,$(FINAL_INPUTS))
+KEY_gds := $(call route_key,$(GDS_INPUTS))
 
 # A stage fails on a constraint that matches nothing and on an unconstrained endpoint or input.
 unmatched = ! grep -E 'STA-03(49|51|61|63|66)|Warning: There (is|are) [0-9]+ ' $(BUILD)/logs/$(1).log
@@ -146,7 +152,7 @@ $(BUILD)/route_repair.odb: $(BUILD)/route_repair.key $(BUILD)/route.odb
 # resized cells legalized with every other cell held, and the nets at them routed again. Not yet a stage of
 # the chain to the final database, which still reads the repair stage's.
 ROUTE_ECO_INPUTS := $(ROUTE_REPAIR_INPUTS) flow/route_retry.tcl flow/route_eco.tcl
-KEY_route_eco := $(call key,$(ROUTE_ECO_INPUTS))
+KEY_route_eco := $(call route_key,$(ROUTE_ECO_INPUTS))
 .PHONY: route-eco
 route-eco: $(BUILD)/route_eco.odb
 
@@ -219,7 +225,7 @@ ECO_DB ?= $(BUILD)/final.odb
 ECO_GROUTE_INPUTS := $(FINAL_INPUTS) $(ECO_SYNTH_INPUTS) flow/eco.tcl scripts/eco_patch.py scripts/eco_netlist.py
 ECO_FINAL_INPUTS := $(ECO_GROUTE_INPUTS) flow/eco_finish.tcl
 ECO_GDS_INPUTS := $(ECO_FINAL_INPUTS) flow/gds.py
-eco_key = $(shell (cat $(sort $(1)); echo $(ECO_DB)) | sha256sum | cut -c1-32)
+eco_key = $(shell (cat $(sort $(1)); echo $(ECO_DB); echo "router rounds $(ROUTE_ROUNDS)") | sha256sum | cut -c1-32)
 KEY_eco_groute := $(call eco_key,$(ECO_GROUTE_INPUTS))
 KEY_eco_final := $(call eco_key,$(ECO_FINAL_INPUTS))
 KEY_eco_gds := $(call eco_key,$(ECO_GDS_INPUTS))

@@ -1,11 +1,11 @@
 # Detailed routing of the nets that a repair or a late change left without wires. The router can stop on a
 # pin without an access point (DRT-1231) on a net that was not touched, when a changed cell's wires block it.
 # That net's wires are then destroyed too and the routing run again, at most five times. The rounds stop at
-# 35, as in the detailed routing stage.
+# ROUTE_ROUNDS, as in the detailed routing stage.
 proc route_changed {report} {
   set block [ord::get_db_block]
   for {set try 1} {$try <= 5} {incr try} {
-    if {![catch {detailed_route -output_drc $report -droute_end_iter 35 -verbose 1} message]} {
+    if {![catch {detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_ROUNDS) -verbose 1} message]} {
       return
     }
     if {![regexp {No access point for (.+)/([^ /]+) \(} $message -> inst_name term_name]} {

@@ -654,5 +654,9 @@ Other runs:
      - 6c22c89
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, alone on the machine
      - ``ci: 11 passed, 0 failed`` in 32 min 0 s
+   * - P4
+     - c23d78f, J11's global-routing database in scratch folders
+     - the stage's last global route again, with 0.45, 0.40 and 0.30 kept back on M2, M3 and M4 (P4a), 0.35, 0.30 and 0.25 (P4b), and 0.40, 0.35 and 0.25 with 0.05 on M5 to M7 (P4c)
+     - P4a and P4c left overflow after 30 rounds and were stopped; P4b left 17 tracks over on M4 and M6, 4.1% more wire and setup at -291.6 ps against -60.0 ps; not taken (``p4_layer_relief.rst``)
 
 Each run that decided something has a record of its own in this folder.
