@@ -7,9 +7,10 @@ SHELL := /bin/bash
 NUM_CORES ?= 12
 ROUTE_CORES ?= 14
 
-# The router's rounds, in detailed routing and in every later stage that routes changed nets. It stops earlier
-# once no violation is left. A lower bound leaves violations in the database, which sign-off's routing check
-# fails on, and it enters the key of every stage from detailed routing on.
+# The router's last round, in detailed routing and in every later stage that routes changed nets. It counts
+# from round 0, so 35 allows 36 rounds, and it stops earlier once no violation is left. A lower bound leaves
+# violations in the database, which sign-off's routing check fails on, and it enters the key of every stage
+# from detailed routing on. Run J14 routed to round 5 to end inside a session on a slower machine.
 ROUTE_ROUNDS ?= 35
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3

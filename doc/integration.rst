@@ -490,7 +490,7 @@ Open items
 ----------
 
 The block is not signed off while the rows below stand, and neither is the late change.
-The frozen RTL has been routed in detail with no violation and taken to a GDS in run J10, but no whole sign-off run of that database has been recorded, and the views have been built only from a routed database of the depth-48 design.
+The frozen RTL has been routed in detail with no violation and taken to a GDS in run J10, a database since lost, and routed again to round 5 with 1,742 violations left and taken to a GDS in run J14. No whole sign-off run of either database has been recorded, and the views have been built only from a routed database of the depth-48 design.
 The outline and the pins are fixed with the RTL freeze, and the port budgets and reset behaviour are the specification's.
 The supply straps are those of J10. The order and lengths of the scan chains, the clock latency, the power and the IR drop can still change with the timing ECO and the final run.
 
@@ -500,11 +500,11 @@ The supply straps are those of J10. The order and lengths of the scan chains, th
    * - Open check
      - State
    * - routing
-     - the router ended with no violation after round 23 and found no antenna violation (J10); the sign-off command has not read the database
+     - 1,742 violations after round 5, where the router was stopped, and no antenna violation by the router's check (J14); J10's router ended with no violation after round 23; the sign-off command has read neither database
    * - drc, lvs
-     - not run on J10's GDS
+     - not run on J10's or J14's GDS
    * - slack
-     - setup -44.5 ps at SS and hold -36.4 ps at FF after the repair stage's Vt swaps, by the flow's own extraction (J10); on J11's first-stage wires without the swaps, setup -161.1 ps at SS and hold -36.5 ps at FF (SJ11)
+     - setup -44.6 ps at SS and hold -31.3 ps at FF after the repair stage's Vt swaps, by the flow's own extraction (J14; J10: -44.5 ps and -36.4 ps); on J11's first-stage wires without the swaps, setup -161.1 ps at SS and hold -36.5 ps at FF (SJ11)
    * - clocks
      - clock slew at TT over 60 ps at 88 register clock pins, worst 297.5 ps, on J11's first-stage wires (SJ11); the port registers lie within 40.6 ps of their mean arrival at SS
    * - electrical

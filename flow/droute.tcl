@@ -3,8 +3,9 @@ read_stage groute
 set reports $::env(BUILD_DIR)/reports
 
 # The router takes its layers, M2 to M7, from set_routing_layers in the floorplan stage.
-# It stops after ROUTE_ROUNDS of its 64 rounds, 35 unless make is told otherwise. In run J5 the last violation, a signal wire beside the M3 landing of a
-# rail-to-strap via stack, stood from round 32 to round 52 and beyond, while single rounds took up to 26 minutes.
+# It stops after round ROUTE_ROUNDS of its 64, counted from round 0, which make sets to 35 unless told
+# otherwise. In run J5 the last violation, a signal wire beside the M3 landing of a rail-to-strap via stack,
+# stood from round 32 to round 52 and beyond, while single rounds took up to 26 minutes.
 # The violations are also written every fifth round, so that a run stopped early still shows where they lie.
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter $::env(ROUTE_ROUNDS) -verbose 1
 

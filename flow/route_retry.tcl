@@ -1,7 +1,7 @@
 # Detailed routing of the nets that a repair or a late change left without wires. The router can stop on a
 # pin without an access point (DRT-1231) on a net that was not touched, when a changed cell's wires block it.
-# That net's wires are then destroyed too and the routing run again, at most five times. The rounds stop at
-# ROUTE_ROUNDS, as in the detailed routing stage.
+# That net's wires are then destroyed too and the routing run again, at most five times. The router stops
+# after round ROUTE_ROUNDS, counted from 0, as in the detailed routing stage.
 proc route_changed {report} {
   set block [ord::get_db_block]
   for {set try 1} {$try <= 5} {incr try} {

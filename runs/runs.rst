@@ -308,6 +308,16 @@ Runs G1 and G2 reach a GDS. Their detailed routing was stopped after two rounds,
      - 35,576 after round 1 (router; J10: 35,576), 85,607 after round 0 as in J10
      - 115,395 after global routing
      - 17,629 cells, 4,213 macros, 65.4%
+   * - J14
+     - c5dc75f on J11's global routes, ``make route route-repair final gds ROUTE_ROUNDS=5``, 14 threads for the router and 12 after it
+     - GDS, with detailed routing stopped after round 5 (4 h 14 min, 45.3 GB) (``j14_bounded_route.rst``)
+     - -174.7 extracted after detailed routing, -44.6 after 306 Vt swaps (final stage)
+     - -7.94 extracted, -0.55 after the swaps
+     - -31.3 at FF (total -0.27 ns)
+     - 0, 50.24% of the capacity used, as J10
+     - 1,742 (router, after round 5; J10: 1,742 after round 5); 0 antenna violations; DRC deck not run
+     - 109,904 counted by the implementation check in the final database
+     - 17,629 cells, 4,213 macros, 65.4%
 
 Other runs:
 
