@@ -87,7 +87,20 @@ J10 had -176.5 ps before the swaps, -44.5 ps after them and hold -36.4 ps; the w
    PASS SLVT 7.0% of 109904 cells, limit 32.0%
    scan shift: 44 chains, 563 cycles, 0 failures
 
-The sign-off command has not read this database, and the DRC deck has not run on its GDS.
+``signoff run signoff/dsb.toml --only slack,electrical,routing,antenna --out build/signoff-j14 -j 10`` then read the final database (SJ14, at commit 3718da9, under ``timeout 3000``, beside the CI run C23):
+
+::
+
+   N/A   antenna      the kit has no antenna rules
+   OPEN  electrical   7 of 13 items passed, 1349 s
+           fail slew/func/SS: 1554 pins over; worst clone_1_u_wb_table.g_entry[12].u_gate.u_icg/SE 0.6607 ns (at most 0.32)
+   OPEN  slack        29 of 36 items passed, 1353 s
+           fail setup/func/SS: -0.044576 ns (at least 0), g_cluster[1].u_cluster_in.control_second$_SDFF_PN0_/QN to g_cluster[1].u_cluster_in.done_valid$_SDFF_PN0_/D; 27 of 40512 endpoints miss, by 0.5537 ns in all
+           fail hold/func/FF: -0.031324 ns (at least 0), u_tracker.g_entry[19].entry_line[41]$_DFF_P_/QN to u_tracker.g_entry[27].entry_line[22]$_DFF_P_/SI; 53 of 40506 endpoints miss, by 0.2589 ns in all
+
+Its slack equals the final stage's own. Hold also misses by 11.0 ps at TT (8 endpoints) and by 1.1 ps at SS from the port ``cl7_up_data[15]``; slew misses at 363 pins at TT and 326 at FF, and no pin is over its capacitance limit.
+The routing group was still checking the layout tile by tile when the run's time limit of 50 minutes stopped it, so it reported nothing, and the run gave no verdict.
+The DRC deck has not run on the GDS, and no whole sign-off run of this database has been made.
 The picture of the routed block is ``layout_j14.png``.
 
 The comment in ``flow/droute.tcl`` that states the bound was corrected after the run, which changes the key of every stage from detailed routing on, so make routes the block again at its next call.

@@ -668,5 +668,13 @@ Other runs:
      - c23d78f, J11's global-routing database in scratch folders
      - the stage's last global route again, with 0.45, 0.40 and 0.30 kept back on M2, M3 and M4 (P4a), 0.35, 0.30 and 0.25 (P4b), and 0.40, 0.35 and 0.25 with 0.05 on M5 to M7 (P4c)
      - P4a and P4c left overflow after 30 rounds and were stopped; P4b left 17 tracks over on M4 and M6, 4.1% more wire and setup at -291.6 ps against -60.0 ps; not taken (``p4_layer_relief.rst``)
+   * - SJ14
+     - 3718da9
+     - ``signoff run signoff/dsb.toml --only slack,electrical,routing,antenna --out build/signoff-j14 -j 10`` on J14's final database, stopped after 50 minutes
+     - setup -44.6 ps at SS (27 endpoints), hold -31.3 ps at FF (53), -11.0 ps at TT and -1.1 ps at SS; 1,554 pins over the slew limit at SS, none over capacitance; the routing group had not reported when the run was stopped; no antenna rules in the kit (``j14_bounded_route.rst``)
+   * - C23
+     - 3718da9
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the sign-off run SJ14
+     - ``ci: 11 passed, 0 failed`` in 39 min 49 s
 
 Each run that decided something has a record of its own in this folder.

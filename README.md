@@ -7,7 +7,7 @@ The block is hand-written SystemVerilog, implemented flat on ASAP7 with 18 `fake
 
 The RTL is frozen at commit 7c26195, which mends three defects of the freeze at 52a7930: the cluster enables seen differently by the reply check and the tracker's completion, the host credit counted one cycle early, and a request credit loop of four bridge registers. The outline was derived again at a3f3951 from the placed scan netlist of run J9.
 Run J10 took the frozen RTL from synthesis to the GDS in the flow's own folder: detailed routing ended with no violation, and after the repair stage's Vt swaps the final stage's own extraction gives setup -44.5 ps at SS and hold -36.4 ps at FF.
-The design is not signed off. The sign-off run started on J10's database ended with its machine before it finished, and the database was lost. On the present machine the router runs at about half J10's speed and one whole run takes about 9 hours, longer than a session, so run J14 routed the same global routes to round 5 (`make ROUTE_ROUNDS=5`) in 4 h 14 min and left 1,742 violations, half of them in the compare logic of the writeback table and tracker. J14 went on to the final stage (setup -44.6 ps at SS, hold -31.3 ps at FF, by the flow's own extraction) and a GDS. The power, IR drop, slew and slack of the mended layout were judged by the sign-off command on J11's database after the router's first two rounds (SJ11). The sign-off command has not read J14's database, and the DRC and LVS figures have not been measured.
+The design is not signed off. The sign-off run started on J10's database ended with its machine before it finished, and the database was lost. On the present machine the router runs at about half J10's speed and one whole run takes about 9 hours, longer than a session, so run J14 routed the same global routes to round 5 (`make ROUTE_ROUNDS=5`) in 4 h 14 min and left 1,742 violations, half of them in the compare logic of the writeback table and tracker. J14 went on to the final stage (setup -44.6 ps at SS, hold -31.3 ps at FF, by the flow's own extraction) and a GDS. The power, IR drop and clocks of the mended layout were judged by the sign-off command on J11's database after the router's first two rounds (SJ11), and its slack and slew on J14's (SJ14). No whole sign-off run of J14's database has been made, and the DRC and LVS figures have not been measured.
 The late change has not been applied to the frozen database: its stage stopped on J10's database before placing its new cells (run L4), a fault of the stage that has since been mended.
 
 ![Routed block of run J14](runs/layout_j14.png)
@@ -17,7 +17,7 @@ The routed block of run J14 (die 168.75 x 202.50 um) with the supply and signal 
 ## Targets and results
 
 Runs are named as in the run table in `runs/`. Timing is at SS with 5% OCV and 30 ps setup uncertainty, and at FF for hold with 10 ps.
-J10's and J14's routed timing figures are the flow's own, from their stage reports; the sign-off command has timed neither database.
+J10's routed timing figures are the flow's own, from its stage reports. The sign-off command timed J14's database in its slack and electrical groups alone (SJ14).
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -34,7 +34,7 @@ J10's and J14's routed timing figures are the flow's own, from their stage repor
 | Outline | rectangle 1.2 tall to 1 wide, die at most 36,394 um2 | 168.75 x 202.50 um, 34,172 um2 | J10, a3f3951 |
 | Core clock, placed | no negative slack at SS | -159.8 ps after the repair stage (-469.9 ps before it), -166.8 ps after the tree with 3,462 hold buffers | J10, a3f3951 |
 | Core clock, global routes | no negative slack at SS and FF | -60.0 ps at SS (total -0.68 ns) and -33.6 ps hold after repair with 553 hold buffers; -160.7 ps and -12.8 ps on the fresh routes | J10, a3f3951 |
-| Core clock, routed | no negative slack at SS and FF | setup -44.6 ps (total -0.55 ns) after the repair stage's 306 Vt swaps, from -174.7 ps (total -7.94 ns); hold -31.3 ps (total -0.27 ns), by the final stage's own extraction of the database with 1,742 routing violations; J10, routed clean: -44.5 ps and -36.4 ps | J14, c5dc75f; J10, a3f3951 |
+| Core clock, routed | no negative slack at SS and FF | setup -44.6 ps (total -0.55 ns) after the repair stage's 306 Vt swaps, from -174.7 ps (total -7.94 ns); hold -31.3 ps (total -0.27 ns), by the final stage's own extraction of the database with 1,742 routing violations, and the same by the sign-off command's slack group (27 setup endpoints; hold 53 endpoints at FF, -11.0 ps at TT, -1.1 ps at SS); J10, routed clean: -44.5 ps and -36.4 ps | J14, c5dc75f; SJ14, 3718da9; J10, a3f3951 |
 | Scan | chains of at most 500 flops | 44 chains of at most 435 flops, 18,717 in all, split by clock and stitched again after the tree; on the final netlist every chain shifts as traced, 563 cycles with no failure (`make check-scan`) | J14, c5dc75f, as J10 |
 | Clock tree | one tree from `clk`, non-default rule on the trunk, 50 ps at the port registers | 3,526 clock buffers and 522 clock gates over 18,670 sinks; latency at SS 313.8 to 410.8 ps over the registers (skew 96.9 ps, J14; 98.2 ps in J10) and within 32.9 ps over the macros (`make check-implementation`); on J11's first-stage wires the port registers lie within 40.6 ps of their mean arrival at SS, and 88 register clock pins are over the 60 ps clock slew limit at TT (SJ11) | J14, c5dc75f; SJ11, 122328e |
 | Global routing | signals M2-M7, M8-M9 power, no overflow | 0 tracks over, 50.24% of the capacity used, with 0.25 kept back on M2-M4 and 0.10 on M5-M7 and the trunk rule kept | J10, a3f3951 |
@@ -59,7 +59,7 @@ Open:
 - Detailed routing of the mended layout holds 1,742 violations (J14). One whole run of the router takes about 9 hours on the present machine, longer than a session, and a stopped run cannot be continued, so J14 bounded it at round 5 (`ROUTE_ROUNDS`, default 35), with every count equal to J10's up to there (`runs/j14_bounded_route.rst`). Keeping more capacity back on M2 to M4 at global routing, to shorten the rounds, left overflow on M4 and M6 and slowed setup from -60.0 to -291.6 ps (P4), so it was not taken.
 - No whole sign-off run of J10's or J14's database has been recorded. The one started on J10's (SJ10, on 10 cores) had passed the lock, size, structure, design, crossing, bench, placement, equivalence and coverage groups when the machine was shut down, and the rest, the timing, routing, DRC, LVS, IR, clock and electrical groups among them, had not reported. J10's database was lost with its machine. The rebuild on the present machine (J11) repeats J10 exactly up to global routing and through the router's first two rounds (85,607 and 35,576 violations), which took 50.4 and 73.8 minutes against J10's 24.6 and 35.6, so a whole run takes about 9 hours here and cannot end inside a session. Detailed routing was split into two stages to spread it over two sessions, but a second run of the router on the first two rounds' wires starts its rounds again from round 0: its rounds 0, 1 and 2 took 29.2, 32.8 and 29.2 minutes and each left the same 34,972 violations, and only its round 3 lowered it, to 6,917 after 40.8 minutes (J13, `runs/j12_second_stage.rst`). A stopped run cannot be continued at the round where it stopped, so the split only added time, and detailed routing is one stage again. The router also started its rounds over the whole block when it routed a repair's changed nets on a routed database (R4), so on this machine no stage that routes in detail, the timing ECO's and the late change's included, is expected to end inside a session unless its rounds are bounded as in J14.
 - Setup misses by 44.6 ps at SS (total 0.55 ns) and hold by 31.3 ps at FF (total 0.27 ns) on J14's routed database after the repair stage, by the final stage's own extraction (J10: 44.5 ps and 36.4 ps). The worst setup endpoints are cluster 1's ingress registers (`done_valid`, `message_write`), the enables of writeback entry 40's clock gate clones and the writeback admission's `admitted_line`; the worst hold endpoints are a scan input in tracker entry 27, cluster 2's capture registers and the data pins of writeback macro 1. The repair stage swaps Vt only, which changes no wire; hold needs cells added. The timing ECO stage `make route-eco`, which adds hold buffers and sizes cells on the routed database and routes the changed nets again, is written and has not been run. On J11's database after the first routing stage, without the swaps, the sign-off command measured setup -161.1 ps at SS (302 endpoints) and hold -36.5 ps at FF (60 endpoints), and at SS -2.6 ps from the port `cl7_up_data[15]` (SJ11).
-- Slew misses on J11's first-stage wires: 1,402 pins over the 320 ps limit at SS, 371 at TT and 352 at FF, worst 646 ps at the SE pin of a writeback entry's clock gate clone, and one flop output 0.28 fF over its capacitance limit at FF (SJ11). No stage repairs slew on the extracted wires; the timing ECO stage sizes cells for setup and adds hold buffers only.
+- Slew misses on J14's routed database: 1,554 pins over the 320 ps limit at SS, 363 at TT and 326 at FF, worst 660.7 ps at the SE pin of a writeback entry's clock gate clone, and no pin over its capacitance limit (SJ14). On J11's first-stage wires: 1,402 pins at SS and one flop output 0.28 fF over its capacitance limit at FF (SJ11). No stage repairs slew on the extracted wires; the timing ECO stage sizes cells for setup and adds hold buffers only.
 - Clock slew at TT is over the 60 ps limit at 88 register clock pins on J11's first-stage wires, worst 297.5 ps in tracker entry 27, where one leaf net under a clock gate clone carries 48.2 fF against about 16 fF on its neighbours (SJ11). The port registers lie within 40.6 ps of their mean arrival at SS, inside the 50 ps limit.
 - DRC, LVS and antennas by the sign-off command have not been measured on a routed database of the mended RTL. J14's GDS was written with no error by `flow/gds.py`.
 - The late change has not been applied to the frozen database. Its stage read J10's final database, made its patch (140 registers added, 3,390 renamed, 1,058 cells copied) and stopped before placing the new line bits, because it took every new cell for a frozen one: it listed the frozen cells by database id before it removed the fillers, whose ids the database then gave to the new cells. The stage now removes the fillers before it lists the frozen cells, and on a filled detailed-placement database of the frozen netlist it then runs to incremental global routing with 1,930 cells added and none moved (L5). It has not yet run on a routed database again; J14's final database is the one it would read.
