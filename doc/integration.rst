@@ -247,7 +247,6 @@ On that basis the static drop is 2.12% on ``VSS`` and 1.91% on ``VDD`` (SJ11), w
 
 The specification's limit of 3% static drop on each rail applies to this level, from the M9 straps to the cells and macros.
 The top's drop from its supply to the straps comes on top of it, so the top must budget its own share and can count on no margin inside the block.
-At a depth of 48 the block alone reached 3.60% on ``VDD`` and 3.59% on ``VSS`` with its upper mesh at a 20 um pitch (SG2). The mesh is now at 10 um and has not been judged on the frozen design.
 
 Clocks and port timing
 ----------------------

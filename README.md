@@ -78,7 +78,7 @@ Open:
 | `make route-eco` | the timing ECO on the repair stage's database: hold buffers and cell sizing on the extracted parasitics, the new and resized cells legalized with every other cell held, and the nets at them routed again, to `build/flow/route_eco.odb`. Written and not yet run; the final stage still reads the repair stage's database |
 | `make reports`, `layout` | timing by path group, utilization, the placement picture and the floorplan check; the picture of the routed block. `flow/unit_image.tcl` draws the placement with registers coloured by unit, and `scripts/congestion_image.py` the global router's overflow from its congestion report. `scripts/tile_density.tcl`, `tile_growth.tcl` and `spot_cells.tcl` give a database's cell density by 20 um tile, the cells that a stage added to each tile, and the cells of one box |
 | `make check-scan`, `check-reset`, `check-implementation` | the own checks: shift through every chain of the final netlist, four-state reset simulation in Icarus, and utilization, Vt mix, skew and insertion delay on the final database with its SPEF (`IMPL_DB=build/flow/place.odb IMPL_STAGE=place` for the placed one); each has a `-fault` target that must see it fail |
-| `make signoff` | every stage to GDS, `signoff run signoff/dsb.toml`, the late change to its GDS with `signoff run signoff/dsb_eco.toml`, both designs' views and the own checks (hours, outside CI); only SIGNOFF PASS counts. `signoff run signoff/dsb.toml --only GROUPS -D stage=NAME --out DIR` judges some groups on the database of an earlier stage, such as `route_start` |
+| `make signoff` | every stage to GDS, `signoff run signoff/dsb.toml`, the late change to its GDS with `signoff run signoff/dsb_eco.toml`, both designs' views and the own checks (hours, outside CI); only SIGNOFF PASS counts. `signoff run signoff/dsb.toml --only GROUPS -D stage=NAME --out DIR` judges some groups on the database of an earlier stage, such as `route` |
 | `make views`, `eco-views` | the hand-off views of the frozen design in `build/views/dsb/` and of the late change in `build/views/dsb_eco/`: GDS, LEF abstract, netlists, SPEF, the written SDC of each mode and Liberty at SS, TT and FF, each corner in a session of its own (`VIEWS_DB` and `ECO_VIEWS_DB` name other databases) |
 | `make model` | both Murphi models and their rejected variants (about 11 minutes, outside CI) |
 | `make eco-rtl`, `eco-synth` | the late change: the patches in `eco/` applied to copies of the frozen RTL and bench under `build/eco`, with the design file `build/eco/design.json` that `signoff/dsb_eco.toml` reads, and the synthesis of the patched RTL to `build/eco/synth.v` |
