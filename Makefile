@@ -12,11 +12,19 @@ ROUTE_CORES ?= 14
 # violations in the database, which sign-off's routing check fails on, and it enters the key of every stage
 # from detailed routing on. Run J14 routed to round 5 to end inside a session on a slower machine.
 ROUTE_ROUNDS ?= 35
+
+# A second run of the router on the routed wires, for a machine on which one run cannot end inside a session.
+# ROUTE_AGAIN=N (default 0: no second run) runs the router again on the detailed-routing stage's database, to
+# its round N, and the repair stage then reads that database. A second run starts its rounds over: in run J13
+# its rounds 0 to 2 took about 30 minutes each and left the count where it was, and its round 3, the first to
+# rip up only near the violations, lowered it. The setting enters the key of every stage after the first run.
+ROUTE_AGAIN ?= 0
+ROUTED := $(if $(filter 0,$(ROUTE_AGAIN)),route,route_again)
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 BUILD := build/flow
 
-export NUM_CORES FLOW_HOME ROUTE_ROUNDS
+export NUM_CORES FLOW_HOME ROUTE_ROUNDS ROUTE_AGAIN ROUTED
 export TMPDIR := /tmp
 export BUILD_DIR := $(BUILD)
 export FLOW_DIR := flow
@@ -32,7 +40,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 RUN = /usr/bin/time -f '%e s, %M kB' -o $(BUILD)/logs/$(1).time
 
 .PHONY: synth floorplan place dplace reports check-floorplan check-floorplan-fault model ci clean FORCE
-.PHONY: cts groute route route-repair final gds layout signoff groute-probe eco-rtl eco-synth macro-lib
+.PHONY: cts groute route route-again route-repair final gds layout signoff groute-probe eco-rtl eco-synth macro-lib
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
@@ -41,6 +49,7 @@ dplace: $(BUILD)/dplace.odb
 cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
+route-again: $(BUILD)/route_again.odb
 route-repair: $(BUILD)/route_repair.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
@@ -68,11 +77,13 @@ FINAL_INPUTS := $(ROUTE_REPAIR_INPUTS) flow/finish.tcl
 GDS_INPUTS := $(FINAL_INPUTS) flow/gds.py
 KEY_cts := $(call key,$(CTS_INPUTS))
 KEY_groute := $(call key,$(GROUTE_INPUTS))
-route_key = $(shell (cat $(sort $(1)); echo "router rounds $(ROUTE_ROUNDS)") | sha256sum | cut -c1-32)
+AGAIN := $(if $(filter 0,$(ROUTE_AGAIN)),,second run to round $(ROUTE_AGAIN))
+route_key = $(shell (cat $(sort $(1)); echo "router rounds $(ROUTE_ROUNDS)"$(if $(2),; echo "$(2)")) | sha256sum | cut -c1-32)
 KEY_route := $(call route_key,$(ROUTE_INPUTS))
-KEY_route_repair := $(call route_key,$(ROUTE_REPAIR_INPUTS))
-KEY_final := $(call route_key,$(FINAL_INPUTS))
-KEY_gds := $(call route_key,$(GDS_INPUTS))
+KEY_route_again := $(call route_key,$(ROUTE_INPUTS),$(AGAIN))
+KEY_route_repair := $(call route_key,$(ROUTE_REPAIR_INPUTS),$(AGAIN))
+KEY_final := $(call route_key,$(FINAL_INPUTS),$(AGAIN))
+KEY_gds := $(call route_key,$(GDS_INPUTS),$(AGAIN))
 
 # A stage fails on a constraint that matches nothing and on an unconstrained endpoint or input.
 unmatched = ! grep -E 'STA-03(49|51|61|63|66)|Warning: There (is|are) [0-9]+ ' $(BUILD)/logs/$(1).log
@@ -141,11 +152,18 @@ $(BUILD)/groute.odb: $(BUILD)/groute.key $(BUILD)/cts.odb
 # kept with any violations left, and their count is printed.
 $(BUILD)/route.odb: $(BUILD)/route.key $(BUILD)/groute.odb
 	awk '/^Total/ {print; if ($$NF != 0) exit 1}' $(BUILD)/reports/groute_overflow.txt
-	$(call RUN,route) env NUM_CORES=$(ROUTE_CORES) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(BUILD)/logs/route.log
+	$(call RUN,route) env NUM_CORES=$(ROUTE_CORES) ROUTE_FROM=groute ROUTE_TO=route ROUTE_END=$(ROUTE_ROUNDS) \
+	  $(OPENROAD) flow/droute.tcl 2>&1 | tee $(BUILD)/logs/route.log
 	cat $(BUILD)/reports/route_drc.txt
 
+$(BUILD)/route_again.odb: $(BUILD)/route_again.key $(BUILD)/route.odb
+	test $(ROUTE_AGAIN) -gt 0
+	$(call RUN,route_again) env NUM_CORES=$(ROUTE_CORES) ROUTE_FROM=route ROUTE_TO=route_again ROUTE_END=$(ROUTE_AGAIN) \
+	  $(OPENROAD) flow/droute.tcl 2>&1 | tee $(BUILD)/logs/route_again.log
+	cat $(BUILD)/reports/route_again_drc.txt
+
 # setup repair by Vt swaps on the extracted routed database, which changes no wire
-$(BUILD)/route_repair.odb: $(BUILD)/route_repair.key $(BUILD)/route.odb
+$(BUILD)/route_repair.odb: $(BUILD)/route_repair.key $(BUILD)/$(ROUTED).odb
 	$(call RUN,route_repair) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/logs/route_repair.log
 	cat $(BUILD)/reports/route_repair_drc.txt
 

@@ -1,24 +1,27 @@
+# Detailed routing from ROUTE_FROM's database to ROUTE_TO's: the global routes (groute to route), or a second
+# run of the router on routed wires (route to route_again).
 source $::env(FLOW_DIR)/setup.tcl
-read_stage groute
+read_stage $::env(ROUTE_FROM)
 set reports $::env(BUILD_DIR)/reports
+set stage $::env(ROUTE_TO)
 
 # The router takes its layers, M2 to M7, from set_routing_layers in the floorplan stage.
-# It stops after round ROUTE_ROUNDS of its 64, counted from round 0, which make sets to 35 unless told
-# otherwise. In run J5 the last violation, a signal wire beside the M3 landing of a rail-to-strap via stack,
-# stood from round 32 to round 52 and beyond, while single rounds took up to 26 minutes.
+# It stops after round ROUTE_END of its 64, counted from round 0: make gives ROUTE_ROUNDS, 35 unless told
+# otherwise, to the first run. In run J5 the last violation, a signal wire beside the M3 landing of a
+# rail-to-strap via stack, stood from round 32 to round 52 and beyond, while single rounds took up to 26 minutes.
 # The violations are also written every fifth round, so that a run stopped early still shows where they lie.
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter $::env(ROUTE_ROUNDS) -verbose 1
+detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 -droute_end_iter $::env(ROUTE_END) -verbose 1
 
 # A routed database with violations is still written, since a late change starts from it. The count stands
-# in the log and in reports/route_drc.txt, and sign-off's routing check fails on it.
+# in the log and in reports/<stage>_drc.txt, and sign-off's routing check fails on it.
 set violations [drt::detailed_route_num_drvs]
-set file [open $reports/route_drc.txt w]
+set file [open $reports/${stage}_drc.txt w]
 puts $file "detailed route: $violations violations"
 close $file
 if {$violations > 0} {
-  puts "droute: WARNING $violations violations left, listed in $reports/route_drc.rpt"
+  puts "droute: WARNING $violations violations left, listed in $reports/${stage}_drc.rpt"
 }
 
-check_antennas -report_file $reports/route_antennas.txt
+check_antennas -report_file $reports/${stage}_antennas.txt
 
-write_db $::env(BUILD_DIR)/route.odb
+write_db $::env(BUILD_DIR)/$stage.odb

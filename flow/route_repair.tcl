@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/timing.tcl
 set ::clock_tree_built 1
-read_stage route
+read_stage $::env(ROUTED)
 set build $::env(BUILD_DIR)
 set reports $build/reports
 set block [ord::get_db_block]
@@ -148,7 +148,7 @@ write_slack route_repair
 # written database had lost them on 8,158 nets, while swapMaster itself keeps them. The swaps are therefore
 # applied to a fresh copy of the routed database, whose wires stay, and that copy is written.
 set routed [odb::dbDatabase_create]
-odb::read_db $routed $build/route.odb
+odb::read_db $routed $build/$::env(ROUTED).odb
 set routed_block [[$routed getChip] getBlock]
 foreach inst [$routed_block getInsts] {
   if {[string match FILLER* [[$inst getMaster] getName]]} {
@@ -178,12 +178,12 @@ if {$unrouted > 0} {
 }
 puts "route_repair: [expr {[llength $swaps] / 2}] cells swapped for another Vt, every signal net keeps its wires"
 
-# The route stage's violation count stands, since no wire changed.
-set file [open $reports/route_drc.txt]
+# The routed stage's violation count stands, since no wire changed.
+set file [open $reports/$::env(ROUTED)_drc.txt]
 set line [string trim [read $file]]
 close $file
 if {![regexp {^detailed route: ([0-9]+) violations$} $line -> violations]} {
-  error "route_repair: $reports/route_drc.txt gives no count: $line"
+  error "route_repair: $reports/$::env(ROUTED)_drc.txt gives no count: $line"
 }
 set file [open $reports/route_repair_drc.txt w]
 puts $file "detailed route after repair: $violations violations"
