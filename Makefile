@@ -71,7 +71,7 @@ KEY_repair := $(call key,$(REPAIR_INPUTS))
 KEY_dplace := $(call key,$(DPLACE_INPUTS))
 CTS_INPUTS := $(DPLACE_INPUTS) flow/timing.tcl flow/scan_reorder.tcl flow/cts.tcl
 GROUTE_INPUTS := $(CTS_INPUTS) flow/routing.tcl flow/groute.tcl
-ROUTE_INPUTS := $(GROUTE_INPUTS) flow/droute.tcl
+ROUTE_INPUTS := $(GROUTE_INPUTS) flow/route_retry.tcl flow/droute.tcl
 ROUTE_REPAIR_INPUTS := $(ROUTE_INPUTS) flow/route_repair.tcl
 FINAL_INPUTS := $(ROUTE_REPAIR_INPUTS) flow/finish.tcl
 GDS_INPUTS := $(FINAL_INPUTS) flow/gds.py
@@ -170,7 +170,7 @@ $(BUILD)/route_repair.odb: $(BUILD)/route_repair.key $(BUILD)/$(ROUTED).odb
 # The timing ECO on the routed database: hold buffers and sizing on the extracted parasitics, the new and
 # resized cells legalized with every other cell held, and the nets at them routed again. Not yet a stage of
 # the chain to the final database, which still reads the repair stage's.
-ROUTE_ECO_INPUTS := $(ROUTE_REPAIR_INPUTS) flow/route_retry.tcl flow/route_eco.tcl
+ROUTE_ECO_INPUTS := $(ROUTE_REPAIR_INPUTS) flow/route_eco.tcl
 KEY_route_eco := $(call route_key,$(ROUTE_ECO_INPUTS))
 .PHONY: route-eco
 route-eco: $(BUILD)/route_eco.odb

@@ -1,6 +1,7 @@
 # Detailed routing from ROUTE_FROM's database to ROUTE_TO's: the global routes (groute to route), or a second
 # run of the router on routed wires (route to route_again).
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/route_retry.tcl
 read_stage $::env(ROUTE_FROM)
 set reports $::env(BUILD_DIR)/reports
 set stage $::env(ROUTE_TO)
@@ -10,7 +11,7 @@ set stage $::env(ROUTE_TO)
 # otherwise, to the first run. In run J5 the last violation, a signal wire beside the M3 landing of a
 # rail-to-strap via stack, stood from round 32 to round 52 and beyond, while single rounds took up to 26 minutes.
 # The violations are also written every fifth round, so that a run stopped early still shows where they lie.
-detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 -droute_end_iter $::env(ROUTE_END) -verbose 1
+route_with_retry -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 -droute_end_iter $::env(ROUTE_END) -verbose 1
 
 # A routed database with violations is still written, since a late change starts from it. The count stands
 # in the log and in reports/<stage>_drc.txt, and sign-off's routing check fails on it.

@@ -20,6 +20,18 @@ proc mean {points} {
     [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $count}]]
 }
 
+# the point with the median x and the median y of a list: the least total Manhattan distance to the points,
+# which one far point, such as an off-path input's driver, does not pull away as it pulls the mean
+proc median {points} {
+  set middle [expr {([llength $points] - 1) / 2.0}]
+  set result {}
+  foreach axis {0 1} {
+    set values [lsort -integer [lmap point $points {lindex $point $axis}]]
+    lappend result [expr {([lindex $values [expr {int(floor($middle))}]] + [lindex $values [expr {int(ceil($middle))}]]) / 2}]
+  }
+  return $result
+}
+
 # end of a scan link: the next SI, or the scan output's buffer
 proc chain_sink {net} {
   foreach bterm [$net getBTerms] {
@@ -352,8 +364,9 @@ foreach inst $line_state {
   incr index
 }
 
-# port buffers at their pins, other new cells at the mean position of their neighbours, without clock nets
-# and nets over 40 pins
+# port buffers at their pins, other new cells at the median position of their neighbours, without clock nets
+# and nets over 40 pins. At the mean, a new gate whose off-path input came from a frozen driver 100 um away
+# lay 60 um off its path, which ran 1.3 ns late on the global routes (run L6).
 set core [$block getCoreArea]
 set neighbours {}
 foreach inst $added {
@@ -381,7 +394,7 @@ foreach inst $added {
   dict set neighbours $inst [list $fixed $moving]
   if {![dict exists $position $inst]} {
     if {[llength $fixed]} {
-      dict set position $inst [mean $fixed]
+      dict set position $inst [median $fixed]
     } else {
       dict set position $inst [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
     }
@@ -392,7 +405,7 @@ for {set pass 0} {$pass < 30} {incr pass} {
     lassign [dict get $neighbours $inst] fixed moving
     set points [concat $fixed [lmap peer $moving {dict get $position $peer}]]
     if {$inst ni $line_state && ![dict exists $pinned $inst] && [llength $points]} {
-      dict set position $inst [mean $points]
+      dict set position $inst [median $points]
     }
   }
 }
@@ -484,7 +497,11 @@ dict for {flop chain} $chain_of {
     lappend candidates [list $flop {*}[centre $flop]]
   }
 }
+# A new flop reaches a frozen scan input through a new buffer beside that input, since repair can neither
+# size the flop (SDFHx1 has no larger variant) nor buffer a net that a frozen pin reads: without it, a line
+# bit's output carried 58 fF and a slew of 771 ps (run L7).
 set joined {}
+set links 0
 foreach inst [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} \
     [dict keys $clocks]] {
   lassign [centre $inst] x y
@@ -510,7 +527,19 @@ foreach inst [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - 
   set net [$sink getNet]
   $sink disconnect
   [$inst findITerm SI] connect $net
-  $sink connect [[$inst findITerm QN] getNet]
+  set output [[$inst findITerm QN] getNet]
+  if {[dict exists $frozen [[$sink getInst] getId]]} {
+    set buffer [odb::dbInst_create $block $buffer_master eco_link_$links]
+    [$buffer findITerm A] connect $output
+    set output [odb::dbNet_create $block eco_link_net_$links]
+    [$buffer findITerm Y] connect $output
+    lassign [centre [$sink getInst]] sink_x sink_y
+    $buffer setLocation $sink_x $sink_y
+    $buffer setPlacementStatus PLACED
+    lappend touched [[$inst findITerm QN] getNet]
+    incr links
+  }
+  $sink connect $output
   [$inst findITerm SE] connect [[$best findITerm SE] getNet]
   set chain [dict get $chain_of $best]
   dict set link $inst $sink
@@ -524,6 +553,7 @@ foreach inst [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - 
 dict for {chain count} $joined {
   puts "eco: chain $chain takes $count new flops, [dict get $length $chain] in all"
 }
+puts "eco: $links scan link buffers"
 
 # A frozen net that gains two or more new loads, or one more than 10 um away, drives them through a new
 # buffer beside its driver. The frozen net then keeps nearly its load, and repair can work on the new one.
@@ -581,49 +611,55 @@ puts "eco: $isolated isolation buffers"
 global_connect
 legalize $frozen
 
-# repair of the new paths only: frozen cells, their nets and port nets are kept
-set kept_insts {}
-set kept_nets {}
-foreach inst [$block getInsts] {
-  if {[dict exists $frozen [$inst getId]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend kept_insts $inst
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net isDoNotTouch]} {
-    continue
-  }
-  set keep [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    if {[dict exists $frozen [[$iterm getInst] getId]]} {
-      set keep 1
-      break
+# repair of the new paths only, on the parasitics last estimated: frozen cells, their nets and port nets are kept
+proc repair_new {frozen} {
+  set block [ord::get_db_block]
+  set kept_insts {}
+  set kept_nets {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $frozen [$inst getId]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend kept_insts $inst
     }
   }
-  if {$keep} {
-    $net setDoNotTouch 1
-    lappend kept_nets $net
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    set keep [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $frozen [[$iterm getInst] getId]]} {
+        set keep 1
+        break
+      }
+    }
+    if {$keep} {
+      $net setDoNotTouch 1
+      lappend kept_nets $net
+    }
   }
+  repair_design
+
+  # Cloning, pin swaps and buffer removal would connect new pins to frozen nets, so they are left out.
+  repair_timing -setup -repair_tns 100 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin 5
+  set_dont_use [get_lib_cells */HB*]
+  foreach inst $kept_insts {
+    $inst setDoNotTouch 0
+  }
+  foreach net $kept_nets {
+    $net setDoNotTouch 0
+  }
+  global_connect
 }
+
 set touched [lsort -unique [lmap net $touched {$net getName}]]
 estimate_parasitics -placement
 write_slack eco_before_repair
 report_checks -path_delay max -fields {slew capacitance fanout} > $reports/eco_before_repair_path.txt
-repair_design
-
-# Cloning, pin swaps and buffer removal would connect new pins to frozen nets, so they are left out.
-repair_timing -setup -repair_tns 100 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 5
+repair_new $frozen
 set frozen_after [flop_slack $frozen_flops]
-foreach inst $kept_insts {
-  $inst setDoNotTouch 0
-}
-foreach net $kept_nets {
-  $net setDoNotTouch 0
-}
-global_connect
 legalize $frozen
 check_placement -verbose
 
@@ -662,6 +698,40 @@ foreach net [dict keys $changed_nets] {
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 global_connect
+
+# The global routes give the new nets loads that the placement estimate missed (run L6), so the new paths are
+# repaired again on them, and the cells that this adds or moves are legalized and their nets routed again.
+estimate_parasitics -global_routing
+write_slack eco_groute_before_repair
+report_checks -path_delay max -fields {slew capacitance fanout} > $reports/eco_groute_before_repair_path.txt
+repair_new $frozen
+global_route -start_incremental
+legalize $frozen
+check_placement -verbose
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen [$inst getId]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed_nets $net]} {
+      dict set changed_nets $net 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend rerouted [$net getName]
+    }
+  }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion_repaired.rpt
+global_connect
+set moved {}
+foreach inst [$block getInsts] {
+  set id [$inst getId]
+  if {[dict exists $frozen $id] && [lindex [dict get $frozen $id] 1] ne [$inst getLocation]} {
+    lappend moved [$inst getName]
+  }
+}
 
 set masters {}
 set added_count 0
