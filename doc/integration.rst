@@ -239,11 +239,11 @@ The top must feed every strap along its length.
 The block's static drop is judged with each rail fed at all of its M9 pin shapes (as in run SG2), so a strap left unfed puts the drop outside what was analysed.
 The top can reach the straps from a horizontal layer above M9 with via arrays, or with M9 straps of its own laid over them.
 
-On the sustained workload at TT the block draws 67.65 mW (run SJ11, on J11's placement and first-stage wires), of which the 18 macros account for 21.61 mW.
-At 0.7 V that is about 97 mA on each rail. The figure can still change with the final database.
+On the sustained workload at TT the block draws 67.7 mW (run SJ15, on J14's routed database), of which the 18 macros account for 21.6 mW.
+At 0.7 V that is about 97 mA on each rail.
 The IR analysis counts each macro at 1.2 mW, 21.6 mW for the 18, beside the logic's power on the sustained workload.
 It reads a copy of the macro's typical view with neither internal power nor leakage, made at build time, because the kit's view carries power of its own (its internal power and 128.9 uW of leakage) that the analysis would add to the 1.2 mW.
-On that basis the static drop is 2.12% on ``VSS`` and 1.91% on ``VDD`` (SJ11), worst in the north band at the end of a row beside a snoop-data macro, and no supply branch carries more than 0.83 mA.
+On that basis the static drop is 1.93% on ``VSS`` and 1.79% on ``VDD`` (SJ15), worst in the north band beside a snoop-data macro's clock buffer, and no supply branch carries more than 0.83 mA.
 
 The specification's limit of 3% static drop on each rail applies to this level, from the M9 straps to the cells and macros.
 The top's drop from its supply to the straps comes on top of it, so the top must budget its own share and can count on no margin inside the block.
@@ -499,19 +499,19 @@ The supply straps are those of J10. The order and lengths of the scan chains, th
    * - Open check
      - State
    * - routing
-     - 1,742 violations after round 5, where the router was stopped, and no antenna violation by the router's check (J14); J10's router ended with no violation after round 23; the sign-off command has read neither database
+     - 1,742 violations after round 5, where the router was stopped, and no antenna violation by the router's check (J14); a second run on J14's wires stopped in its round 2 (J15); J10's router ended with no violation after round 23; the sign-off command's routing group has not finished on either database
    * - drc, lvs
-     - not run on J10's or J14's GDS
+     - on J14's GDS, 44 DRC markers in 10 rules in the 72 windows that the deck ran on, and 206 shorts by LVS, all from the bounded route (SJ15)
    * - slack
      - setup -44.6 ps at SS and hold -31.3 ps at FF after the repair stage's Vt swaps, by the flow's own extraction and by the sign-off command's slack group (J14, SJ14; J10: -44.5 ps and -36.4 ps); on J11's first-stage wires without the swaps, setup -161.1 ps at SS and hold -36.5 ps at FF (SJ11)
    * - clocks
      - clock slew at TT over 60 ps at 88 register clock pins, worst 297.5 ps, on J11's first-stage wires (SJ11); the port registers lie within 40.6 ps of their mean arrival at SS
    * - electrical
      - 1,554 pins over the slew limit at SS on J14's routed database, none over capacitance (SJ14)
-   * - gatesim, equiv, structure, crossings, macros, grid, antenna, corners, parasitics, goals
+   * - gatesim, equiv, structure, crossings, macros, grid, corners, parasitics, goals
      - not reported on a routed database of the mended RTL, since the sign-off run on J10's ended with the machine
    * - record
      - the recorded figures are those of SG2 at a depth of 48
 
-The late change has not been applied to the frozen database: its stage stopped on J10's final database before placing its new cells (L4).
+The late change's stage has run on J14's final database through incremental global routing, with no frozen cell moved and the worst new path at -91.6 ps on the global routes (L9). It has not been routed in detail.
 The block synthesizes to 95,447 cells (J10) against the planned 50,000, under the ceiling of 100,000.

@@ -676,5 +676,33 @@ Other runs:
      - 3718da9
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the sign-off run SJ14
      - ``ci: 11 passed, 0 failed`` in 39 min 49 s
+   * - L6
+     - 0f24f02
+     - ``make eco ECO_DB=<copy of J14's final database> ROUTE_ROUNDS=8``, stopped 3 minutes into detailed routing
+     - 1,889 cells added, none moved, 2,768 nets routed again; new paths -301.9 ps after repair on placement estimates, then setup -1,327.6 ps (total -20.56 ns) and hold -64.9 ps on the incremental global routes, worst through a gate placed 60 um off its path; no detailed routing (``l6_eco_timing.rst``)
+   * - J15
+     - 7d0a10f
+     - ``make route-again ROUTE_ROUNDS=5 ROUTE_AGAIN=10``, a second router run on J14's routed database, alone on the machine
+     - rounds 0 and 1 took 36.2 and 35.8 min and left 2,132 violations each; round 2 stopped the run after 83 min in all with DRT-1231, a scan input without access point, at a peak of 45.9 GB; no database written (``j15_second_run.rst``)
+   * - L7
+     - ``flow/eco.tcl`` with median placement and a second repair on the global routes, on J14's final database
+     - ``make eco-groute``
+     - 2,191 cells added, none moved, 3,073 nets routed again; setup -168.8 ps (total -1.54 ns) and hold -37.5 ps on the global routes, worst from a new line bit whose output carries 58.2 fF (``l6_eco_timing.rst``)
+   * - L8
+     - as L7, with the new flops' outputs no longer held for a frozen scan input
+     - ``make eco-groute``
+     - stopped in the first repair with RSZ-3006, since the resizer may not move the frozen scan input to a buffer (``l6_eco_timing.rst``)
+   * - L9
+     - 21b379e
+     - ``make eco-groute`` on J14's final database, with a buffer ahead of each frozen scan input that a new flop drives
+     - 2,462 cells added (124 link buffers, 372 isolation buffers), none moved, 3,344 nets routed again; on the global routes the worst path into a new flop -91.6 ps and from one +43.0 ps, every endpoint -143.4 ps (total -1.48 ns, on frozen paths) and hold -37.5 ps (``l6_eco_timing.rst``)
+   * - SJ15
+     - 7d0a10f
+     - ``signoff run signoff/dsb.toml --only clocks,power,ir,drc,lvs --out build/signoff-sj15 -j 8`` on J14's final database and GDS
+     - power 67.7 mW and IR drop 1.93% on VSS and 1.79% on VDD, both passed; DRC 44 markers in 10 rules in 72 of 357 windows, all in the routing hot spot; LVS 206 shorts, from the bounded route (``sj15_layout_groups.rst``)
+   * - C24
+     - 7d0a10f
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside L7 and L8
+     - ``ci: 11 passed, 0 failed`` in 31 min 43 s; a first start on 0f24f02 was stopped after 25 minutes to leave J15 its memory
 
 Each run that decided something has a record of its own in this folder.
