@@ -175,3 +175,4 @@ The whole block's worst, -143.4 ps, lies on frozen paths, which the stage may no
 The hold misses, 887 endpoints on the estimate, are frozen ones as well; the second hold repair added nothing.
 2,462 cells exceed the sign-off configuration's goal of 2,000 added cells, which was set before the stage had run, and stay listed until the stage has run through detailed routing.
 Detailed routing, fill and the GDS of the late change have not been run: with the router's first rounds over the whole block at about 36 minutes each, the stage does not fit in what was left of the session.
+In L7 and L9 the congestion report of the incremental global route after the second repair was written into the working folder under the name of a database object (such as ``_904ca9be9f550000_p_odb__dbInst``, 69 kB of horizontal congestion markers) and not as ``reports/eco_congestion_repaired.rpt``, and neither incremental route wrote ``reports/eco_congestion.rpt``; the cause in the tool was not traced, and the stage does not yet work round it.

@@ -704,5 +704,9 @@ Other runs:
      - 7d0a10f
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside L7 and L8
      - ``ci: 11 passed, 0 failed`` in 31 min 43 s; a first start on 0f24f02 was stopped after 25 minutes to leave J15 its memory
+   * - C25
+     - 21b379e
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the sign-off run SJ15
+     - ``ci: 11 passed, 0 failed`` in 26 min 54 s
 
 Each run that decided something has a record of its own in this folder.
