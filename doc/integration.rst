@@ -505,7 +505,7 @@ The supply straps are those of J10. The order and lengths of the scan chains, th
    * - slack
      - setup -44.6 ps at SS and hold -31.3 ps at FF after the repair stage's Vt swaps, by the flow's own extraction and by the sign-off command's slack group (J14, SJ14; J10: -44.5 ps and -36.4 ps); on J11's first-stage wires without the swaps, setup -161.1 ps at SS and hold -36.5 ps at FF (SJ11)
    * - clocks
-     - clock slew at TT over 60 ps at 88 register clock pins, worst 297.5 ps, on J11's first-stage wires (SJ11); the port registers lie within 40.6 ps of their mean arrival at SS
+     - clock slew at TT over 60 ps at 90 register clock pins, worst 288.7 ps, on J14's routed database (SJ15); the port registers lie within 41.2 ps of their mean arrival at SS
    * - electrical
      - 1,554 pins over the slew limit at SS on J14's routed database, none over capacitance (SJ14)
    * - gatesim, equiv, structure, crossings, macros, grid, corners, parasitics, goals

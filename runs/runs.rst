@@ -699,7 +699,7 @@ Other runs:
    * - SJ15
      - 7d0a10f
      - ``signoff run signoff/dsb.toml --only clocks,power,ir,drc,lvs --out build/signoff-sj15 -j 8`` on J14's final database and GDS
-     - power 67.7 mW and IR drop 1.93% on VSS and 1.79% on VDD, both passed; DRC 44 markers in 10 rules in 72 of 357 windows, all in the routing hot spot; LVS 206 shorts, from the bounded route (``sj15_layout_groups.rst``)
+     - power 67.7 mW and IR drop 1.93% on VSS and 1.79% on VDD, both passed; DRC 44 markers in 10 rules in 72 of 357 windows, all in the routing hot spot; LVS 206 shorts, from the bounded route; clock slew at TT over 60 ps at 90 register clock pins, worst 288.7 ps, port registers within 41.2 ps of their mean at SS; 86 min in all (``sj15_layout_groups.rst``)
    * - C24
      - 7d0a10f
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside L7 and L8

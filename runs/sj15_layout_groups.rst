@@ -45,3 +45,10 @@ LVS
 The group failed with 206 shorts, such as ``VSS`` to ``net20741`` to ``net20941`` and ``VDD`` to ``_014991_`` to ``_016763_`` to ``_061137_``.
 The router's own report lists 408 metal shorts and 19 cut shorts among J14's violations, so the shorts are the bounded route's, and the kit has no LVS deck of its own: the command traced the GDS's metal and vias to the cells' pins.
 The other six LVS items passed.
+
+Clocks
+------
+
+The group ran for 5,150 s, most of it in the constraint audits of the two modes, and 14 of its 16 items passed.
+Clock slew at TT is over the 60 ps limit at 90 of the 18,717 register clock pins in both modes, worst 288.7 ps at tracker entry 27's ``entry_line[22]``, the same pin as in SJ11 (88 pins, 297.5 ps).
+The port registers lie within 41.2 ps of their mean arrival at SS (limit 50 ps), the register skew is 95.3 ps, and the mean latency of ``clk`` at SS is 350.9 ps.

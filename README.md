@@ -36,7 +36,7 @@ J10's routed timing figures are the flow's own, from its stage reports. The sign
 | Core clock, global routes | no negative slack at SS and FF | -60.0 ps at SS (total -0.68 ns) and -33.6 ps hold after repair with 553 hold buffers; -160.7 ps and -12.8 ps on the fresh routes | J10, a3f3951 |
 | Core clock, routed | no negative slack at SS and FF | setup -44.6 ps (total -0.55 ns) after the repair stage's 306 Vt swaps, from -174.7 ps (total -7.94 ns); hold -31.3 ps (total -0.27 ns), by the final stage's own extraction of the database with 1,742 routing violations, and the same by the sign-off command's slack group (27 setup endpoints; hold 53 endpoints at FF, -11.0 ps at TT, -1.1 ps at SS); J10, routed clean: -44.5 ps and -36.4 ps | J14, c5dc75f; SJ14, 3718da9; J10, a3f3951 |
 | Scan | chains of at most 500 flops | 44 chains of at most 435 flops, 18,717 in all, split by clock and stitched again after the tree; on the final netlist every chain shifts as traced, 563 cycles with no failure (`make check-scan`) | J14, c5dc75f, as J10 |
-| Clock tree | one tree from `clk`, non-default rule on the trunk, 50 ps at the port registers | 3,526 clock buffers and 522 clock gates over 18,670 sinks; latency at SS 313.8 to 410.8 ps over the registers (skew 96.9 ps, J14; 98.2 ps in J10) and within 32.9 ps over the macros (`make check-implementation`); on J11's first-stage wires the port registers lie within 40.6 ps of their mean arrival at SS, and 88 register clock pins are over the 60 ps clock slew limit at TT (SJ11) | J14, c5dc75f; SJ11, 122328e |
+| Clock tree | one tree from `clk`, non-default rule on the trunk, 50 ps at the port registers | 3,526 clock buffers and 522 clock gates over 18,670 sinks; latency at SS 313.8 to 410.8 ps over the registers (skew 96.9 ps, J14; 98.2 ps in J10) and within 32.9 ps over the macros (`make check-implementation`); on J14's routed database the port registers lie within 41.2 ps of their mean arrival at SS, and 90 register clock pins are over the 60 ps clock slew limit at TT (SJ15) | J14, c5dc75f; SJ15, 7d0a10f |
 | Global routing | signals M2-M7, M8-M9 power, no overflow | 0 tracks over, 50.24% of the capacity used, with 0.25 kept back on M2-M4 and 0.10 on M5-M7 and the trunk rule kept | J10, a3f3951 |
 | Detailed routing | no violation | 1,742 after round 5, where J14 was bounded to end inside a session (4 h 14 min on 14 threads at a peak of 45.3 GB); 0 antenna violations by the router's check. A second run on J14's wires stopped in its round 2 on a pin without an access point (J15). J10 on a machine twice as fast: 0 after round 23 in 4 h 24 min | J14, c5dc75f; J15, 7d0a10f; J10, a3f3951 |
 | DRC and LVS | clean | on J14's GDS, 44 DRC markers in 10 rules in the 72 of 357 windows that the deck ran on, all at x 60 to 72 um in the routing hot spot, and 206 shorts by LVS, where the router left 408 metal shorts | SJ15, 7d0a10f |
@@ -60,7 +60,7 @@ Open:
 - No whole sign-off run of J10's or J14's database has been recorded. The one started on J10's (SJ10, on 10 cores) had passed the lock, size, structure, design, crossing, bench, placement, equivalence and coverage groups when the machine was shut down, and the rest, the timing, routing, DRC, LVS, IR, clock and electrical groups among them, had not reported. J10's database was lost with its machine. The rebuild on the present machine (J11) repeats J10 exactly up to global routing and through the router's first two rounds (85,607 and 35,576 violations), which took 50.4 and 73.8 minutes against J10's 24.6 and 35.6, so a whole run takes about 9 hours here and cannot end inside a session. Detailed routing was split into two stages to spread it over two sessions, but a second run of the router on the first two rounds' wires starts its rounds again from round 0: its rounds 0, 1 and 2 took 29.2, 32.8 and 29.2 minutes and each left the same 34,972 violations, and only its round 3 lowered it, to 6,917 after 40.8 minutes (J13, `runs/j12_second_stage.rst`). A stopped run cannot be continued at the round where it stopped, so detailed routing is one stage, with the second run of `ROUTE_AGAIN` as an option. The router also started its rounds over the whole block when it routed a repair's changed nets on a routed database (R4), so on this machine no stage that routes in detail, the timing ECO's and the late change's included, is expected to end inside a session unless its rounds are bounded as in J14.
 - Setup misses by 44.6 ps at SS (total 0.55 ns) and hold by 31.3 ps at FF (total 0.27 ns) on J14's routed database after the repair stage, by the final stage's own extraction (J10: 44.5 ps and 36.4 ps). The worst setup endpoints are cluster 1's ingress registers (`done_valid`, `message_write`), the enables of writeback entry 40's clock gate clones and the writeback admission's `admitted_line`; the worst hold endpoints are a scan input in tracker entry 27, cluster 2's capture registers and the data pins of writeback macro 1. The repair stage swaps Vt only, which changes no wire; hold needs cells added. The timing ECO stage `make route-eco`, which adds hold buffers and sizes cells on the routed database and routes the changed nets again, is written and has not been run. On J11's database after the first routing stage, without the swaps, the sign-off command measured setup -161.1 ps at SS (302 endpoints) and hold -36.5 ps at FF (60 endpoints), and at SS -2.6 ps from the port `cl7_up_data[15]` (SJ11).
 - Slew misses on J14's routed database: 1,554 pins over the 320 ps limit at SS, 363 at TT and 326 at FF, worst 660.7 ps at the SE pin of a writeback entry's clock gate clone, and no pin over its capacitance limit (SJ14). On J11's first-stage wires: 1,402 pins at SS and one flop output 0.28 fF over its capacitance limit at FF (SJ11). No stage repairs slew on the extracted wires; the timing ECO stage sizes cells for setup and adds hold buffers only.
-- Clock slew at TT is over the 60 ps limit at 88 register clock pins on J11's first-stage wires, worst 297.5 ps in tracker entry 27, where one leaf net under a clock gate clone carries 48.2 fF against about 16 fF on its neighbours (SJ11). The port registers lie within 40.6 ps of their mean arrival at SS, inside the 50 ps limit.
+- Clock slew at TT is over the 60 ps limit at 90 register clock pins on J14's routed database, worst 288.7 ps in tracker entry 27 (SJ15), where one leaf net under a clock gate clone carried 48.2 fF against about 16 fF on its neighbours on J11's first-stage wires (SJ11). The port registers lie within 41.2 ps of their mean arrival at SS, inside the 50 ps limit.
 - DRC and LVS of J14's GDS fail on what the bounded router left (SJ15). The DRC deck ran on 72 of the die's 357 windows and found 44 markers in 10 spacing and bend rules, all between x 60 and 72 um, where the router's violations lie. LVS found 206 shorts between signal nets and with the supplies, from the router's 408 metal shorts. The kit has no antenna rules.
 - The late change has not been routed in detail. On J14's final database its stage makes the patch (140 registers added, 3,390 renamed, 1,057 cells copied), places and repairs the new cells and routes them globally with no frozen cell moved (`runs/l6_eco_timing.rst`). The first run (L6) left the new paths 1.3 ns short on the global routes, since new gates lay at the mean of their neighbours and the repair saw only the placement estimate. With median placement, a second repair on the global routes and a buffer ahead of each frozen scan input, the worst new path is -91.6 ps (L9). The 2,462 cells added exceed the configuration's own goal of 2,000. The detailed routing of the stage reruns the router's rounds over the whole block, at about 36 minutes a round here.
 - On the late change's RTL, mutant 17 (the reset term of cluster 7's beat-register clock gate enable in the write stage, inverted) survives beside mutant 6. No port sequence was found that exposes it, and a module-level proof outside the repository found the two copies equal after reset with the gates modelled as enables (B14), so no bench run was added.
