@@ -19,12 +19,17 @@ ROUTE_ROUNDS ?= 35
 # its rounds 0 to 2 took about 30 minutes each and left the count where it was, and its round 3, the first to
 # rip up only near the violations, lowered it. The setting enters the key of every stage after the first run.
 ROUTE_AGAIN ?= 0
+# Nets whose wires a second run destroys before it starts, so that the router routes them anew in its round 0,
+# for a net on which an earlier second run of the same database stopped without an access point (DRT-1231):
+# a run repeats exactly, so it would stop there again, and a retry starts the router over. It enters the keys
+# of the second run and every later stage.
+ROUTE_CLEAR ?=
 ROUTED := $(if $(filter 0,$(ROUTE_AGAIN)),route,route_again)
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 BUILD := build/flow
 
-export NUM_CORES FLOW_HOME ROUTE_ROUNDS ROUTE_AGAIN ROUTED
+export NUM_CORES FLOW_HOME ROUTE_ROUNDS ROUTE_AGAIN ROUTE_CLEAR ROUTED
 export TMPDIR := /tmp
 export BUILD_DIR := $(BUILD)
 export FLOW_DIR := flow
@@ -77,7 +82,7 @@ FINAL_INPUTS := $(ROUTE_REPAIR_INPUTS) flow/finish.tcl
 GDS_INPUTS := $(FINAL_INPUTS) flow/gds.py
 KEY_cts := $(call key,$(CTS_INPUTS))
 KEY_groute := $(call key,$(GROUTE_INPUTS))
-AGAIN := $(if $(filter 0,$(ROUTE_AGAIN)),,second run to round $(ROUTE_AGAIN))
+AGAIN := $(if $(filter 0,$(ROUTE_AGAIN)),,second run to round $(ROUTE_AGAIN)$(if $(strip $(ROUTE_CLEAR)), with the wires of $(strip $(ROUTE_CLEAR)) destroyed first))
 route_key = $(shell (cat $(sort $(1)); echo "router rounds $(ROUTE_ROUNDS)"$(if $(2),; echo "$(2)")) | sha256sum | cut -c1-32)
 KEY_route := $(call route_key,$(ROUTE_INPUTS))
 KEY_route_again := $(call route_key,$(ROUTE_INPUTS),$(AGAIN))

@@ -6,6 +6,25 @@ read_stage $::env(ROUTE_FROM)
 set reports $::env(BUILD_DIR)/reports
 set stage $::env(ROUTE_TO)
 
+# A second run first destroys the wires of the nets that make's ROUTE_CLEAR names, so that its round 0 routes
+# them anew: a net on which an earlier second run stopped without an access point. A name that the block
+# lacks stops the stage.
+if {$::env(ROUTE_FROM) ne "groute"} {
+  foreach name [split [string trim [expr {[info exists ::env(ROUTE_CLEAR)] ? $::env(ROUTE_CLEAR) : ""}]]] {
+    if {$name eq ""} {
+      continue
+    }
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "droute: ROUTE_CLEAR names net $name, which the block lacks"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "droute: wires of $name destroyed before the run"
+  }
+}
+
 # The router takes its layers, M2 to M7, from set_routing_layers in the floorplan stage.
 # It stops after round ROUTE_END of its 64, counted from round 0: make gives ROUTE_ROUNDS, 35 unless told
 # otherwise, to the first run. In run J5 the last violation, a signal wire beside the M3 landing of a

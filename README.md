@@ -74,7 +74,7 @@ Open:
 | --- | --- |
 | `make ci` | the test command: the macro view's power check, which must fail on the kit's own view, bench, coverage and mutants by `signoff`, the flow through global placement, the floorplan and scan check with its planted-fault test, the reset check with its fault, the early sign-off run on the placed database, and the late change's bench and early sign-off run on its synthesized netlist |
 | `make synth`, `floorplan`, `place`, `dplace` | the flow stages, each saved as `build/flow/<stage>.odb`; a stage reruns when the content of its inputs changes |
-| `make cts`, `groute`, `route`, `route-repair`, `final`, `gds` | the stages from the clock tree to the GDS, saved the same way; detailed routing starts only from a global route without overflow and runs in one piece, about 4.5 hours on J10's machine and about 9 hours on the present one; `ROUTE_ROUNDS=N` stops the router after round N (counted from 0, default 35) here and in every stage that routes changed nets, leaving any violations in the database; `ROUTE_AGAIN=N` (default 0, none) adds `route-again`, a second run of the router on the routed wires to its round N, whose database the repair stage then reads; `route-repair` repairs setup by Vt swaps on the extracted routed database, changing no wire |
+| `make cts`, `groute`, `route`, `route-repair`, `final`, `gds` | the stages from the clock tree to the GDS, saved the same way; detailed routing starts only from a global route without overflow and runs in one piece, about 4.5 hours on J10's machine and about 9 hours on the present one; `ROUTE_ROUNDS=N` stops the router after round N (counted from 0, default 35) here and in every stage that routes changed nets, leaving any violations in the database; `ROUTE_AGAIN=N` (default 0, none) adds `route-again`, a second run of the router on the routed wires to its round N, whose database the repair stage then reads, and `ROUTE_CLEAR="NET ..."` has that run destroy the named nets' wires first, for a net on which an earlier second run of the same database stopped without an access point; `route-repair` repairs setup by Vt swaps on the extracted routed database, changing no wire |
 | `make route-eco` | the timing ECO on the repair stage's database: hold buffers and cell sizing on the extracted parasitics, the new and resized cells legalized with every other cell held, and the nets at them routed again, to `build/flow/route_eco.odb`. Written and not yet run; the final stage still reads the repair stage's database |
 | `make reports`, `layout` | timing by path group, utilization, the placement picture and the floorplan check; the picture of the routed block. `flow/unit_image.tcl` draws the placement with registers coloured by unit, and `scripts/congestion_image.py` the global router's overflow from its congestion report. `scripts/tile_density.tcl`, `tile_growth.tcl` and `spot_cells.tcl` give a database's cell density by 20 um tile, the cells that a stage added to each tile, and the cells of one box |
 | `make check-scan`, `check-reset`, `check-implementation` | the own checks: shift through every chain of the final netlist, four-state reset simulation in Icarus, and utilization, Vt mix, skew and insertion delay on the final database with its SPEF (`IMPL_DB=build/flow/place.odb IMPL_STAGE=place` for the placed one); each has a `-fault` target that must see it fail |
