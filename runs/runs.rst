@@ -708,5 +708,13 @@ Other runs:
      - 21b379e
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the sign-off run SJ15
      - ``ci: 11 passed, 0 failed`` in 26 min 54 s
+   * - J16
+     - b8989cd
+     - ``make route-again ROUTE_ROUNDS=5 ROUTE_AGAIN=11 ROUTE_CLEAR=_005709_``, a second router run on J14's routed database with J15's failing scan net cleared first, alone on the machine
+     - the cleared net routed in round 0; rounds 0 and 1 took 36.1 and 37.4 min and left 2,132 violations each; round 2 stopped 12 min in, after 90% of its workers, with DRT-1231 at another scan input (``u_host_out.data_skid[0][486]``, net ``_006220_``); the retry destroyed that net's wires and started the router again, and was stopped in its round 0 since it could not end inside the session; peak 44.7 GB; no database written (``j16_second_run.rst``)
+   * - C26
+     - b8989cd
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the sign-off run SJ16
+     - ``ci: 11 passed, 0 failed`` in 34 min 43 s
 
 Each run that decided something has a record of its own in this folder.
