@@ -489,7 +489,7 @@ Open items
 ----------
 
 The block is not signed off while the rows below stand, and neither is the late change.
-The frozen RTL has been routed in detail with no violation and taken to a GDS in run J10, a database since lost, and routed again to round 5 with 1,742 violations left and taken to a GDS in run J14. No whole sign-off run of either database has been recorded, and the views have been built only from a routed database of the depth-48 design.
+The frozen RTL has been routed in detail with no violation and taken to a GDS in run J10, a database since lost, and routed again to round 5 with 1,742 violations left and taken to a GDS in run J14. The whole sign-off run of J14's database (SJ16) was cut off with its machine before its routing, goals and record groups reported, so no whole run of either database has been recorded, and the views have been built only from a routed database of the depth-48 design.
 The outline and the pins are fixed with the RTL freeze, and the port budgets and reset behaviour are the specification's.
 The supply straps are those of J10. The order and lengths of the scan chains, the clock latency, the power and the IR drop can still change with the timing ECO and the final run.
 
@@ -508,8 +508,10 @@ The supply straps are those of J10. The order and lengths of the scan chains, th
      - clock slew at TT over 60 ps at 90 register clock pins, worst 288.7 ps, on J14's routed database (SJ15); the port registers lie within 41.2 ps of their mean arrival at SS
    * - electrical
      - 1,554 pins over the slew limit at SS on J14's routed database, none over capacitance (SJ14)
-   * - gatesim, equiv, structure, crossings, macros, grid, corners, parasitics, goals
-     - not reported on a routed database of the mended RTL, since the sign-off run on J10's ended with the machine
+   * - gatesim, equiv, structure, crossings, macros, grid, corners, parasitics
+     - passed on J14's routed database and GDS in the whole run SJ16, which was cut off with its machine before its last groups reported
+   * - goals, levels, faults
+     - not reported on a routed database of the mended RTL: SJ16 ended with its machine before them
    * - record
      - the recorded figures are those of SG2 at a depth of 48
 

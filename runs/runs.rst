@@ -716,5 +716,9 @@ Other runs:
      - b8989cd
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the sign-off run SJ16
      - ``ci: 11 passed, 0 failed`` in 34 min 43 s
+   * - SJ16
+     - b8989cd
+     - ``signoff run signoff/dsb.toml -j 12 --record --out build/signoff-sj16`` on J14's final database and GDS, a whole run, cut off more than 3 hours in when the machine was shut down
+     - pass: every group that reported except lvs, electrical, slack, drc and clocks, which gave SJ14's and SJ15's figures; levels, goals, faults, routing and record had not reported; nothing recorded, and the run's folder and J14's databases were lost with the machine (``sj16_whole_run.rst``)
 
 Each run that decided something has a record of its own in this folder.
