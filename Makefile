@@ -75,7 +75,7 @@ KEY_place := $(call key,$(PLACE_INPUTS))
 KEY_repair := $(call key,$(REPAIR_INPUTS))
 KEY_dplace := $(call key,$(DPLACE_INPUTS))
 CTS_INPUTS := $(DPLACE_INPUTS) flow/timing.tcl flow/scan_reorder.tcl flow/cts.tcl
-GROUTE_INPUTS := $(CTS_INPUTS) flow/routing.tcl flow/groute.tcl
+GROUTE_INPUTS := $(CTS_INPUTS) flow/routing.tcl flow/groute.tcl scripts/groute_overflow.awk
 ROUTE_INPUTS := $(GROUTE_INPUTS) flow/route_retry.tcl flow/droute.tcl
 ROUTE_REPAIR_INPUTS := $(ROUTE_INPUTS) flow/route_repair.tcl
 FINAL_INPUTS := $(ROUTE_REPAIR_INPUTS) flow/finish.tcl
@@ -145,18 +145,18 @@ $(BUILD)/cts.odb: $(BUILD)/cts.key $(BUILD)/dplace.odb
 	$(call RUN,cts) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
 	$(call unmatched,cts)
 
-# the router's last congestion table, with any overflow left, in the reports
+# the router's last congestion table, with any overflow left, in the reports, and a line for congestion that
+# the incremental route after the last repair left (GRT-0115 after that table)
 $(BUILD)/groute.odb: $(BUILD)/groute.key $(BUILD)/cts.odb
 	$(call RUN,groute) $(OPENROAD) flow/groute.tcl 2>&1 | tee $(BUILD)/logs/groute.log
-	awk '/Final congestion report/ {table = ""} /Final congestion report/, /^Total/ {table = table $$0 "\n"} \
-	  END {printf "%s", table}' $(BUILD)/logs/groute.log > $(BUILD)/reports/groute_overflow.txt
+	awk -f scripts/groute_overflow.awk $(BUILD)/logs/groute.log > $(BUILD)/reports/groute_overflow.txt
 	cat $(BUILD)/reports/groute_overflow.txt
 
 # Detailed routing starts only from a global route without overflow, in one run: a second run of the router on
 # routed wires spent three rounds to come back to the count it started from (run J13). The routed database is
 # kept with any violations left, and their count is printed.
 $(BUILD)/route.odb: $(BUILD)/route.key $(BUILD)/groute.odb
-	awk '/^Total/ {print; if ($$NF != 0) exit 1}' $(BUILD)/reports/groute_overflow.txt
+	awk '/^Total/ {print; if ($$NF != 0) exit 1} /GRT-0115/ {print; exit 1}' $(BUILD)/reports/groute_overflow.txt
 	$(call RUN,route) env NUM_CORES=$(ROUTE_CORES) ROUTE_FROM=groute ROUTE_TO=route ROUTE_END=$(ROUTE_ROUNDS) \
 	  $(OPENROAD) flow/droute.tcl 2>&1 | tee $(BUILD)/logs/route.log
 	cat $(BUILD)/reports/route_drc.txt

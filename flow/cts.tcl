@@ -12,18 +12,22 @@ set_wire_rc -signal -resistance 4.52e-2 -capacitance 2.25e-1
 # Clock gates are cloned so that each drives at most 24 registers that lie together, placed at their centre.
 # A gate above 60 to 130 registers sat about 200 ps up the tree from them, which its enable paid for in the
 # gating check (review row P-3), and its branch was balanced only coarsely against the free registers.
-proc split_by_location {sinks limit} {
-  if {[llength $sinks] <= $limit} {
+proc split_by_location {sinks limit {span ""}} {
+  if {[llength $sinks] <= 1} {
     return [list $sinks]
   }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && ($span eq "" || $width + $height <= $span)} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_by_location [lrange $sorted $half end] $limit]]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_by_location [lrange $sorted $half end] $limit $span]]
 }
 
 set clones 0
@@ -97,6 +101,63 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -tree_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# Leaf buffers whose registers spread over more than 40 um get a sibling on the same input for each compact
+# group. Under a gate clone the tree builder split as few as 18 registers into two leaves of up to 134 um.
+# The widest of those leaves gave 250 to 300 ps of clock slew at TT on the routed wires of runs J11 and J14,
+# against 60 ps, and the fresh global route moved one of them enough to miss hold by 33.6 ps (run J17).
+set leaf_span [ord::microns_to_dbu 40]
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set leaf_nets [[$inst findITerm CLK] getNet] 1
+  }
+}
+set siblings 0
+foreach net [dict keys $leaf_nets] {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set groups [split_by_location $sinks [llength $sinks] $leaf_span]
+  set feed [[$driver findITerm A] getNet]
+  set count 0
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    if {$count == 0} {
+      set buffer $driver
+    } else {
+      set buffer [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split$count"]
+      [$buffer findITerm A] connect $feed
+      set leaf [odb::dbNet_create $block "[$net getName]_split$count"]
+      $leaf setSigType CLOCK
+      [$buffer findITerm Y] connect $leaf
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      incr siblings
+    }
+    if {[llength $groups] > 1} {
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    incr count
+  }
+}
+puts "cts: $siblings leaf buffers added beside spread leaves"
+global_connect
 
 # the tree of clk down to its clock gates, as a dict from each buffer to the net that feeds it
 proc clock_buffers {net} {

@@ -33,9 +33,22 @@ global_connect
 
 # The incremental route keeps whatever overflow it meets and writes no congestion report, and the first
 # route's rounds left 3 tracks over (run H4). The guides for detailed routing therefore come from a fresh
-# route of the repaired netlist with more rounds, whose report decides whether detailed routing starts.
+# route of the repaired netlist with more rounds, whose report decides whether detailed routing starts,
+# together with the warning that an incremental route prints when it leaves congestion.
 global_route -congestion_iterations 30 -critical_nets_percentage 10 -allow_congestion \
   -congestion_report_file $reports/groute_congestion_final.rpt -verbose
+
+# Setup and hold once more on the fresh routes, which moved enough wires to take the first repair's -16.0 ps
+# and +5.0 ps to -60.0 ps and -33.6 ps (run J17). A third route would move them again, so the incremental
+# route keeps the fresh guides for every net that this repair leaves alone.
+estimate_parasitics -global_routing
+write_slack groute_fresh
+global_route -start_incremental
+repair_timing -setup -repair_tns 0
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -allow_congestion
+global_connect
 
 # ASAP7's technology LEF has no antenna rules, so this is expected to find nothing
 if {[check_antennas -report_file $reports/groute_antennas.txt] > 0} {
