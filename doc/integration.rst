@@ -491,7 +491,7 @@ Open items
 The block is not signed off while the rows below stand, and neither is the late change.
 The frozen RTL has been routed in detail with no violation and taken to a GDS in run J10, a database since lost, and routed again to round 5 with 1,742 violations left and taken to a GDS in run J14. The whole sign-off run of J14's database (SJ16) was cut off with its machine before its routing, goals and record groups reported, so no whole run of either database has been recorded, and the views have been built only from a routed database of the depth-48 design.
 The outline and the pins are fixed with the RTL freeze, and the port budgets and reset behaviour are the specification's.
-The supply straps are those of J10. The order and lengths of the scan chains, the clock latency, the power and the IR drop can still change with the timing ECO and the final run.
+The supply straps are those of J10. Since J18 the tree stage adds sibling leaf buffers where a leaf's registers spread over 40 um, and the global-routing stage repairs a second time on its fresh routes, so the clock latency, the hold buffers and the order of the scan chains differ from J14's and have not been routed in detail. They, the power and the IR drop can still change with the timing ECO and the final run.
 
 .. list-table::
    :header-rows: 1
@@ -499,13 +499,13 @@ The supply straps are those of J10. The order and lengths of the scan chains, th
    * - Open check
      - State
    * - routing
-     - 1,742 violations after round 5, where the router was stopped, and no antenna violation by the router's check (J14); a second run on J14's wires stopped in its round 2 (J15); J10's router ended with no violation after round 23; the sign-off command's routing group has not finished on either database
+     - 1,501 violations after round 5, where the router was stopped, on J18's layout, and 1,742 on J14's, with no antenna violation by the router's check; a second run on J14's wires stopped in its round 2 (J15); J10's router ended with no violation after round 23; the sign-off command's routing group has not finished on either database
    * - drc, lvs
      - on J14's GDS, 44 DRC markers in 10 rules in the 72 windows that the deck ran on, and 206 shorts by LVS, all from the bounded route (SJ15)
    * - slack
-     - setup -44.6 ps at SS and hold -31.3 ps at FF after the repair stage's Vt swaps, by the flow's own extraction and by the sign-off command's slack group (J14, SJ14; J10: -44.5 ps and -36.4 ps); on J11's first-stage wires without the swaps, setup -161.1 ps at SS and hold -36.5 ps at FF (SJ11)
+     - setup -44.6 ps at SS and hold -31.3 ps at FF after the repair stage's Vt swaps, by the flow's own extraction and by the sign-off command's slack group (J14, SJ14; J10: -44.5 ps and -36.4 ps); on J11's first-stage wires without the swaps, setup -161.1 ps at SS and hold -36.5 ps at FF (SJ11); on J18's global routes, with the second repair, -11.0 ps and -11.5 ps, and after its detailed routing to round 5 and the repair stage, -36.5 ps and -25.9 ps by the final stage's own extraction
    * - clocks
-     - clock slew at TT over 60 ps at 90 register clock pins, worst 288.7 ps, on J14's routed database (SJ15); the port registers lie within 41.2 ps of their mean arrival at SS
+     - clock slew at TT over 60 ps at 90 register clock pins, worst 288.7 ps, on J14's routed database (SJ15); the port registers lie within 41.2 ps of their mean arrival at SS; J18's split leaves give at most 47.5 ps on the tree's estimate and 55.1 ps on its extracted wires by a probe outside the sign-off command, which has not read J18's database
    * - electrical
      - 1,554 pins over the slew limit at SS on J14's routed database, none over capacitance (SJ14)
    * - gatesim, equiv, structure, crossings, macros, grid, corners, parasitics

@@ -318,6 +318,26 @@ Runs G1 and G2 reach a GDS. Their detailed routing was stopped after two rounds,
      - 1,742 (router, after round 5; J10: 1,742 after round 5); 0 antenna violations; DRC deck not run
      - 109,904 counted by the implementation check in the final database
      - 17,629 cells, 4,213 macros, 65.4%
+   * - J17
+     - 89bcb3c (J10's inputs), ``make groute`` from synthesis on a new machine, 12 threads
+     - global routing, in 78 min (``j17_rebuild.rst``)
+     - as J10: -166.8 after the tree, -60.0 on the global routes after repair (-16.0 before the fresh route)
+     - -0.68
+     - -33.6 on the global routes (+5.0 before the fresh route)
+     - 0, 50.24% of the capacity used
+     - not routed
+     - 115,395 after global routing
+     - 17,629 cells, 4,213 macros, 65.4%
+   * - J18
+     - aa877e5 from J17's detailed placement, ``make groute route route-repair final gds ROUTE_ROUNDS=5``, 12 threads and 14 for the router
+     - final stage, with detailed routing stopped after round 5 (2 h 18 min, 45.5 GB) (``j18_leaves_repair.rst``)
+     - -11.0 on the global routes after the second repair (-89.9 on the fresh routes), -129.2 extracted after detailed routing, -36.5 after 263 Vt swaps (final stage)
+     - -0.02 on the global routes, -4.62 extracted, -0.40 after the swaps
+     - -11.5 on the global routes, -25.9 at FF extracted (total -0.14 ns)
+     - 0, 50.33% of the capacity used
+     - 1,501 (router, after round 5); 0 antenna violations; DRC deck not run
+     - 116,935 after global routing
+     - 17,803 cells, 4,213 macros, 66.0%
 
 Other runs:
 
@@ -720,5 +740,9 @@ Other runs:
      - b8989cd
      - ``signoff run signoff/dsb.toml -j 12 --record --out build/signoff-sj16`` on J14's final database and GDS, a whole run, cut off more than 3 hours in when the machine was shut down
      - pass: every group that reported except lvs, electrical, slack, drc and clocks, which gave SJ14's and SJ15's figures; levels, goals, faults, routing and record had not reported; nothing recorded, and the run's folder and J14's databases were lost with the machine (``sj16_whole_run.rst``)
+   * - C27
+     - aa877e5
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the tree and global-routing stages of J18
+     - ``ci: 11 passed, 0 failed`` in 23 min 30 s
 
 Each run that decided something has a record of its own in this folder.
