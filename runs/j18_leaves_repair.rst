@@ -132,3 +132,5 @@ Clock slew on the extracted wires
 The same probe as on J17's tree, with the kit's TT Liberty, J18's final database and the final stage's SPEF, found no register clock pin over 60 ps: the worst leaf gives 55.1 ps (nine registers of a write-stage pair under ``pair_clk_clone2``), and the tracker clones' unsplit halves 49.7 to 52.7 ps.
 On J14's wires the sign-off command had counted 90 pins over, worst 288.7 ps (SJ15).
 The probe is not the sign-off command's clock group, which has not read J18's database.
+
+``make check-scan`` on J18's final netlist traced 44 chains of 18,717 flops, the longest of 434, and shifted 562 cycles through them with no failure.

@@ -35,7 +35,7 @@ J10's, J14's and J18's routed timing figures are the flow's own, from their stag
 | Core clock, placed | no negative slack at SS | -159.8 ps after the repair stage (-469.9 ps before it), -166.8 ps after the tree with 3,462 hold buffers | J10, a3f3951 |
 | Core clock, global routes | no negative slack at SS and FF | -11.0 ps at SS (total -22.0 ps) and -11.5 ps hold at FF, after a second repair on the fresh routes with 910 hold buffers in all; -121.8 ps and -94.8 ps on the first routes. J10 and J17, without the second repair and the split leaves: -60.0 ps (total -0.68 ns) and -33.6 ps | J18, aa877e5; J17, 89bcb3c |
 | Core clock, routed | no negative slack at SS and FF | setup -36.5 ps (total -0.40 ns) after the repair stage's 263 Vt swaps, from -129.2 ps (total -4.62 ns); hold -25.9 ps (total -0.14 ns), by the final stage's own extraction of J18's database with 1,501 routing violations. J14: -44.6 ps and -31.3 ps, and the same by the sign-off command's slack group (27 setup endpoints; hold 53 endpoints at FF, -11.0 ps at TT, -1.1 ps at SS); J10, routed clean: -44.5 ps and -36.4 ps | J18, aa877e5; J14, c5dc75f; SJ14, 3718da9 |
-| Scan | chains of at most 500 flops | 44 chains of at most 435 flops, 18,717 in all, split by clock and stitched again after the tree; on the final netlist every chain shifts as traced, 563 cycles with no failure (`make check-scan`) | J14, c5dc75f, as J10 |
+| Scan | chains of at most 500 flops | 44 chains of at most 434 flops, 18,717 in all, split by clock and stitched again after the tree; on the final netlist every chain shifts as traced, 562 cycles with no failure (`make check-scan`) | J18, aa877e5 |
 | Clock tree | one tree from `clk`, non-default rule on the trunk, 50 ps at the port registers | 3,526 clock buffers and 522 clock gates over 18,670 sinks; latency at SS 313.8 to 410.8 ps over the registers (skew 96.9 ps, J14; 98.2 ps in J10) and within 32.9 ps over the macros (`make check-implementation`); on J14's routed database the port registers lie within 41.2 ps of their mean arrival at SS, and 90 register clock pins are over the 60 ps clock slew limit at TT (SJ15) | J14, c5dc75f; SJ15, 7d0a10f |
 | Global routing | signals M2-M7, M8-M9 power, no overflow | 0 tracks over, 50.33% of the capacity used, with 0.25 kept back on M2-M4 and 0.10 on M5-M7 and the trunk rule kept, and no congestion left by the incremental route after the second repair | J18, aa877e5 |
 | Detailed routing | no violation | 1,501 after round 5, where J18 was bounded to end inside a session (2 h 18 min on 14 threads at a peak of 45.5 GB); 0 antenna violations by the router's check. J14 on a slower machine: 1,742 after round 5 in 4 h 14 min; a second run on J14's wires stopped in its round 2 on a pin without an access point (J15, J16). J10: 0 after round 23 in 4 h 24 min | J18, aa877e5; J14, c5dc75f; J15, 7d0a10f; J10, a3f3951 |
