@@ -13,23 +13,23 @@ ROUTE_CORES ?= 14
 # from detailed routing on. Run J14 routed to round 5 to end inside a session on a slower machine.
 ROUTE_ROUNDS ?= 35
 
-# A second run of the router on the routed wires, for a machine on which one run cannot end inside a session.
-# ROUTE_AGAIN=N (default 0: no second run) runs the router again on the detailed-routing stage's database, to
-# its round N, and the repair stage then reads that database. A second run starts its rounds over: in run J13
-# its rounds 0 to 2 took about 30 minutes each and left the count where it was, and its round 3, the first to
-# rip up only near the violations, lowered it. The setting enters the key of every stage after the first run.
-ROUTE_AGAIN ?= 0
-# Nets whose wires a second run destroys before it starts, so that the router routes them anew in its round 0,
-# for a net on which an earlier second run of the same database stopped without an access point (DRT-1231):
-# a run repeats exactly, so it would stop there again, and a retry starts the router over. It enters the keys
-# of the second run and every later stage.
+# Resumed runs of the router on routed wires, for a machine on which one run cannot end inside a session.
+# ROUTE_AGAIN lists the rounds at which resumed runs end, in rising order above ROUTE_ROUNDS (default none).
+# Each is a stage, route_to<N>, that reads the one before it and resumes the router's schedule at the next
+# round, and the repair stage reads the last. A resumed run first spends one round in incremental mode to find
+# the violations on the wires it reads. The list enters the key of every stage after the first run.
+ROUTE_AGAIN ?=
+AGAIN_ENDS := $(strip $(ROUTE_AGAIN))
+# Nets whose wires the first resumed run destroys before it starts, so that it routes them anew, for a net on
+# which an earlier run from the same database stopped without an access point (DRT-1231): a run repeats
+# exactly, so it would stop there again. It enters the keys of the resumed runs and every later stage.
 ROUTE_CLEAR ?=
-ROUTED := $(if $(filter 0,$(ROUTE_AGAIN)),route,route_again)
+ROUTED := $(if $(AGAIN_ENDS),route_to$(lastword $(AGAIN_ENDS)),route)
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 BUILD := build/flow
 
-export NUM_CORES FLOW_HOME ROUTE_ROUNDS ROUTE_AGAIN ROUTE_CLEAR ROUTED
+export NUM_CORES FLOW_HOME ROUTE_ROUNDS ROUTED
 export TMPDIR := /tmp
 export BUILD_DIR := $(BUILD)
 export FLOW_DIR := flow
@@ -54,7 +54,7 @@ dplace: $(BUILD)/dplace.odb
 cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
-route-again: $(BUILD)/route_again.odb
+route-again: $(BUILD)/$(ROUTED).odb
 route-repair: $(BUILD)/route_repair.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
@@ -77,15 +77,15 @@ KEY_dplace := $(call key,$(DPLACE_INPUTS))
 CTS_INPUTS := $(DPLACE_INPUTS) flow/timing.tcl flow/scan_reorder.tcl flow/cts.tcl
 GROUTE_INPUTS := $(CTS_INPUTS) flow/routing.tcl flow/groute.tcl scripts/groute_overflow.awk
 ROUTE_INPUTS := $(GROUTE_INPUTS) flow/route_retry.tcl flow/droute.tcl
-ROUTE_REPAIR_INPUTS := $(ROUTE_INPUTS) flow/route_repair.tcl
+ROUTE_REPAIR_INPUTS := $(ROUTE_INPUTS) $(if $(AGAIN_ENDS),flow/route_resume.tcl flow/route_again.tcl) flow/route_repair.tcl
 FINAL_INPUTS := $(ROUTE_REPAIR_INPUTS) flow/finish.tcl
 GDS_INPUTS := $(FINAL_INPUTS) flow/gds.py
 KEY_cts := $(call key,$(CTS_INPUTS))
 KEY_groute := $(call key,$(GROUTE_INPUTS))
-AGAIN := $(if $(filter 0,$(ROUTE_AGAIN)),,second run to round $(ROUTE_AGAIN)$(if $(strip $(ROUTE_CLEAR)), with the wires of $(strip $(ROUTE_CLEAR)) destroyed first))
+again_key = $(if $(1),resumed to rounds $(1)$(if $(strip $(ROUTE_CLEAR)), with the wires of $(strip $(ROUTE_CLEAR)) destroyed first))
+AGAIN := $(call again_key,$(AGAIN_ENDS))
 route_key = $(shell (cat $(sort $(1)); echo "router rounds $(ROUTE_ROUNDS)"$(if $(2),; echo "$(2)")) | sha256sum | cut -c1-32)
 KEY_route := $(call route_key,$(ROUTE_INPUTS))
-KEY_route_again := $(call route_key,$(ROUTE_INPUTS),$(AGAIN))
 KEY_route_repair := $(call route_key,$(ROUTE_REPAIR_INPUTS),$(AGAIN))
 KEY_final := $(call route_key,$(FINAL_INPUTS),$(AGAIN))
 KEY_gds := $(call route_key,$(GDS_INPUTS),$(AGAIN))
@@ -152,20 +152,28 @@ $(BUILD)/groute.odb: $(BUILD)/groute.key $(BUILD)/cts.odb
 	awk -f scripts/groute_overflow.awk $(BUILD)/logs/groute.log > $(BUILD)/reports/groute_overflow.txt
 	cat $(BUILD)/reports/groute_overflow.txt
 
-# Detailed routing starts only from a global route without overflow, in one run: a second run of the router on
-# routed wires spent three rounds to come back to the count it started from (run J13). The routed database is
-# kept with any violations left, and their count is printed.
+# Detailed routing starts only from a global route without overflow. The routed database is kept with any
+# violations left, and their count is printed.
 $(BUILD)/route.odb: $(BUILD)/route.key $(BUILD)/groute.odb
 	awk '/^Total/ {print; if ($$NF != 0) exit 1} /GRT-0115/ {print; exit 1}' $(BUILD)/reports/groute_overflow.txt
-	$(call RUN,route) env NUM_CORES=$(ROUTE_CORES) ROUTE_FROM=groute ROUTE_TO=route ROUTE_END=$(ROUTE_ROUNDS) \
-	  $(OPENROAD) flow/droute.tcl 2>&1 | tee $(BUILD)/logs/route.log
+	$(call RUN,route) env NUM_CORES=$(ROUTE_CORES) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(BUILD)/logs/route.log
 	cat $(BUILD)/reports/route_drc.txt
 
-$(BUILD)/route_again.odb: $(BUILD)/route_again.key $(BUILD)/route.odb
-	test $(ROUTE_AGAIN) -gt 0
-	$(call RUN,route_again) env NUM_CORES=$(ROUTE_CORES) ROUTE_FROM=route ROUTE_TO=route_again ROUTE_END=$(ROUTE_AGAIN) \
-	  $(OPENROAD) flow/droute.tcl 2>&1 | tee $(BUILD)/logs/route_again.log
-	cat $(BUILD)/reports/route_again_drc.txt
+# one stage for each end round in ROUTE_AGAIN, each reading the stage before it
+ROUTE_AGAIN_INPUTS := $(ROUTE_INPUTS) flow/route_resume.tcl flow/route_again.tcl
+again_from = $(if $(filter 1,$(1)),route,route_to$(word $(shell expr $(1) - 1),$(AGAIN_ENDS)))
+again_first = $(shell expr $(if $(filter 1,$(1)),$(ROUTE_ROUNDS),$(word $(shell expr $(1) - 1),$(AGAIN_ENDS))) + 1)
+define again_stage
+KEY_route_to$(word $(1),$(AGAIN_ENDS)) := $$(call route_key,$$(ROUTE_AGAIN_INPUTS),$$(call again_key,$$(wordlist 1,$(1),$$(AGAIN_ENDS))))
+
+$$(BUILD)/route_to$(word $(1),$(AGAIN_ENDS)).odb: $$(BUILD)/route_to$(word $(1),$(AGAIN_ENDS)).key $$(BUILD)/$(call again_from,$(1)).odb
+	test $(call again_first,$(1)) -le $(word $(1),$(AGAIN_ENDS))
+	$$(call RUN,route_to$(word $(1),$(AGAIN_ENDS))) env NUM_CORES=$$(ROUTE_CORES) RESUME_FROM=$(call again_from,$(1)) \
+	  RESUME_TO=route_to$(word $(1),$(AGAIN_ENDS)) RESUME_FIRST=$(call again_first,$(1)) RESUME_LAST=$(word $(1),$(AGAIN_ENDS)) \
+	  ROUTE_CLEAR="$(if $(filter 1,$(1)),$$(ROUTE_CLEAR))" $$(OPENROAD) flow/route_again.tcl 2>&1 | tee $$(BUILD)/logs/route_to$(word $(1),$(AGAIN_ENDS)).log
+	cat $$(BUILD)/reports/route_to$(word $(1),$(AGAIN_ENDS))_drc.txt
+endef
+$(foreach index,$(shell seq 1 $(words $(AGAIN_ENDS))),$(eval $(call again_stage,$(index))))
 
 # setup repair by Vt swaps on the extracted routed database, which changes no wire
 $(BUILD)/route_repair.odb: $(BUILD)/route_repair.key $(BUILD)/$(ROUTED).odb
@@ -175,7 +183,7 @@ $(BUILD)/route_repair.odb: $(BUILD)/route_repair.key $(BUILD)/$(ROUTED).odb
 # The timing ECO on the routed database: hold buffers and sizing on the extracted parasitics, the new and
 # resized cells legalized with every other cell held, and the nets at them routed again. Not yet a stage of
 # the chain to the final database, which still reads the repair stage's.
-ROUTE_ECO_INPUTS := $(ROUTE_REPAIR_INPUTS) flow/route_eco.tcl
+ROUTE_ECO_INPUTS := $(ROUTE_REPAIR_INPUTS) flow/route_resume.tcl flow/route_eco.tcl
 KEY_route_eco := $(call route_key,$(ROUTE_ECO_INPUTS))
 .PHONY: route-eco
 route-eco: $(BUILD)/route_eco.odb
@@ -247,7 +255,7 @@ $(ECO)/synth.v: $(ECO)/synth.key $(ECO)/lib/done | $(ECO)/design.json
 # the frozen flow's inputs or the database's path changes.
 ECO_DB ?= $(BUILD)/final.odb
 ECO_GROUTE_INPUTS := $(FINAL_INPUTS) $(ECO_SYNTH_INPUTS) flow/eco.tcl scripts/eco_patch.py scripts/eco_netlist.py
-ECO_FINAL_INPUTS := $(ECO_GROUTE_INPUTS) flow/eco_finish.tcl
+ECO_FINAL_INPUTS := $(ECO_GROUTE_INPUTS) flow/route_resume.tcl flow/eco_finish.tcl
 ECO_GDS_INPUTS := $(ECO_FINAL_INPUTS) flow/gds.py
 eco_key = $(shell (cat $(sort $(1)); echo $(ECO_DB); echo "router rounds $(ROUTE_ROUNDS)") | sha256sum | cut -c1-32)
 KEY_eco_groute := $(call eco_key,$(ECO_GROUTE_INPUTS))

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 
 # Only the nets that the change touched lack detailed wires. If the router stops on a pin without access
 # (DRT-1231) on a net that was not touched, that net's wires are destroyed too and the routing run again.
-source $::env(FLOW_DIR)/route_retry.tcl
+source $::env(FLOW_DIR)/route_resume.tcl
 route_changed $reports/eco_route_drc.rpt
 set violations [drt::detailed_route_num_drvs]
 set file [open $reports/eco_route_drc.txt w]

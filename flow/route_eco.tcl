@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/timing.tcl
-source $::env(FLOW_DIR)/route_retry.tcl
+source $::env(FLOW_DIR)/route_resume.tcl
 set ::clock_tree_built 1
 read_stage route_repair
 set build $::env(BUILD_DIR)
