@@ -489,9 +489,10 @@ Open items
 ----------
 
 The block is not signed off while the rows below stand, and neither is the late change.
-The frozen RTL has been routed in detail with no violation and taken to a GDS in run J10, a database since lost, and routed again to round 5 with 1,742 violations left and taken to a GDS in run J14. The whole sign-off run of J14's database (SJ16) was cut off with its machine before its routing, goals and record groups reported, so no whole run of either database has been recorded, and the views have been built only from a routed database of the depth-48 design.
+The last layout routed with no violation is J10's (commit a3f3951), whose database was lost before any sign-off run. The newest layout, J19's at commit dc2a471, was routed to the router's round 9 with 1,168 violations left and taken to a GDS, and the sign-off command has not read it.
+No whole sign-off run of a routed database of the frozen RTL has been recorded, and the views have been built only from a routed database of the depth-48 design.
 The outline and the pins are fixed with the RTL freeze, and the port budgets and reset behaviour are the specification's.
-The supply straps are those of J10. Since J18 the tree stage adds sibling leaf buffers where a leaf's registers spread over 40 um, and the global-routing stage repairs a second time on its fresh routes, so the clock latency, the hold buffers and the order of the scan chains differ from J14's and have not been routed in detail. They, the power and the IR drop can still change with the timing ECO and the final run.
+The supply straps are those of J10. The clock latency, the hold buffers, the power and the IR drop can still change with the timing ECO and the final run.
 
 .. list-table::
    :header-rows: 1
@@ -499,15 +500,15 @@ The supply straps are those of J10. Since J18 the tree stage adds sibling leaf b
    * - Open check
      - State
    * - routing
-     - 1,501 violations after round 5, where the router was stopped, on J18's layout, and 1,742 on J14's, with no antenna violation by the router's check; a second run on J14's wires stopped in its round 2 (J15); J10's router ended with no violation after round 23; the sign-off command's routing group has not finished on either database
+     - 1,168 violations after round 9 on J19's layout, the router bounded at round 5 and resumed in a second stage, with no antenna violation by the router's check; J10's router ended with no violation after round 23; the sign-off command's routing group has not finished on any routed database of the frozen RTL
    * - drc, lvs
-     - on J14's GDS, 44 DRC markers in 10 rules in the 72 windows that the deck ran on, and 206 shorts by LVS, all from the bounded route (SJ15)
+     - last run on J14's GDS, whose router had been stopped at round 5: 44 DRC markers in 10 rules in the 72 windows that the deck ran on, and 206 shorts by LVS, all from the bounded route (SJ15)
    * - slack
-     - setup -44.6 ps at SS and hold -31.3 ps at FF after the repair stage's Vt swaps, by the flow's own extraction and by the sign-off command's slack group (J14, SJ14; J10: -44.5 ps and -36.4 ps); on J11's first-stage wires without the swaps, setup -161.1 ps at SS and hold -36.5 ps at FF (SJ11); on J18's global routes, with the second repair, -11.0 ps and -11.5 ps, and after its detailed routing to round 5 and the repair stage, -36.5 ps and -25.9 ps by the final stage's own extraction
+     - setup -36.5 ps at SS and hold -25.6 ps at FF on J19's routed database after the repair stage's Vt swaps, by the flow's own extraction; the sign-off command's slack group last judged J14's: -44.6 ps and -31.3 ps (SJ14)
    * - clocks
-     - clock slew at TT over 60 ps at 90 register clock pins, worst 288.7 ps, on J14's routed database (SJ15); the port registers lie within 41.2 ps of their mean arrival at SS; J18's split leaves give at most 47.5 ps on the tree's estimate and 55.1 ps on its extracted wires by a probe outside the sign-off command, which has not read J18's database
+     - last judged on J14's routed database: clock slew at TT over 60 ps at 90 register clock pins, worst 288.7 ps, and the port registers within 41.2 ps of their mean arrival at SS (SJ15); the tree stage now splits wide leaves, and a probe outside the sign-off command found at most 55.1 ps on J18's extracted wires
    * - electrical
-     - 1,554 pins over the slew limit at SS on J14's routed database, none over capacitance (SJ14)
+     - last judged on J14's routed database: 1,554 pins over the slew limit at SS, none over capacitance (SJ14)
    * - gatesim, equiv, structure, crossings, macros, grid, corners, parasitics
      - passed on J14's routed database and GDS in the whole run SJ16, which was cut off with its machine before its last groups reported
    * - goals, levels, faults

@@ -338,6 +338,16 @@ Runs G1 and G2 reach a GDS. Their detailed routing was stopped after two rounds,
      - 1,501 (router, after round 5); 0 antenna violations; DRC deck not run
      - 116,935 after global routing
      - 17,803 cells, 4,213 macros, 66.0%
+   * - J19
+     - dc2a471, ``make groute`` from synthesis on a new machine, then ``make route ROUTE_ROUNDS=5`` and ``make gds ROUTE_ROUNDS=5 ROUTE_AGAIN=9``, 12 threads and 14 for the router
+     - GDS, with the router stopped at round 5 (2 h 9 min) and resumed to round 9 (73 min, 46.7 GB) (``j19_resumed_route.rst``)
+     - as J18 to the global routes (-11.0); -135.0 extracted after detailed routing, -36.5 after 267 Vt swaps (final stage)
+     - -0.02 on the global routes, -4.61 extracted, -0.40 after the swaps
+     - -11.5 on the global routes, -25.6 at FF extracted (total -0.13 ns)
+     - 0, 50.33% of the capacity used
+     - 1,501 after round 5 and 1,168 after round 9 (router); 0 antenna violations; DRC deck not run
+     - 111,444 in the final database
+     - 17,803 cells, 4,213 macros, 66.0%
 
 Other runs:
 
@@ -744,5 +754,9 @@ Other runs:
      - aa877e5
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the tree and global-routing stages of J18
      - ``ci: 11 passed, 0 failed`` in 23 min 30 s
+   * - C28
+     - dc2a471
+     - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the repair and tree stages of J19
+     - ``ci: 11 passed, 0 failed`` in 19 min 58 s
 
 Each run that decided something has a record of its own in this folder.
