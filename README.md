@@ -37,7 +37,7 @@ J10's, J14's and J19's routed timing figures are the flow's own, from their stag
 | Core clock, placed | no negative slack at SS | -159.8 ps after the repair stage (-469.9 ps before it), -166.8 ps after the tree with 3,462 hold buffers | J10, a3f3951 |
 | Core clock, global routes | no negative slack at SS and FF | -11.0 ps at SS (total -22.0 ps) and -11.5 ps hold at FF, after a second repair on the fresh routes with 910 hold buffers in all | J19, dc2a471, as J18 |
 | Core clock, routed | no negative slack at SS and FF | setup -36.5 ps (total -0.40 ns) after the repair stage's 267 Vt swaps, from -135.0 ps (total -4.61 ns); hold -25.6 ps (total -0.13 ns), by the final stage's own extraction of a database with 1,168 routing violations. J14, by the sign-off command's slack group: -44.6 ps (27 endpoints) and -31.3 ps at FF (53 endpoints), -11.0 ps at TT, -1.1 ps at SS | J19, dc2a471; SJ14, 3718da9 |
-| Scan | chains of at most 500 flops | 44 chains of at most 434 flops, 18,717 in all, split by clock and stitched again after the tree; on the final netlist every chain shifts as traced, 562 cycles with no failure (`make check-scan`) | J18, aa877e5 |
+| Scan | chains of at most 500 flops | 44 chains of at most 434 flops, 18,717 in all, split by clock and stitched again after the tree; on the final netlist every chain shifts as traced, 562 cycles with no failure (`make check-scan`) | J19, dc2a471 |
 | Clock tree | one tree from `clk`, non-default rule on the trunk, 50 ps at the port registers | 3,852 clock buffers and 522 clock gates over 18,670 sinks; latency at SS 320.3 to 500.8 ps over the registers (skew 180.6 ps) and within 29.7 ps over the macros (`make check-implementation`); on J14's routed database the port registers lie within 41.2 ps of their mean arrival at SS, and 90 register clock pins are over the 60 ps clock slew limit at TT (SJ15) | J19, dc2a471; SJ15, 7d0a10f |
 | Global routing | signals M2-M7, M8-M9 power, no overflow | 0 tracks over, 50.33% of the capacity used, with 0.25 kept back on M2-M4 and 0.10 on M5-M7 and the trunk rule kept, and no congestion left by the incremental route after the second repair | J19, dc2a471, as J18 |
 | Detailed routing | no violation | 1,168 after round 9: the router bounded at round 5 (1,501 violations, 2 h 9 min on 14 threads) and resumed to round 9 in a second stage (73 min, peak 46.7 GB); 0 antenna violations by the router's check. J10: 0 after round 23 in 4 h 24 min | J19, dc2a471; J10, a3f3951 |
