@@ -489,7 +489,7 @@ Open items
 ----------
 
 The block is not signed off while the rows below stand, and neither is the late change.
-The last layout routed with no violation is J10's (commit a3f3951), whose database was lost before any sign-off run. The newest layout, J19's at commit dc2a471, was routed to the router's round 9 with 1,168 violations left and taken to a GDS, and the sign-off command has not read it.
+The last layout routed with no violation is J10's (commit a3f3951), whose database was lost before any sign-off run. The newest layout, J19's at commit dc2a471, was routed to the router's round 9 with 1,168 violations left and taken to a GDS, and the sign-off command's slack and electrical groups have read it (SJ17).
 No whole sign-off run of a routed database of the frozen RTL has been recorded, and the views have been built only from a routed database of the depth-48 design.
 The outline and the pins are fixed with the RTL freeze, and the port budgets and reset behaviour are the specification's.
 The supply straps are those of J10. The clock latency, the hold buffers, the power and the IR drop can still change with the timing ECO and the final run.
@@ -504,11 +504,11 @@ The supply straps are those of J10. The clock latency, the hold buffers, the pow
    * - drc, lvs
      - last run on J14's GDS, whose router had been stopped at round 5: 44 DRC markers in 10 rules in the 72 windows that the deck ran on, and 206 shorts by LVS, all from the bounded route (SJ15)
    * - slack
-     - setup -36.5 ps at SS and hold -25.6 ps at FF on J19's routed database after the repair stage's Vt swaps, by the flow's own extraction; the sign-off command's slack group last judged J14's: -44.6 ps and -31.3 ps (SJ14)
+     - setup -36.5 ps at SS on 32 endpoints and hold -25.6 ps at FF on 18 endpoints on J19's routed database after the repair stage's Vt swaps (SJ17)
    * - clocks
      - last judged on J14's routed database: clock slew at TT over 60 ps at 90 register clock pins, worst 288.7 ps, and the port registers within 41.2 ps of their mean arrival at SS (SJ15); the tree stage now splits wide leaves, and a probe outside the sign-off command found at most 55.1 ps on J18's extracted wires
    * - electrical
-     - last judged on J14's routed database: 1,554 pins over the slew limit at SS, none over capacitance (SJ14)
+     - 1,336 pins over the slew limit at SS on J19's routed database, no capacitance item failed (SJ17)
    * - gatesim, equiv, structure, crossings, macros, grid, corners, parasitics
      - passed on J14's routed database and GDS in the whole run SJ16, which was cut off with its machine before its last groups reported
    * - goals, levels, faults

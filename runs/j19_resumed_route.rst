@@ -141,12 +141,28 @@ The register clock latency at SS runs from 320.3 to 500.8 ps (skew 180.6 ps), ag
 The late arrivals are the gated registers behind the sibling leaf buffers of the tree stage, whose spread J18 had already shown on its global routes; neither the specification nor the plan sets a limit on it, and hold at FF reads -25.6 ps against J14's -31.3 ps.
 ``make check-scan`` on J19's final netlist traced 44 chains of 18,717 flops, the longest of 434, and shifted 562 cycles through them with no failure.
 
+Sign-off command on the final database
+--------------------------------------
+
+``signoff run signoff/dsb.toml --only slack,electrical --out build/signoff-sj17 -j 8`` (run SJ17, 12 minutes) gives the final stage's worst figures:
+
+::
+
+   fail setup/func/SS: -0.036472 ns, g_cluster[1].u_cluster_in.control_second to g_cluster[1].u_cluster_in.message_write; 32 of 40512 endpoints miss, by 0.4712 ns in all
+   fail hold/func/FF: -0.025649 ns, u_tracker.g_entry[10].entry_opcode[1] to u_tracker.g_entry[26].entry_line[40]/SI; 18 of 40506 endpoints miss, by 0.1281 ns in all
+   fail hold/func/SS: -0.001669 ns, u_host_in.snoop_line[34] to u_tracker.g_entry[25].entry_line[13]/SI; 1 of 40506 endpoints miss
+   fail slew/func/SS: 1336 pins over; worst _119735_/A 0.6515 ns (at most 0.32)
+   fail slew/func/TT: 396 pins over
+   fail slew/func/FF: 358 pins over
+
+The shift mode gives the same lines. No capacitance item failed. J14's database had given -44.6 ps, -31.3 ps and 1,554 slew pins at SS (SJ14).
+
 What is left
 ------------
 
 The layout still has 1,168 routing violations, and the rounds from 7 on lowered the count by 6 to 18% each. J10, routed without a break, had 469 after its round 9 and needed 14 more rounds (109 minutes on its machine); J19's count at the same round is 2.5 times that.
 Each resumed stage meets pins without an access point anew. With ``-no_pin_access`` the router takes the access points stored in the database by the first run, which the wires were routed to: on ``gcd`` a resumed run so made went from 13 violations to none, but it has not been tried on this block, and a stage that adds cells (the timing ECO, the late change) needs the access of its new pins computed.
-The sign-off command has not read J19's database, and a stage resumed on it needs the build folder, which a replaced machine loses.
+The sign-off command has read J19's database only in its slack and electrical groups, and a stage resumed on it needs the build folder, which a replaced machine loses.
 
 
 

@@ -758,5 +758,9 @@ Other runs:
      - dc2a471
      - ``bash .ci/run`` in a fresh clone, with an empty HOME, beside the repair and tree stages of J19
      - ``ci: 11 passed, 0 failed`` in 19 min 58 s
+   * - SJ17
+     - 4597e27
+     - ``signoff run signoff/dsb.toml --only slack,electrical --out build/signoff-sj17 -j 8`` on J19's final database, alone on the machine
+     - slack 31 of 36 items: setup -36.5 ps at SS on 32 of 40,512 endpoints (0.47 ns), hold -25.6 ps at FF on 18 endpoints (0.13 ns) and -1.7 ps at SS on one, in both modes; electrical 7 of 13 items: 1,336 pins over the slew limit at SS, 396 at TT and 358 at FF, worst 651.5 ps; 12 min (``j19_resumed_route.rst``)
 
 Each run that decided something has a record of its own in this folder.

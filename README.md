@@ -9,7 +9,7 @@ The RTL is frozen at commit 7c26195, which mends three defects of the freeze at 
 
 The design is not signed off. The last layout of the frozen RTL that was routed with no violation is J10's, built at commit a3f3951. It reached a GDS, and its final stage's own extraction gives setup -44.5 ps at SS and hold -36.4 ps at FF, but it has no sign-off run, and its database was lost with its machine.
 One run of the router takes longer than a session on the machines used since (J10: 4 h 24 min to round 23), so the router is bounded with `ROUTE_ROUNDS` and resumed on its routed wires by later stages with `ROUTE_AGAIN`.
-The newest layout is J19's, built from synthesis at commit dc2a471 in the flow's own folder. Its router was bounded at round 5 (1,501 violations) and resumed to round 9, which leaves 1,168 violations, and after the repair stage's 267 Vt swaps its final stage's own extraction gives setup -36.5 ps at SS and hold -25.6 ps at FF. It has a GDS, and the sign-off command has not read it.
+The newest layout is J19's, built from synthesis at commit dc2a471 in the flow's own folder. Its router was bounded at round 5 (1,501 violations) and resumed to round 9, which leaves 1,168 violations, and after the repair stage's 267 Vt swaps its final stage's own extraction gives setup -36.5 ps at SS and hold -25.6 ps at FF. It has a GDS. The sign-off command's slack and electrical groups have read it (SJ17), and no other group has.
 The late change has run through incremental global routing on an earlier final database (L9) and has not been routed in detail.
 
 ![Routed block of run J19](runs/layout_j19.png)
@@ -19,7 +19,7 @@ The routed block of run J19 (die 168.75 x 202.50 um) with the supply and signal 
 ## Targets and results
 
 Runs are named as in the run table in `runs/`. Timing is at SS with 5% OCV and 30 ps setup uncertainty, and at FF for hold with 10 ps.
-J10's, J14's and J19's routed timing figures are the flow's own, from their stage reports. The sign-off command timed J14's database in its slack and electrical groups (SJ14, SJ16) and has not read J19's.
+J10's, J14's and J19's routed timing figures are the flow's own, from their stage reports. The sign-off command's slack and electrical groups read J19's database (SJ17) and gave the same worst slack as the final stage.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -36,7 +36,7 @@ J10's, J14's and J19's routed timing figures are the flow's own, from their stag
 | Outline | rectangle 1.2 tall to 1 wide, die at most 36,394 um2 | 168.75 x 202.50 um, 34,172 um2 | J10, a3f3951 |
 | Core clock, placed | no negative slack at SS | -159.8 ps after the repair stage (-469.9 ps before it), -166.8 ps after the tree with 3,462 hold buffers | J10, a3f3951 |
 | Core clock, global routes | no negative slack at SS and FF | -11.0 ps at SS (total -22.0 ps) and -11.5 ps hold at FF, after a second repair on the fresh routes with 910 hold buffers in all | J19, dc2a471, as J18 |
-| Core clock, routed | no negative slack at SS and FF | setup -36.5 ps (total -0.40 ns) after the repair stage's 267 Vt swaps, from -135.0 ps (total -4.61 ns); hold -25.6 ps (total -0.13 ns), by the final stage's own extraction of a database with 1,168 routing violations. J14, by the sign-off command's slack group: -44.6 ps (27 endpoints) and -31.3 ps at FF (53 endpoints), -11.0 ps at TT, -1.1 ps at SS | J19, dc2a471; SJ14, 3718da9 |
+| Core clock, routed | no negative slack at SS and FF | setup -36.5 ps at SS on 32 endpoints (0.47 ns in all) after the repair stage's 267 Vt swaps, from -135.0 ps by the flow's extraction; hold -25.6 ps at FF on 18 endpoints (0.13 ns) and -1.7 ps at SS on one, on a database with 1,168 routing violations; the final stage's own extraction gives the same worst figures | SJ17, 4597e27; J19, dc2a471 |
 | Scan | chains of at most 500 flops | 44 chains of at most 434 flops, 18,717 in all, split by clock and stitched again after the tree; on the final netlist every chain shifts as traced, 562 cycles with no failure (`make check-scan`) | J19, dc2a471 |
 | Clock tree | one tree from `clk`, non-default rule on the trunk, 50 ps at the port registers | 3,852 clock buffers and 522 clock gates over 18,670 sinks; latency at SS 320.3 to 500.8 ps over the registers (skew 180.6 ps) and within 29.7 ps over the macros (`make check-implementation`); on J14's routed database the port registers lie within 41.2 ps of their mean arrival at SS, and 90 register clock pins are over the 60 ps clock slew limit at TT (SJ15) | J19, dc2a471; SJ15, 7d0a10f |
 | Global routing | signals M2-M7, M8-M9 power, no overflow | 0 tracks over, 50.33% of the capacity used, with 0.25 kept back on M2-M4 and 0.10 on M5-M7 and the trunk rule kept, and no congestion left by the incremental route after the second repair | J19, dc2a471, as J18 |
@@ -60,8 +60,8 @@ Done: the specification, the interface, the review table, both protocol models, 
 Open:
 - Detailed routing of J19's layout holds 1,168 violations after round 9, 562 of them in the compare logic of the writeback table and tracker (x 60 to 80 um, y 30 to 70 um) and 262 at x 20 to 40 um, y 40 to 70 um (`runs/j19_resumed_route.rst`). J10 needed 23 rounds, 4 h 24 min on its machine, longer than a session here. Each resumed stage spends one incremental round (21 minutes in J19) finding the violations again, and starts over for each pin without an access point that the router meets (twice in J19, about 15 minutes).
 - No whole sign-off run of a routed database of the frozen RTL has been recorded. The last, SJ16 on J14's database and GDS, passed every group that reported besides DRC, LVS, slack, slew and clock slew, and was cut off with its machine before its routing, levels, goals, faults and record groups reported (`runs/sj16_whole_run.rst`).
-- Setup misses by 36.5 ps at SS (total 0.40 ns) and hold by 25.6 ps at FF (total 0.13 ns) on J19's routed database after the repair stage's 267 Vt swaps, by the final stage's own extraction (J19; -135.0 ps before the swaps). The sign-off command last judged J14's database: -44.6 ps and -31.3 ps (SJ14). The repair stage swaps Vt only and adds no cell, and the timing ECO stage `make route-eco`, which adds hold buffers and sizes cells on the routed database, is written and has not been run.
-- Slew was last judged by the sign-off command on J14's routed database: 1,554 pins over the 320 ps limit at SS, 363 at TT and 326 at FF, worst 660.7 ps at the SE pin of a writeback entry's clock gate clone, and no pin over its capacitance limit (SJ14). No stage repairs slew on the extracted wires.
+- Setup misses by 36.5 ps at SS on 32 endpoints (0.47 ns in all), worst into cluster 1's `message_write`, and hold by 25.6 ps at FF on 18 endpoints, worst at scan inputs of the tracker, on J19's routed database after the repair stage's 267 Vt swaps (SJ17; -135.0 ps before the swaps by the flow's extraction). The repair stage swaps Vt only and adds no cell, and the timing ECO stage `make route-eco`, which adds hold buffers and sizes cells on the routed database, is written and has not been run.
+- Slew on J19's routed database: 1,336 pins over the 320 ps limit at SS, 396 at TT and 358 at FF, worst 651.5 ps at SS, and no capacitance item failed (SJ17). No stage repairs slew on the extracted wires.
 - Clock slew at TT was last judged by the sign-off command on J14's routed database: 90 register clock pins over the 60 ps limit, worst 288.7 ps in tracker entry 27, on a clock leaf whose registers spread over 134 um (SJ15). The tree stage now splits such leaves, and on J18's extracted wires a probe with the kit's TT Liberty, outside the sign-off command, found no register clock pin over 60 ps (worst 55.1 ps). The port registers lay within 41.2 ps of their mean arrival at SS on J14's database, inside the 50 ps limit.
 - DRC and LVS were last run on J14's GDS, whose router had been stopped at round 5 (SJ15): 44 DRC markers in 10 spacing and bend rules in the 72 of 357 windows that the deck ran on, all between x 60 and 72 um where the router's violations lay, and 206 shorts by LVS from the router's 408 metal shorts. The kit has no antenna rules.
 - The late change has not been routed in detail. On J14's final database its stage made the patch (140 registers added, 3,390 renamed, 1,057 cells copied), placed and repaired the new cells and routed them globally with no frozen cell moved, with the worst new path at -91.6 ps (L9, `runs/l6_eco_timing.rst`). Its 2,462 added cells exceed the configuration's own goal of 2,000.
